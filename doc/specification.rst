@@ -1,0 +1,179 @@
+Dargaville-XC specification
+===========================
+
+Dargaville-XC is the IF sample cross-connect of the gateway switch chip. It takes timestamped bursts of complex samples from the channelizer on eight ingress ports, keeps each flow in a ring spread over eight SRAM banks, and plays samples out on eight egress ports when they fall due. Routing, splitting, rate change and a mix of two flows are chosen per output by configuration. The block is built in sky130 with sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros, and runs at 75 MHz.
+
+This document is the plan of record. The ports, register map, packet formats and every outcome that a user of the block can observe are in the interface specification (Dargaville-XC interface). The floorplan, clock tree and power grid are derived in the physical plan (Dargaville-XC floorplan and clocking).
+
+Data flow
+---------
+
+.. code-block:: text
+
+   ig_* --> aligners --> write rotation --> ring banks (port 0 writes)
+                 \                               |
+                  +--> flow table --> read scheduler --> ring banks (port 1 reads)
+                                                         |
+             eg_* <-- framers <-- mixers <-- read-ahead buffers <-- read crossbar
+
+Units
+-----
+
+======================== ======= ==================================================================
+Unit                     Count   Function
+======================== ======= ==================================================================
+ingress aligner          8       parse bursts, number samples, hold up to five pending writes
+write rotation           1       give port p bank (p + slot) mod 8 in each cycle, write register per bank
+flow table               1       run state of the 16 flows, read permission
+ring bank                8       SRAM wrapper, port 0 writes, port 1 reads, capture register at dout1
+read scheduler           1       fetch state of 16 terms, bank selection, two-cycle frame, grants
+read crossbar            1       8x8, 32 bits, one word per output per cycle
+read-ahead buffer        8       READ_AHEAD_DEPTH entries per output, half for each term
+output sequencer         8       due ticks, term timestamps and repeat phase at playout
+mixer                    8       two terms, 8-bit gains, round and saturate, three stages
+egress framer            8       burst headers, four-entry FIFO, overrun count
+configuration decoder    1       register file, packets on flow 15 of ingress port 0
+time base                1       tick count, epoch synchroniser, reset synchronisers
+======================== ======= ==================================================================
+
+Time base
+---------
+
+A tick is two ``clk_core`` cycles and is one sample slot of a port. The slot counter is a 3-bit count of ``clk_core`` cycles that is 0 in the first cycle after the core reset ends. Its low bit is the phase: every tick starts in a cycle of phase 0, so ticks start on even cycles counted from the end of reset.
+
+The tick count N is 32 bits. It advances by one at the end of every phase-1 cycle while time is valid. The station time ``now`` is the low 28 bits of N. After a core reset, time is not valid and N stays 0 until the first epoch.
+
+An epoch takes effect at the end of a phase-1 cycle, and the tick that follows is tick 0. The same happens when the TIME_LOAD register is written, except that the tick that follows has the written count. Either event is called a time restart below. A time restart:
+
+- sets time valid and loads N (0 for an epoch, the written value for TIME_LOAD);
+- empties the run of every flow and marks every flow as not started;
+- toggles the write generation bit, so writes accepted before it never count as written;
+- restarts every enabled output at the new N, which flushes its read-ahead buffer and resets its terms' fetch state;
+- toggles every output's read generation bit, so reads in flight are dropped at the buffer.
+
+Header events, end events and write completions in the cycle in which a time restart takes effect are discarded.
+
+Epoch crossing
+~~~~~~~~~~~~~~
+
+The ``clk_ref`` domain turns each ``ref_epoch`` pulse into a level that is high for two ``clk_ref`` cycles: ``epoch_delay`` takes ``ref_epoch`` and ``epoch_level`` takes ``ref_epoch | epoch_delay``, both registered on ``clk_ref``. The core samples ``epoch_level`` through a two-flop synchroniser and keeps the previous synchronised value. An epoch is seen in a cycle where the synchroniser output is 1 and the previous value is 0. It is held pending and takes effect at the end of the first phase-1 cycle at or after that cycle.
+
+Both synchroniser flops and the previous value reset to 1. A core reset that ends while the level is high therefore sees no rising edge, and that epoch is lost. A reference reset clears only the ``clk_ref`` registers, which can only lower the level, so it never restarts time. Epochs must be at least four ``clk_ref`` cycles apart.
+
+Ring addressing
+---------------
+
+Flow f, timestamp t is stored in bank (t + f) mod 8, row 32f + ((t >> 3) mod 32). Each bank holds 32 samples of each of the 16 flows, and a flow's ring of 256 samples spans all eight banks. All timestamp arithmetic is modulo 2^28.
+
+Ingress
+-------
+
+Each port accepts one beat in a cycle where ``ig_valid`` and ``ig_ready`` are both high. A beat with ``ig_first`` set is a header. The samples that follow a header are numbered from its timestamp upwards, and the beat with ``ig_last`` set ends the burst. Malformed beats are dropped and counted per port (see the interface specification for the cases).
+
+A header of flow 15 on port 0 starts a configuration packet, and its beats go to the configuration decoder instead of the ring. Flow 15 on other ports is an ordinary flow.
+
+Each port has a pending store of five writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than five writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. A beat accepted in cycle a can be sent from cycle a + 1.
+
+Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
+
+Flow table
+----------
+
+Each flow has a started bit, an expected next timestamp ``next_ts``, the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 240) and a 16-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 16.
+
+- A header event (f, t) starts a new run if the flow is not started or t differs from ``next_ts``: started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Otherwise the burst continues the run and nothing changes.
+- An end event (f, n) sets ``next_ts`` = n.
+- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 16. ``high_water`` then advances over every contiguous set bit, and ``run_length`` grows by the same amount up to 240. Completions of a flow are discarded in a cycle in which it starts a new run.
+- If several ports send events for one flow in the same cycle, only the event of the highest-numbered port takes effect.
+
+An event takes effect at the end of the cycle after the beat was accepted. A read of (f, t) is allowed when the flow is started and (``high_water`` - t) mod 2^28 < ``run_length``. The 16 timestamps left out of the 256-sample ring cover writes in flight, so a read never meets a write on the same row. A new run is empty, so a gap, a rewind, an epoch or a flow moving to another port never exposes rows of an older run.
+
+Outputs and terms
+-----------------
+
+An output has a period P of 1, 2 or 4 ticks, a delay (16 bits, in ticks) and a burst length L of at least 2. It has two terms. A term names a flow, an 8-bit unsigned gain (128 is unity) and a ratio: 1, repeat 2, repeat 4, skip 2 or skip 4. Output sample m falls due at tick delay + m x P.
+
+An output starts at tick N0 when time becomes valid or restarts while it is enabled, or in the tick after the one in which its enable bit is written from 0 to 1. Its first sample is the smallest m0 >= 0 with delay + m0 x P >= N0 + 16, so the first fetch never falls inside the scheduler's window at the start. Each term then loads its timestamp from m0:
+
+============= ==================== ==================
+Ratio         timestamp            repeat phase
+============= ==================== ==================
+1             m0                   0
+repeat k      floor(m0 / k)        m0 mod k
+skip k        m0 x k               0
+============= ==================== ==================
+
+Timestamps are taken modulo 2^28. After the start, a ratio-1 term advances by one every output sample, a repeat-k term by one every k output samples, and a skip-k term by k every output sample, so no counter wraps out of step with the flow. A repeated sample is read once and used k times.
+
+Read scheduler
+--------------
+
+The scheduler runs once a tick and keeps a fetch state for each of the 16 terms (term number 2o + i for term i of output o). The fetch state is the timestamp t of the next sample to fetch and the tick D at which that sample is first used. After a fetch or a drop it moves on: a ratio-1 term to t + 1 and D + P, a skip-k term to t + k and D + P, a repeat-k term to t + 1 and D + (k - r) x P, where r is the repeat phase of the first use (0 after the first sample).
+
+In the selection tick S the fetch window is W = 4 + READ_AHEAD_DEPTH / 2 ticks. A term of an enabled output requests bank (t + f) mod 8 when D - S lies in 5 to W and the flow table, as it stands in the first cycle of tick S, allows the read. Each bank grants at most two requests, taking the smallest (D - S) first and breaking ties by the smallest (term - S) mod 16. A term therefore reads at most once a tick and an output at most twice.
+
+A candidate with D - S = 5 that is not granted is dropped. It is counted as expired if the flow is started and t lies at or below ``high_water`` but outside the run, and as late otherwise (not yet written, not started, or no free bank slot). The fetch state moves on in either case. Reads are never shared between terms. Two terms that want the same sample read it separately, which keeps every set of grants colourable into two cycles.
+
+The granted reads of tick S form the frame of tick S + 2. Each read is given the first or second cycle of the frame so that no bank and no output is used twice in one cycle. Each output reads its term i in cycle x_o xor i. Outputs that share a bank form groups, the lowest-numbered output of each group has x_o = 0, and the others follow. A bipartite graph of degree two or less can always be coloured so. The grant for each bank is registered and reaches the bank one cycle later.
+
+A read granted in cycle g of the frame is in the read-ahead buffer from cycle g + 5. Since D >= S + 5, every fetched sample is in the buffer by the first cycle of its due tick, and it is fetched at least three ticks before it falls due.
+
+The scheduler counts every granted read in READ_COUNT. The sustained workload (below) keeps all 16 slots of every frame busy.
+
+Read path
+---------
+
+The ring bank's port 1 takes the row address at a rising edge. The SRAM gives its read data after the falling edge, and the capture register at ``dout1`` takes it at the next rising edge, so half a cycle covers the access and the wire to the capture register. The crossbar takes each bank's captured word to the output that the grant named, with the term and the output's read generation bit, and the read-ahead buffer stores it in that term's half with the low 8 bits of its timestamp as a tag.
+
+Read-ahead buffer and playout
+-----------------------------
+
+Each output has READ_AHEAD_DEPTH entries of 32 bits, half for each term, written in fetch order. An entry is held from its arrival until its last use. At the due tick D of sample m, the output sequencer reads the oldest entry of each term in the first cycle of the tick. If its tag equals the low 8 bits of the term's timestamp, it is the sample, and it is removed after its last use. Otherwise, or if the half is empty, the term contributes zero. A disabled term contributes zero and is not counted.
+
+The window keeps arrivals within the buffer: a ratio-1 term at period 1 holds at most W - 4 = READ_AHEAD_DEPTH / 2 entries, and the other ratios and periods hold fewer.
+
+Mixer
+-----
+
+Each output adds g0 x s0 + g1 x s1, adds 64, shifts right by 7 (arithmetic) and saturates to 16 bits, for I (bits 31:16) and Q (bits 15:0) alike. The multiply, the sum with rounding and the saturation are three pipeline stages.
+
+Egress
+------
+
+Every output plays its samples on its own port in bursts of L samples, counted from m0. Each burst starts with a header that carries the output number in bits 31:28 and the due tick of its first sample in bits 27:0. Configuration answers share port 0 with output 0 and are sent between its bursts.
+
+Without stalls, answers or headers, the beat of a sample due at tick D is presented in cycle 2D + 6, counting the first cycle of tick D as cycle 2D. A header ahead of it adds one cycle and an answer ahead of it two, so the latency from due to egress is at most 9 cycles, against the bound of 12. The bound holds for every sample while ``eg_ready`` has been high since its due tick, because a late or expired sample is replaced by a counted zero at its due time.
+
+Each framer has a four-entry FIFO ahead of its output register. While ``eg_ready`` is low, the FIFO fills and the burst is cut short, as the interface specification describes. An answer is sent only when the FIFO of port 0 is empty and output 0 is between bursts, so each answer delays output 0 by at most two cycles, and the delay drains before the next answer.
+
+Configuration
+-------------
+
+Configuration packets arrive on flow 15 of ingress port 0 and are answered on egress port 0. The decoder takes one packet at a time. A command executes in the cycle after the packet's last beat is accepted, and its answer of two beats waits for the egress framer of port 0. A packet that arrives while an answer waits is dropped and counted. The formats and the register map are in the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ============ ============ ============
+Mode         clk_core     clk_ref      scan_en      test_mode
+============ ============ ============ ============ ============
+func         13.333 ns    100 ns       0            0
+shift        50 ns        50 ns        1            1
+============ ============ ============ ============ ============
+
+- The epoch level is the only signal that crosses between the clocks.
+- Each domain has its own asynchronously asserted, synchronously released reset. ``rst_core_n`` alone clears every core register, the configuration and the flow table, holds ``ig_ready`` and ``eg_valid`` low, and leaves time not valid until the next epoch. The ``clk_ref`` domain keeps running. ``rst_ref_n`` alone never restarts time. An epoch during a core reset is lost.
+- Full scan: scan flops are added after synthesis and stitched by location into eight chains on ``clk_core`` and one on ``clk_ref``. ``test_mode`` bypasses both reset synchronisers.
+- Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper, with the test enable on ``scan_en``. They gate the read-ahead buffer halves and the configuration registers. SRAMs, clock gates and synchronisers sit behind wrappers.
+
+Sustained workload
+------------------
+
+Eight full-rate flows enter one on each ingress port, and each flow is read by two outputs. Every output runs at period 1 with two ratio-1 terms, and the residues (f - delay) mod 8 of the 16 terms cover each bank exactly twice. At tick S a ratio-1 term with fetch state D = S + W reads bank (S + W + f - delay) mod 8, so each bank gets exactly two requests every tick. All 16 slots of every frame are busy, no sample is late, and this holds at every depth from 4 to 16.
+
+When all 16 residues are equal, each tick asks 16 reads of one bank, which gives two. The other terms drop their samples and count them as late, and the outputs keep playing on time.
+
+Sizes
+-----
+
+READ_AHEAD_DEPTH is 4 to 16 (8 planned) and is set from the first synthesis count to come nearest 38,000 cells. The measured count and the chosen depth are recorded in the runs record.
