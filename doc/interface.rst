@@ -37,12 +37,12 @@ Bursts
 
 A burst is one header beat and at least one sample beat, with ``first`` set on the header and ``last`` on the final sample.
 
-============== ===================== =====================================
-Beat           Bits 31:28            Bits 27:0
-============== ===================== =====================================
-header         flow ID               timestamp of the first sample
-sample         I (bits 31:16, signed) and Q (bits 15:0, signed)
-============== ===================== =====================================
+====== ===================================================================
+Beat   Contents
+====== ===================================================================
+header flow ID in bits 31:28, timestamp of the first sample in bits 27:0
+sample I in bits 31:16 and Q in bits 15:0, both signed
+====== ===================================================================
 
 The samples of a burst have consecutive timestamps. A full-rate flow carries one sample a tick. A port may offer a beat in every cycle, and ``ig_ready`` only falls when its five pending writes are full, which one full-rate flow never causes.
 

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it and worked from the requirements and the plan alone. Each finding below was shown by a concrete case. The plan was then fixed, and each row names the fix and the test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level testbench, and model checks are in the reference model's own tests.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 36 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Outputs with clustered bank phases need leads of 3 to 10 ticks, which depths 4 and 8 cannot hold.
+     - The sustained workload is defined as phase-balanced, with the residues (f - delay) mod 8 covering each bank twice. Clustered cases exceed a bank's capacity and give counted late samples.
+     - model check at depths 4, 8 and 16; ``+test=workload`` at the chosen depth and rebuilt at 4 and 16; ``+test=clustered``
+   * - R2
+     - serious
+     - Filling slots greedily in due order leaves a bank idle although a full frame exists.
+     - Reads are chosen first, at most two per bank and one per term, and then coloured into the two cycles of the frame.
+     - model check; ``+test=clustered``
+   * - R3
+     - serious
+     - A reset of one domain alone fakes an epoch through a toggle.
+     - The epoch is a level held for two reference cycles, only its rising edge counts, and the edge detector resets to 1.
+     - ``+test=core_reset``, ``+test=ref_reset``
+   * - R4
+     - serious
+     - A gap, rewind or epoch exposes rows that are still being read or hold an older lap.
+     - A header that does not continue the flow starts an empty run, and high water advances over contiguous completions only.
+     - ``+test=runs``, ``+test=epoch``
+   * - R5
+     - serious
+     - A run start goes stale when timestamps wrap.
+     - The run is a length below high water, saturating at 240, compared modulo 2^28.
+     - ``+test=wrap``
+   * - R6
+     - serious
+     - Repeat ratios break when the output counter wraps.
+     - Each term keeps its own flow timestamp and repeat phase.
+     - ``+test=wrap``
+   * - R7
+     - serious
+     - Back-to-back configuration answers break the latency bound or stall ingress port 0.
+     - One packet at a time, answers of two beats between bursts, and a packet that arrives while an answer waits is dropped and counted.
+     - ``+test=config``
+   * - R8
+     - minor
+     - Fetched data survives an epoch and plays as new.
+     - A time restart flushes buffers and fetch states, and reads in flight carry a generation bit.
+     - ``+test=epoch``
+   * - R9
+     - minor
+     - A core reset loses the time base.
+     - Time stays invalid and outputs silent until the next epoch.
+     - ``+test=core_reset``
+   * - R10
+     - minor
+     - Four pending writes are one too few at a burst boundary.
+     - Five pending writes per port.
+     - ``+test=workload`` (ingress never waits)
+   * - R11
+     - minor
+     - A sample written just before it falls due was not called late.
+     - Late means not fetched three ticks before due, for any cause.
+     - ``+test=late``
+   * - R12
+     - minor
+     - The workload as first worded needed 16 flows.
+     - Eight flows, each read by two outputs.
+     - ``+test=workload``
+   * - R13
+     - minor
+     - Utilization left out the taps.
+     - The core is sized from cells, taps and SRAMs.
+     - floorplan check in CI
+   * - R14
+     - minor
+     - Not all SRAM pins face the centre band.
+     - The column gaps keep their tracks for one write bus, one read address and a few controls each.
+     - first global route (overflow in the gaps)
+   * - R15
+     - minor
+     - Clock insertion to the farthest SRAM is tight.
+     - A designed trunk from the south pin, measured at the first tree.
+     - insertion and skew script on the first tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 36 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Three outputs mixing flows 0 and 1, 1 and 2, and 2 and 0 at equal delays share each read between two outputs, so every pair of reads meets at an output and a frame of two cycles cannot hold them.
+     - Reads are never shared between terms. Each term reads its own copy, so the grants always form a graph of degree two or less, which colours into two cycles.
+     - model check (shared-read case); ``+test=clustered``
+   * - S2
+     - serious
+     - After a lost burst, a header 1 to 15 samples ahead of high water kept the old run, and high water never passed the missing sample.
+     - The flow table keeps the expected next timestamp, and any header that differs from it starts a new run at its own timestamp.
+     - ``+test=runs``
+   * - S3
+     - serious
+     - After an epoch, rows written before it were readable and played as new samples.
+     - A time restart empties every run and marks every flow not started, and writes of the old generation never count.
+     - ``+test=epoch``
+   * - S4
+     - serious
+     - A term enabled after the tick count wraps has no recoverable flow timestamp.
+     - Outputs start from a 32-bit tick count, and each term loads its timestamp and repeat phase from the first sample index.
+     - ``+test=wrap``
+   * - S5
+     - serious
+     - Two-beat answers on a port 0 whose bursts have no idle beat add delay that never drains.
+     - Bursts of at least two samples, and an answer only when port 0's FIFO is empty and output 0 is between bursts.
+     - ``+test=config``
+   * - S6
+     - minor
+     - An epoch during a core reset restarted time late when the reset ended inside the stretched level.
+     - Both synchroniser flops reset to 1, like the edge detector's previous value.
+     - ``+test=core_reset``
