@@ -1,0 +1,106 @@
+#!/bin/bash
+# Usage: scripts/run_bench.sh [--depth N] [--keep-going] [--all | NAME [+PLUSARG ...]]
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+depth=""
+keep_going=0
+run_all=0
+while [[ $# -gt 0 && $1 == --* ]]; do
+  case $1 in
+    --depth) depth=$2; shift 2 ;;
+    --keep-going) keep_going=1; shift ;;
+    --all) run_all=1; shift ;;
+    *) echo "unknown option $1" >&2; exit 2 ;;
+  esac
+done
+if [[ $run_all -eq 0 && $# -lt 1 ]]; then
+  echo "usage: scripts/run_bench.sh [--depth N] [--keep-going] [--all | NAME [+PLUSARG ...]]" >&2
+  exit 2
+fi
+
+jobs=${BENCH_JOBS:-4}
+period_ns=13.333
+
+# SOURCES
+# design.json names the design and bench files once it exists, and the sources are listed by hand until then
+if [[ -f design.json ]]; then
+  mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+  mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+else
+  rtl_files=(rtl/xc_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/xc_pkg.sv$'))
+  bench_files=(tb/dargaville_xc_tb.sv)
+fi
+model_files=(tb/models/*.v)
+
+# The depth variant builds from a copy of the top with another default, since the bench never overrides parameters
+build_dir=build/bench/obj
+if [[ -n $depth ]]; then
+  build_dir=build/bench/depth$depth
+  mkdir -p "$build_dir"
+  top_copy=$build_dir/dargaville_xc.sv
+  sed -E "s/(parameter int READ_AHEAD_DEPTH = )[0-9]+/\1$depth/" rtl/dargaville_xc.sv > "$top_copy"
+  if ! grep -q "parameter int READ_AHEAD_DEPTH = $depth\b" "$top_copy"; then
+    echo "BENCH FAIL: READ_AHEAD_DEPTH not found in rtl/dargaville_xc.sv" >&2
+    exit 1
+  fi
+  for i in "${!rtl_files[@]}"; do
+    [[ ${rtl_files[$i]} == rtl/dargaville_xc.sv ]] && rtl_files[$i]=$top_copy
+  done
+fi
+
+# BUILD
+program=$build_dir/bench
+mkdir -p "$build_dir"
+sources=("${rtl_files[@]}" "${model_files[@]}" "${bench_files[@]}")
+if [[ ! -x $program ]] || [[ -n $(find "${sources[@]}" -newer "$program" 2>/dev/null) ]]; then
+  echo "building $program"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --top-module dargaville_xc_tb -Irtl \
+    --Mdir "$build_dir/obj" -o ../bench -j "$jobs" "${sources[@]}" > "$build_dir/build.log" 2>&1 || {
+      grep -m 20 "%Error" "$build_dir/build.log" >&2
+      echo "BENCH FAIL: the bench does not build, see $build_dir/build.log" >&2
+      exit 1
+    }
+fi
+
+# RUNS
+extra=()
+if [[ $keep_going -eq 1 ]]; then
+  extra+=(+verilator+error+limit+1000)
+fi
+
+run_one() {
+  local name=$1
+  shift
+  local log=$build_dir/run.$name.log
+  "$program" +verilator+seed+1 "${extra[@]}" "$@" +period_ns=$period_ns > "$log" 2>&1 || true
+  if grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    echo "PASS $name"
+    grep "^FIGURE" "$log" | sed 's/^/  /'
+    return 0
+  fi
+  echo "FAIL $name (see $log)"
+  grep -m 5 "BENCH FAIL\|%Error" "$log" | sed 's/^/  /'
+  return 1
+}
+
+status=0
+if [[ $run_all -eq 1 ]]; then
+  if [[ ! -f design.json ]]; then
+    echo "--all reads the runs from design.json, which is not there" >&2
+    exit 2
+  fi
+  mapfile -t entries < <(python3 -c 'import json; [print(e) for e in json.load(open("design.json"))["bench"]["plusargs"]]')
+  for entry in "${entries[@]}"; do
+    read -r -a words <<< "$entry"
+    name=$(printf '%s' "$entry" | tr -c 'A-Za-z0-9=.,_-' '_' | sed 's/^_*//')
+    run_one "$name" "${words[@]}" || status=1
+  done
+else
+  name=$1
+  shift
+  run_one "$name" "+test=$name" "$@" || status=1
+fi
+exit $status
