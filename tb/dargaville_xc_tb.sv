@@ -104,7 +104,6 @@ module dargaville_xc_tb;
   stall_window_t    stall_windows [$];
   int unsigned      end_cycle;
   string            test_name;
-  bit               loaded;
 
   // RUN STATE
   int unsigned cycle;
@@ -370,10 +369,8 @@ module dargaville_xc_tb;
 
   // EPOCHS
   // The pulse for reference edge k is raised 1 ps after edge k - 1 and dropped 1 ps after edge k
-  initial begin
+  task automatic drive_epochs();
     int epoch_next;
-    ref_epoch = 1'b0;
-    wait (loaded);
     epoch_next = 0;
     #1ps;
     for (int unsigned edge_number = 0; ; edge_number++) begin
@@ -385,16 +382,15 @@ module dargaville_xc_tb;
       else
         #100000ps;
     end
-  end
+  endtask
 
   // WATCHDOG
-  initial begin
-    wait (loaded);
+  task automatic watch();
     for (int unsigned c = 0; c < end_cycle + WATCHDOG_CYCLES; c++)
       #13332ps;
     $display("BENCH FAIL: watchdog, stuck in cycle %0d with the stimulus ending in cycle %0d", cycle, end_cycle);
     $finish;
-  end
+  endtask
 
   // INPUT DRIVE
   task automatic apply_inputs(input int unsigned now_cycle);
@@ -770,7 +766,7 @@ module dargaville_xc_tb;
     cycle = 0;
     error_count = 0;
     end_cycle = 0;
-    loaded = 0;
+    ref_epoch = 1'b0;
     core_reset_history = 3'b111;
     was_in_reset = 1;
     last_reset_cycle = 0;
@@ -809,7 +805,10 @@ module dargaville_xc_tb;
       $display("BENCH FAIL: the case files of %s could not be read", test_name);
       $finish;
     end
-    loaded = 1;
+    fork
+      drive_epochs();
+      watch();
+    join_none
 
     // cycle 0 takes its inputs at 1 ps, cycle j at 1 ps after rising edge j - 1
     #1ps;
