@@ -34,6 +34,30 @@ else
 fi
 model_files=(tb/models/*.v)
 
+# The clock gate cell gets a behavioural stand-in, since the kit's own model is built on primitives
+mkdir -p build/bench/cells
+cell_model=build/bench/cells/sky130_fd_sc_hd__sdlclkp_2.sv
+cat > $cell_model.new <<'EOF_CELL'
+module sky130_fd_sc_hd__sdlclkp_2 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+EOF_CELL
+if cmp -s $cell_model.new $cell_model; then
+  rm $cell_model.new
+else
+  mv $cell_model.new $cell_model
+fi
+model_files+=($cell_model)
+
 # The depth variant builds from a copy of the top with another default, since the bench never overrides parameters
 build_dir=build/bench/obj
 if [[ -n $depth ]]; then

@@ -193,7 +193,7 @@ module dargaville_xc_tb;
         fail($sformatf("%s: no records (is the file there?)", path));
         return;
       end
-      if (w0[31:28] != 4'h5) begin
+      if (w0[31:28] != 4'h5 && w0[31:28] != 4'hF) begin
         if (word_cycle(w0) < previous_cycle)
           fail($sformatf("%s: record %0d goes back to cycle %0d", path, i / 3, word_cycle(w0)));
         previous_cycle = word_cycle(w0);
@@ -250,6 +250,9 @@ module dargaville_xc_tb;
     end
     if (!ended)
       fail($sformatf("%s: no end record", path));
+    if (previous_cycle > end_cycle)
+      $display("note: %s holds records up to cycle %0d, past its end in cycle %0d, and those are never played",
+               path, previous_cycle, end_cycle);
   endtask
 
   task automatic read_expected(input string path);
