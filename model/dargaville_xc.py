@@ -408,6 +408,7 @@ class Model:
         self.pending_load = None
         self.time_load = 0
         self.counters = {}
+        self.uncertain = set()
         self.outputs = [Output(o) for o in range(NUM_OUTPUTS)]
         self.flows = [dict(started=False, next_ts=0, high_water=0, run_length=0, mask=0)
                       for _ in range(NUM_FLOWS)]
@@ -449,6 +450,8 @@ class Model:
         self.ops_at_end.append(("count", name, amount))
 
     def _counter_read(self, name, cycle):
+        if name in self.uncertain:
+            raise Ambiguous(f"{name} read in cycle {cycle} holds a count that the specification leaves open")
         self.counter_accesses.append((name, cycle))
 
     def _check_counter_accesses(self):
@@ -537,6 +540,7 @@ class Model:
         for op in self.ops_at_end:
             if op[0] == "clear":
                 self.counters[op[1]] = 0
+                self.uncertain.discard(op[1])
         for op in self.ops_at_end:
             if op[0] == "apply":
                 op[1]()
@@ -608,54 +612,86 @@ class Model:
         return base_cycle + 2 * (tick - base_tick)
 
     # SCHEDULER
-    def _select(self, c):
-        tick = self.tick
-        window = self.window
+    def _choose(self, tick, outputs):
+        """Grants and drops of one selection tick, without side effects."""
         requests = {}
-        drops = []
         candidates = []
-        for output in self.outputs:
-            if not output.running or output.start_tick > tick:
-                continue
-            if output.stop_tick is not None and tick > output.stop_tick:
-                continue
+        for output in outputs:
             for i, term in enumerate(output.terms):
                 if not term.enable:
                     continue
                 lead = term.due - tick
                 if lead < LEAD_MIN:
                     raise AssertionError(f"term {2 * output.index + i} lead {lead} at tick {tick}")
-                if lead > window:
+                if lead > self.window:
                     continue
                 flow = self.flows[term.flow]
                 distance = (flow["high_water"] - term.ts) & TS_MASK
                 allowed = flow["started"] and distance < flow["run_length"]
                 number = 2 * output.index + i
-                candidates.append((output, i, term, lead, allowed, distance))
+                candidates.append((output, i, lead, distance))
                 if allowed:
                     bank = ring_bank(term.flow, term.ts)
-                    requests.setdefault(bank, []).append((lead, (number - tick) % 16, output, i, term))
+                    requests.setdefault(bank, []).append((lead, (number - tick) % 16, output.index, i))
 
         granted = {}
         for bank, wanted in requests.items():
-            wanted.sort(key=lambda item: (item[0], item[1]))
-            for lead, _, output, i, term in wanted[:2]:
-                granted[(output.index, i)] = bank
+            wanted.sort()
+            for _, _, index, i in wanted[:2]:
+                granted[(index, i)] = bank
+
+        drops = {}
+        for output, i, lead, distance in candidates:
+            if (output.index, i) in granted or lead != LEAD_MIN:
+                continue
+            flow = self.flows[output.terms[i].flow]
+            expired = flow["started"] and distance < (1 << 27) and distance >= flow["run_length"]
+            drops[(output.index, i)] = "EXPIRED" if expired else "LATE"
+        return granted, drops, sum(len(wanted) for wanted in requests.values())
+
+    def _select(self, c):
+        tick = self.tick
+        fetching = []
+        stopping = []
+        for output in self.outputs:
+            if not output.running or output.start_tick > tick:
+                continue
+            if output.stop_tick is None or tick <= output.stop_tick:
+                fetching.append(output)
+            else:
+                stopping.append(output)
+        granted, drops, requests = self._choose(tick, fetching)
+
+        # A stopping output may still fetch until its last sample falls due, depending on
+        # where the RTL drops its running state, so both outcomes must agree elsewhere.
+        if stopping:
+            other_granted, other_drops, _ = self._choose(tick, fetching + stopping)
+            moving = {o.index for o in stopping}
+            for key in set(granted) | set(other_granted):
+                if key[0] not in moving and granted.get(key) != other_granted.get(key):
+                    raise Ambiguous(f"stop of outputs {sorted(moving)} changes the grants of tick {tick}")
+            for key in set(drops) | set(other_drops):
+                if key[0] not in moving and drops.get(key) != other_drops.get(key):
+                    raise Ambiguous(f"stop of outputs {sorted(moving)} changes the drops of tick {tick}")
+                if key[0] in moving:
+                    self.uncertain.add(f"{other_drops[key]}{key[1]}[{key[0]}]")
+            if any(key[0] in moving for key in other_granted):
+                self.uncertain.add("READ_COUNT")
 
         reads = []
-        for output, i, term, lead, allowed, distance in candidates:
-            number = 2 * output.index + i
-            if (output.index, i) in granted:
-                reads.append((granted[(output.index, i)], output, i, term))
-            elif lead == LEAD_MIN:
-                flow = self.flows[term.flow]
-                expired = flow["started"] and distance < (1 << 27) and distance >= flow["run_length"]
-                kind = "EXPIRED" if expired else "LATE"
-                drops.append((number, term.ts, term.due, kind.lower()))
-                self._pulse(f"{kind}{i}[{output.index}]", c)
-            else:
-                continue
-            self._advance(output, term)
+        frame_drops = []
+        for output in fetching:
+            for i, term in enumerate(output.terms):
+                key = (output.index, i)
+                if key in granted:
+                    reads.append((granted[key], output, i, term))
+                elif key in drops:
+                    kind = drops[key]
+                    frame_drops.append((2 * output.index + i, term.ts, term.due, kind.lower()))
+                    self._pulse(f"{kind}{i}[{output.index}]", c)
+                else:
+                    continue
+                self._advance(output, term)
 
         slots = self._colour(reads)
         frame_cycle = c + 4
@@ -671,7 +707,7 @@ class Model:
             if cycle < len(self.read_count_trace):
                 self.read_count_trace[cycle] += 1
         self._check_frame(grants, tick)
-        self.frames.append(Frame(tick, c, grants, drops, sum(len(v) for v in requests.values())))
+        self.frames.append(Frame(tick, c, grants, frame_drops, requests))
 
     def _advance(self, output, term):
         repeat, skip = ratio_step(term.ratio)
@@ -1032,7 +1068,7 @@ class Model:
         if name.startswith("MALFORMED") or name in ("READ_COUNT", "CFG_DROPPED", "LATE0", "EXPIRED0",
                                                     "LATE1", "EXPIRED1", "OVERRUN"):
             key = self._counter_key(name, index)
-            self._counter_read(key, c)
+            self.counter_accesses.append((key, c))
             self.ops_at_end.append(("clear", key))
             return 0, 0, None
         output = self.outputs[index]

@@ -279,6 +279,59 @@ def check_model(case, model):
         raise SystemExit(f"{case.name}: " + "; ".join(problems))
 
 
+# SCENARIOS
+def steady(name, seed, outputs, ports, ticks, first_tick=4):
+    """Outputs configured before an epoch, then full flows from tick first_tick on.
+
+    outputs maps an output to (delay, term words, period, burst length) and ports maps
+    a port to (flow, ticks per sample, burst).
+    """
+    case = Case(name, seed)
+    case.power_up()
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    if 0 in outputs:
+        delay, _, period, length = outputs[0]
+        case.out0 = dict(period=period, length=length, delay=delay, start=0)
+    for port, (flow, rate, burst) in ports.items():
+        case.stream(port, flow, 0, ticks // rate, first_tick + port % 3, rate=rate, burst=burst,
+                    fast=(port == 0))
+    return case
+
+
+def workload_outputs(delays=None, length=16):
+    delays = delays or [40 + ((-output) % 8) for output in range(8)]
+    return {output: (delays[output], [term_word(output, 64), term_word((output + 1) % 8, 64)], 1,
+                     4 if output == 0 else length)
+            for output in range(8)}
+
+
+def clustered_outputs():
+    return {output: (40 + output, [term_word(output, 64), term_word(output, 64)], 1, 16)
+            for output in range(8)}
+
+
+def frame_outputs():
+    """Outputs 0, 1 and 2 on flows (0, 1), (2, 1) and (2, 0) with delays 40, 48 and 56."""
+    pairs = [(0, 1), (2, 1), (2, 0)]
+    return {output: (40 + 8 * output, [term_word(a, 64), term_word(b, 64)], 1, 16)
+            for output, (a, b) in enumerate(pairs)}
+
+
+def shared_outputs():
+    """Outputs 0, 1 and 2 on flows (0, 1), (1, 2) and (2, 0) with one delay."""
+    pairs = [(0, 1), (1, 2), (2, 0)]
+    return {output: (40, [term_word(a, 64), term_word(b, 64)], 1, 16)
+            for output, (a, b) in enumerate(pairs)}
+
+
+def full_ports(flows=range(8), burst=32):
+    return {port: (port, 1, 8 if port == 0 else burst) for port in flows}
+
+
 # CASES
 def case_workload():
     case = Case("workload", 1)
@@ -330,6 +383,21 @@ def write_case(folder, case, model):
     write_words(folder / case.name / "expect.memh", expect_records(model, case.windows))
 
 
+def compare(generated, committed, complete=False):
+    """Files that differ between two case folders."""
+    different = []
+    names = {path.name for path in generated.iterdir()}
+    if complete:
+        names |= {path.name for path in committed.iterdir() if path.is_dir()}
+    for case in sorted(names):
+        for name in ("stim.memh", "expect.memh"):
+            new = generated / case / name
+            old = committed / case / name
+            if not new.exists() or not old.exists() or not filecmp.cmp(new, old, shallow=False):
+                different.append(f"{case}/{name}")
+    return different
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare with the committed cases")
@@ -341,12 +409,7 @@ def main():
             folder = Path(folder)
             for case, model in build(args.names):
                 write_case(folder, case, model)
-            different = []
-            for case_folder in sorted(folder.iterdir()):
-                for name in ("stim.memh", "expect.memh"):
-                    committed = CASE_DIR / case_folder.name / name
-                    if not committed.exists() or not filecmp.cmp(case_folder / name, committed, shallow=False):
-                        different.append(f"{case_folder.name}/{name}")
+            different = compare(folder, CASE_DIR, complete=not args.names)
             if different:
                 print("cases differ from the generator: " + ", ".join(different))
                 return 1
