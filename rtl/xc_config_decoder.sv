@@ -184,7 +184,8 @@ module xc_config_decoder (
 
   assign write_done = execute & is_write & known & ~refused;
   assign output_write = write_done & output_space;
-  assign time_load_valid = write_done & global_space & (offset == 4'h3);
+  // Decoded from the held command alone to keep the restart path short
+  assign time_load_valid = execute & is_write & (command_address_q == 12'h003);
 
   always_comb begin
     if (malformed) begin
