@@ -101,6 +101,8 @@ def answer_window(e, first_cycle, step, m0, length, stop_m=None):
     m = m0 + max(0, -(-(e - 8 - first_cycle) // step))
     first = m0 + ((m - m0) // length) * length
     last = first + length - 1
+    if due_cycle(first) > e + 8:
+        return e, e + 8
     earliest = e
     if due_cycle(first) + 6 <= e < due_cycle(last) + 3:
         earliest = due_cycle(last) + 3
@@ -200,6 +202,7 @@ class Output:
         self.enable = 0
         self.period_code = 0
         self.burst_length = 0
+        self.burst_open = False
         self.delay = 0
         self.terms = [Term(), Term()]
         self.running = False
@@ -424,6 +427,8 @@ class Model:
         self.sram_writes = {}      # cycle -> list (bank, row, flow, ts, gen, data)
         self.decoder = dict(collecting=False, dropping=False, beats=[])
         self.answer_wait = None
+        self.answer_executed = False
+        self.dangling = False
         self.ops_at_end = []
 
     def _core_reset(self, cycle):
@@ -544,6 +549,10 @@ class Model:
         for op in self.ops_at_end:
             if op[0] == "apply":
                 op[1]()
+        if self.answer_executed:
+            # The window follows the command's own effect, such as the stop of output 0.
+            self.answer_executed = False
+            self.answer_wait = self._answer_window(c)
 
         if phase == 1:
             if restart is not None:
@@ -564,6 +573,11 @@ class Model:
         for flow in self.flows:
             flow.update(started=False, next_ts=0, high_water=0, run_length=0, mask=0)
         self.restarts.append((c + 1, self.tick))
+
+        # Output 0's open burst never gets its last sample, so a framer that waits for one
+        # holds answers until the first burst after the restart has ended.
+        if self.outputs[0].burst_open:
+            self.dangling = True
         for output in self.outputs:
             for term in output.terms:
                 if term.next_gain is not None:
@@ -575,6 +589,8 @@ class Model:
                 raise Ambiguous(f"time restart in cycle {c} next to an enable of output {output.index}")
             if output.enable:
                 self._start(output, self.tick, c + 1)
+        if self.answer_wait is not None and self.dangling:
+            self.answer_wait = (self.answer_wait[0], max(self.answer_wait[1], self._dangling_end()))
 
     def _tick_boundary(self, c):
         for output in self.outputs:
@@ -828,6 +844,9 @@ class Model:
             result = mix(gains[0], values[0], gains[1], values[1])
             sample = Sample(output.index, due, first, last or stopping, result, c, m)
             self.samples.append(sample)
+            output.burst_open = not sample.last
+            if sample.last and output.index == 0:
+                self.dangling = False
             output.framer.schedule(c, sample)
             output.next_m += 1
             if stopping:
@@ -948,8 +967,16 @@ class Model:
             flow["run_length"] = min(RUN_MAX, flow["run_length"] + advance)
 
     # CONFIGURATION
+    def _dangling_end(self):
+        output = self.outputs[0]
+        if not output.running:
+            raise Ambiguous("output 0 left a burst open at a time restart and does not play again")
+        return self.tick_cycle(output.due(output.m0 + output.length - 1)) + 14
+
     def _answer_window(self, e):
         output = self.outputs[0]
+        if self.dangling:
+            return e, self._dangling_end()
         if not output.running or not self.time_valid:
             return e, e + 8
         stop_m = None
@@ -1006,7 +1033,7 @@ class Model:
             else:
                 status, data = self._read_register(c, address)
         self.answers.append(Answer(tag, status, data, c, address, write))
-        self.answer_wait = self._answer_window(c)
+        self.answer_executed = True
         return load
 
     def _register_name(self, address):

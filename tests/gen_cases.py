@@ -114,7 +114,7 @@ class Case:
     def sample_value(self, flow, ts):
         return self.rng.getrandbits(32)
 
-    def stream(self, port, flow, first_ts, count, first_tick, rate=1, burst=32, fast=False):
+    def stream(self, port, flow, first_ts, count, first_tick, rate=1, burst=32, fast=False, value=None):
         """A flow whose sample t enters about rate x t ticks after first_tick."""
         ts = first_ts
         end = first_ts + count
@@ -128,7 +128,8 @@ class Case:
                 cycles = [start + i for i in range(size)]
             else:
                 cycles = [start + 2 * rate * i for i in range(size)]
-            self.burst(port, flow, ts, cycles)
+            data = None if value is None else [value(ts + i) for i in range(size)]
+            self.burst(port, flow, ts, cycles, data)
             ts += size
 
     # CONFIGURATION
@@ -155,7 +156,8 @@ class Case:
             return execute, execute + 8
         return xc.answer_window(execute, first_cycle, 2 * period, m0, length)
 
-    def packet(self, cycle, address, value=None, tag=None, beats=None, exact=False, dropped=False):
+    def packet(self, cycle, address, value=None, tag=None, beats=None, exact=False, dropped=False,
+               phase=None):
         """Places a read (value None) or a write and returns the cycle of its last beat.
 
         Unless the packet is meant to be dropped, its header waits until the last answer has
@@ -169,6 +171,9 @@ class Case:
         if not dropped:
             cycle = max(cycle, self.config_free)
         start = cycle if exact else self.free_port0(cycle, length)
+        # A command that changes a running output executes in the second cycle of a tick.
+        while phase is not None and (start + length - self.release) % 2 != phase:
+            start = self.free_port0(start + 1, length)
         self.port0_busy.append((start, start + length - 1))
         self.beat(start, 0, 1, 0, (xc.CONFIG_FLOW << 28) | tag)
         for index, word in enumerate(beats):
@@ -235,7 +240,9 @@ def stim_records(stim):
     return words
 
 
-def expect_records(model, windows):
+def expect_records(model, windows, end):
+    # Samples due in the last cycles of a run may still be in the egress pipeline.
+    windows = windows + [(end - 20, 0xFF)]
     records = []
     for cycle, n0 in model.restarts:
         records.append((cycle, 0, [(3 << 28) | cycle, n0 & 0xFFFFFFFF, 0]))
@@ -363,7 +370,191 @@ def case_workload():
     return case
 
 
-CASES = [case_workload]
+def case_clustered():
+    case = Case("clustered", 2)
+    case.power_up()
+
+    # Every term reads flow 0 or flow 8 with one delay, so all residues are equal and every
+    # output's bursts end together. The long delay leaves a quiet spell after a restart to
+    # tick 0, in which the late counts can be read exactly.
+    delay = 232
+    length = 16
+    outputs = {output: (delay, [term_word(0, 16 + 16 * output), term_word(8, 128 - 16 * output)], 1, length)
+               for output in range(8)}
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    case.out0 = dict(period=1, length=length, delay=delay, start=0)
+    restart_tick = delay + 8 * length - 1
+    case.stream(0, 0, 0, restart_tick - 12, 4, burst=8, fast=True)
+    case.stream(1, 8, 0, restart_tick - 12, 5, burst=32)
+
+    execute = case.cycle_of(restart_tick) + 1
+    last = case.packet(execute - 3, TIME_LOAD, 0, phase=1)
+    assert last + 1 == execute, (last, execute)
+    start = case.time_loaded(last + 1, 0)
+    cycle = case.packets(start + 2, case.read_counters())
+    assert case.tick_at(cycle) < delay - 12, case.tick_at(cycle)
+
+    # Review frame case on outputs 0 to 2, then shared reads on outputs 3 to 5
+    case.core_reset(cycle + 10, cycle + 14)
+    case.out0 = None
+    case.config_free = 0
+    frame = frame_outputs()
+    shared = {output + 3: (44, terms, period, length)
+              for output, (_, terms, period, length) in shared_outputs().items()}
+    items = []
+    for output, (delay, terms, period, length) in frame.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    for output, (delay, terms, period, length) in shared.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length, enable=False)
+    cycle = case.packets(case.release + 2, items)
+    case.epoch_after(cycle + 4)
+    case.out0 = dict(period=1, length=16, delay=frame[0][0], start=0)
+    ticks = 480
+    for port in range(3):
+        case.stream(port, port, 0, ticks, 4 + port, burst=8 if port == 0 else 32, fast=(port == 0))
+
+    cycle = case.cycle_of(160)
+    for output in range(3):
+        last = case.packet(cycle, out_reg(output, CTRL), ctrl_word(0, 1, 16), phase=1)
+        cycle = last + 1
+    case.out0 = None
+    for output in range(3, 6):
+        last = case.packet(cycle, out_reg(output, CTRL), ctrl_word(1, 1, 16))
+        cycle = last + 1
+    cycle = case.packets(case.cycle_of(320), case.read_counters(range(3, 6)))
+    assert case.tick_at(cycle) < ticks - 20, case.tick_at(cycle)
+    case.end(cycle + 40)
+    return case
+
+
+def extreme_value(rng):
+    def value(ts):
+        choices = [0x7FFF, 0x8000, 0x7530, 0x8AD0, rng.getrandbits(16)]
+        return (rng.choice(choices) << 16) | rng.choice(choices)
+    return value
+
+
+def case_ratios():
+    case = Case("ratios", 3)
+    case.power_up()
+    r1, rep2, rep4, skip2, skip4 = range(5)
+    outputs = {
+        0: (40, [term_word(1, 128, r1), term_word(3, 64, rep2)], 1, 5),
+        1: (44, [term_word(4, 200, rep4), term_word(5, 128, r1, enable=0)], 1, 3),
+        2: (48, [term_word(1, 128, skip2), term_word(3, 128, r1)], 2, 8),
+        3: (52, [term_word(1, 128, skip4), term_word(2, 255, skip4)], 4, 4),
+        4: (56, [term_word(4, 128, r1), term_word(3, 128, skip2)], 4, 2),
+        5: (60, [term_word(5, 128, rep4), term_word(4, 96, rep2)], 2, 16),
+        6: (42, [term_word(6, 255, r1), term_word(6, 255, r1)], 1, 7),
+        7: (46, [term_word(1, 128, r1), term_word(2, 128, r1)], 1, 2),
+    }
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    case.out0 = dict(period=1, length=5, delay=40, start=0)
+
+    ticks = 720
+    extreme = extreme_value(case.rng)
+    flows = {1: (1, 1, None), 2: (2, 1, extreme), 3: (3, 2, None), 4: (4, 4, None), 5: (5, 8, None),
+             6: (6, 1, extreme)}
+    for port, (flow, rate, value) in flows.items():
+        case.stream(port, flow, 0, ticks // rate, 4, rate=rate, burst=max(4, 32 // rate), value=value)
+
+    cycle = case.packets(case.cycle_of(ticks - 200), case.read_counters(range(0, 8, 2)))
+    assert case.tick_at(cycle) < ticks - 20, case.tick_at(cycle)
+    case.end(cycle + 40)
+    return case
+
+
+def case_config():
+    case = Case("config", 4)
+    case.power_up()
+
+    # Every register before time is valid, refused and unknown accesses, bad packets
+    items = [(address, None) for address in (ID, STATUS, TICK_COUNT, TIME_LOAD, READ_COUNT, CFG_DROPPED)]
+    items += [(MALFORMED + port, None) for port in range(8)]
+    items += [(out_reg(3, register), None) for register in range(9)]
+    items += [(address, None) for address in (0x006, 0x007, 0x010, 0x0FF, 0x109, 0x10F, 0x180, 0xFFF)]
+    items += [(0x006, 0x1234), (0x185, 0x1)]
+    items += [(ID, 0), (STATUS, 1), (TICK_COUNT, 0x55)]
+    items += [(out_reg(2, CTRL), 0x00040031), (out_reg(2, TERM0), term_word(1, 128, 5)),
+              (out_reg(2, TERM1), term_word(1, 128, 7))]
+    items += [(out_reg(3, CTRL), 0x0005FF1E), (out_reg(3, TERM0), 0xFF12F4F1), (out_reg(3, DELAY), 0xABCD1234)]
+    items += [(out_reg(3, register), None) for register in (CTRL, DELAY, TERM0)]
+    items += [(READ_COUNT, 0), (CFG_DROPPED, 0), (MALFORMED + 3, 0), (out_reg(5, OVERRUN), 0),
+              (out_reg(5, LATE1), 0), (out_reg(5, EXPIRED0), 0)]
+    cycle = case.packets(8, items)
+    for beats in ([0x00000001, 0x00000002], [WRITE | out_reg(1, DELAY)], [WRITE | 0x003, 5, 6],
+                  [0x0, 0x0, 0x0, 0x0]):
+        last = case.packet(cycle, 0, beats=beats)
+        cycle = max(last + 1, case.config_free)
+
+    # Outputs for the traffic phase
+    outputs = {
+        0: (40, [term_word(1, 100), term_word(2, 28)], 1, 64),
+        1: (44, [term_word(3, 128), term_word(4, 64)], 1, 8),
+        2: (48, [term_word(5, 128), term_word(6, 128)], 1, 4),
+        3: (50, [term_word(7, 128), term_word(7, 0, enable=0)], 1, 6),
+    }
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    cycle = case.packets(cycle, items)
+    case.epoch_after(cycle + 4)
+    case.out0 = dict(period=1, length=64, delay=40, start=0)
+    ticks = 900
+    for port in range(1, 8):
+        case.stream(port, port, 0, ticks, 4 + port % 3, burst=32)
+    cycle = case.packets(case.cycle_of(30), [(STATUS, None), (TICK_COUNT, None)])
+
+    # Back-to-back packets while output 0 is in the middle of a long burst: the first is
+    # answered at the end of the burst and the others are dropped.
+    burst_start = case.cycle_of(40 + 64)
+    last = case.packet(burst_start + 10, ID)
+    for address in (STATUS, TICK_COUNT):
+        last = case.packet(last + 1, address, dropped=True, exact=True)
+    last = case.packet(last + 1, out_reg(1, TERM0), term_word(3, 5), dropped=True, exact=True)
+
+    # Output 0 then plays bursts of two while answers go out
+    last = case.packet(last + 1, out_reg(0, CTRL), ctrl_word(0, 1, 64), phase=1)
+    case.out0 = None
+    cycle = case.packets(last + 1, [(out_reg(0, CTRL), ctrl_word(1, 1, 2))])
+    case.out0 = dict(period=1, length=2, delay=40, start=case.tick_at(cycle) + 1)
+    cycle = case.packets(cycle, [(CFG_DROPPED, None), (CFG_DROPPED, 0), (CFG_DROPPED, None)])
+
+    # Output 1 in service: a gain change, then refused changes
+    last = case.packet(cycle, out_reg(1, TERM0), term_word(3, 200), phase=1)
+    cycle = case.packets(last + 1, [(out_reg(1, TERM0), None), (out_reg(1, DELAY), 99),
+                                   (out_reg(1, TERM1), term_word(5, 64)), (out_reg(1, CTRL), ctrl_word(1, 1, 8)),
+                                   (out_reg(1, TERM1), term_word(4, 64, xc.REPEAT_2))])
+
+    # Stop and restart of output 2
+    last = case.packet(cycle, out_reg(2, CTRL), ctrl_word(0, 1, 4), phase=1)
+    cycle = case.packets(last + 1, [(out_reg(2, CTRL), None), (out_reg(2, DELAY), 52),
+                                   (out_reg(2, CTRL), ctrl_word(1, 1, 4))])
+
+    items = [(out_reg(output, register), None) for output in range(4)
+             for register in (LATE0, EXPIRED0, LATE1, EXPIRED1, OVERRUN)]
+    items += [(MALFORMED + port, None) for port in range(8)]
+    cycle = case.packets(cycle, items)
+
+    # Time load, then the count it gives
+    last = case.packet(cycle, TIME_LOAD, 0x00123456)
+    case.time_loaded(last + 1, 0x00123456)
+    case.out0 = dict(period=1, length=2, delay=40, start=0x00123456)
+    cycle = case.packets(last + 80, [(TIME_LOAD, None), (TICK_COUNT, None), (STATUS, None)])
+    assert case.tick_at(cycle) - 0x00123456 < 100
+    case.end(cycle + 40)
+    return case
+
+
+CASES = [case_workload, case_clustered, case_ratios, case_config]
 
 
 def build(names=None):
@@ -380,7 +571,7 @@ def build(names=None):
 
 def write_case(folder, case, model):
     write_words(folder / case.name / "stim.memh", stim_records(case.stim))
-    write_words(folder / case.name / "expect.memh", expect_records(model, case.windows))
+    write_words(folder / case.name / "expect.memh", expect_records(model, case.windows, case.stim.end))
 
 
 def compare(generated, committed, complete=False):
