@@ -435,8 +435,7 @@ class Model:
         outputs = getattr(self, "outputs", [])
         if any(o.running for o in outputs) and cycle > 0:
             mask = sum(1 << o.index for o in outputs if o.running)
-            self.windows.append((max(0, cycle - 14), mask))
-            self.windows.append((cycle + 1, 0))
+            self.windows.append((max(0, cycle - 14), cycle + 1, mask))
         for output in outputs:
             self._flush_framer(output)
         self._reset_state()

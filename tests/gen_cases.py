@@ -211,8 +211,8 @@ class Case:
     def eg_ready(self, cycle, mask):
         self.stim.eg_ready.append((cycle, mask))
 
-    def window(self, cycle, mask):
-        self.windows.append((cycle, mask))
+    def window(self, start, end, mask):
+        self.windows.append((start, end, mask))
 
     def end(self, cycle):
         self.stim.end = cycle
@@ -242,12 +242,19 @@ def stim_records(stim):
 
 def expect_records(model, windows, end):
     # Samples due in the last cycles of a run may still be in the egress pipeline.
-    windows = windows + [(end - 20, 0xFF)]
+    windows = windows + model.windows + [(end - 20, end + 1, 0xFF)]
     records = []
     for cycle, n0 in model.restarts:
         records.append((cycle, 0, [(3 << 28) | cycle, n0 & 0xFFFFFFFF, 0]))
-    for cycle, mask in sorted(windows + model.windows):
-        records.append((cycle, 1, [(4 << 28) | cycle, mask, 0]))
+    mask = 0
+    for cycle in sorted({edge for start, stop, _ in windows for edge in (start, stop)}):
+        active = 0
+        for start, stop, bits in windows:
+            if start <= cycle < stop:
+                active |= bits
+        if active != mask:
+            records.append((cycle, 1, [(4 << 28) | cycle, active, 0]))
+            mask = active
     for sample in sorted(model.delivered, key=lambda s: (s.cycle, s.output)):
         flags = (sample.first << 29) | (sample.last << 28)
         records.append((sample.cycle, 2, [(1 << 28) | sample.output, flags | (sample.due & xc.TS_MASK),
@@ -554,7 +561,467 @@ def case_config():
     return case
 
 
-CASES = [case_workload, case_clustered, case_ratios, case_config]
+def case_runs():
+    case = Case("runs", 5)
+    case.power_up()
+
+    # A short delay keeps each output close behind its flow's high water
+    delay = 20
+    outputs = {output: (delay + output % 2, [term_word(flow, 128), term_word(flow, 0, enable=0)], 1, 8)
+               for output, flow in ((1, 1), (2, 2), (3, 3), (4, 4), (5, 5), (7, 7))}
+    items = []
+    for output, (delay_ticks, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay_ticks, terms, period=period, length=length)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    lag = 4
+    end = 470
+
+    # Gap of 24 on flow 1
+    case.stream(1, 1, 0, 80, lag)
+    case.stream(1, 1, 104, end - 104, lag + 104)
+
+    # Rewind by 40 on flow 2, then forward again
+    case.stream(2, 2, 0, 96, lag)
+    case.stream(2, 2, 56, 96, lag + 96)
+    case.stream(2, 2, 192, end - 192, lag + 192)
+
+    # Flow 3 moves from port 3 to port 4 with a gap of three
+    case.stream(3, 3, 0, 112, lag)
+    case.stream(4, 3, 115, end - 115, lag + 115)
+
+    # Gaps of 1 to 15 samples on flow 4, each followed by a burst of ten
+    ts = 0
+    case.stream(5, 4, 0, 40, lag)
+    ts = 40
+    for gap in range(1, 16):
+        ts += gap
+        case.stream(5, 4, ts, 10, lag + ts)
+        ts += 10
+    case.stream(5, 4, ts + 3, end - ts - 3, lag + ts + 3)
+
+    # Malformed beats on port 6: a sample outside a burst, a header with last, and a
+    # header of flow 7 inside a burst of flow 5, which cuts it.
+    case.stream(6, 5, 0, 100, lag)
+    stray = case.cycle_of(lag + 100)
+    case.beat(stray, 6, 0, 0, 0x12345678)
+    case.beat(stray + 2, 6, 1, 1, (5 << 28) | 100)
+    case.stream(6, 5, 100, 40, lag + 102)
+    cut = [case.cycle_of(lag + 2 + ts) for ts in range(140, 148)]
+    case.beat(cut[0] - 1, 6, 1, 0, (5 << 28) | 140)
+    for cycle in cut:
+        case.beat(cycle, 6, 0, 0, case.rng.getrandbits(32))
+    case.stream(6, 7, 148, 32, lag + 2 + 148, burst=32)
+    case.stream(6, 5, 200, end - 200, lag + 2 + 200)
+
+    reads = [(out_reg(output, register), None) for output in (1, 2, 3, 4, 5)
+             for register in (LATE0, EXPIRED0)]
+    reads += [(MALFORMED + 6, None)]
+    cycle = case.packets(case.cycle_of(360), reads)
+    assert case.tick_at(cycle) < end - 10, case.tick_at(cycle)
+
+    # Epoch restart: the flows follow the new station time, flow 1 from timestamp 10
+    case.epoch_after(case.cycle_of(end + 6))
+    for port, flow in ((1, 1), (2, 2), (4, 3), (5, 4), (6, 5)):
+        first = 10 if flow == 1 else 0
+        case.stream(port, flow, first, 200 - first, lag + first)
+    cycle = case.packets(case.cycle_of(120), reads[:-1])
+    assert case.tick_at(cycle) < 190, case.tick_at(cycle)
+    case.end(cycle + 40)
+    return case
+
+
+def case_wrap():
+    case = Case("wrap", 6)
+    case.power_up()
+    r1, rep2, rep4, skip2 = xc.RATIO_1, xc.REPEAT_2, xc.REPEAT_4, xc.SKIP_2
+    outputs = {
+        0: (40, [term_word(1, 128, r1), term_word(2, 128, rep2)], 1, 8),
+        1: (44, [term_word(3, 128, rep4), term_word(1, 64, r1)], 1, 4),
+        2: (48, [term_word(1, 128, skip2), term_word(3, 128, rep2)], 2, 4),
+    }
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    items += case.configure_output(5, 16, [term_word(3, 128, rep4), term_word(0, 0, enable=0)], 1, 4,
+                                   enable=False)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    case.out0 = dict(period=1, length=8, delay=40, start=0)
+
+    def flows(first_tick, last_tick, lead=4):
+        # Sample t of a flow with q ticks per sample enters at tick q x t + lead
+        for port, flow, rate in ((1, 1, 1), (2, 2, 2), (3, 3, 4)):
+            first = -(-(first_tick - lead) // rate)
+            count = (last_tick - lead) // rate - first
+            case.stream(port, flow, first, count, first * rate + lead, rate=rate, burst=max(4, 32 // rate))
+
+    # Time near the end of the timestamp range, then across it
+    first_load = (1 << 28) - 300
+    last = case.packet(case.cycle_of(20), TIME_LOAD, first_load)
+    start = case.time_loaded(last + 1, first_load)
+    case.out0["start"] = first_load
+    flows(first_load + 2, (1 << 28) + 560)
+    cycle = case.packets(case.cycle_of((1 << 28) + 420), [(TICK_COUNT, None)] + case.read_counters(range(3)))
+
+    # An output started at tick 2^28 + 4000 with a repeat-4 term on timestamp 2^26 + 1000
+    second_load = (1 << 28) + 3940
+    last = case.packet(max(cycle, case.cycle_of((1 << 28) + 572)), TIME_LOAD, second_load)
+    case.time_loaded(last + 1, second_load)
+    case.out0["start"] = second_load
+    flows(second_load + 2, (1 << 28) + 4300, lead=-4)
+    enable_tick = (1 << 28) + 3999
+    execute = case.cycle_of(enable_tick) + 1
+    last = case.packet(execute - 3, out_reg(5, CTRL), ctrl_word(1, 1, 4), exact=True)
+    assert last + 1 == execute
+    cycle = case.packets(case.cycle_of((1 << 28) + 4130), [(TICK_COUNT, None)] + case.read_counters([5]))
+    assert case.tick_at(cycle) < (1 << 28) + 4290, case.tick_at(cycle) - (1 << 28)
+    case.end(cycle + 40)
+    return case
+
+
+def case_stall():
+    case = Case("stall", 7)
+    case.power_up()
+    outputs = {
+        1: (40, [term_word(1, 128, xc.SKIP_4), term_word(2, 64, xc.SKIP_4)], 4, 8),
+        2: (44, [term_word(2, 128, xc.SKIP_4), term_word(0, 0, enable=0)], 4, 4),
+        3: (48, [term_word(3, 128, xc.SKIP_4), term_word(1, 32, xc.SKIP_4)], 4, 16),
+        4: (52, [term_word(4, 128), term_word(0, 0, enable=0)], 4, 2),
+        5: (56, [term_word(1, 128), term_word(0, 0, enable=0)], 1, 8),
+    }
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    ticks = 900
+    for port, rate in ((1, 1), (2, 1), (3, 1), (4, 4)):
+        case.stream(port, port, 0, ticks // rate, 4, rate=rate, burst=32 // rate)
+
+    # Stalls start and end in the first cycle of a due tick, away from the framer's writes.
+    # Each window covers the samples that may be cut and ends at the first clean burst.
+    ready = 0xFF
+    changes = []
+    stalls = [(1, 43, 69), (2, 20, 23), (2, 40, 50), (3, 21, 27), (3, 60, 100), (4, 13, 18), (1, 90, 93)]
+    for output, first, last in stalls:
+        delay, _, period, length = outputs[output]
+        start = case.cycle_of(delay + first * period)
+        stop = case.cycle_of(delay + last * period)
+        changes.append((start, output, 0))
+        changes.append((stop, output, 1))
+        clean = last + (-last) % length
+        if clean - last < 2:
+            clean += length
+        case.window(start - 8, case.cycle_of(delay + clean * period), 1 << output)
+    for cycle, output, level in sorted(changes):
+        ready = (ready | (1 << output)) if level else (ready & ~(1 << output))
+        case.eg_ready(cycle, ready)
+
+    cycle = case.packets(case.cycle_of(500), [(out_reg(output, OVERRUN), None) for output in range(1, 6)] +
+                         case.read_counters(range(1, 6)))
+    assert case.tick_at(cycle) < ticks - 20, case.tick_at(cycle)
+    case.end(cycle + 40)
+    return case
+
+
+def level_edges(k):
+    """Core edges that first sample the epoch level of reference edge k high and low."""
+    return (xc.first_core_edge_after(xc.ref_edge_time(k)),
+            xc.first_core_edge_after(xc.ref_edge_time(k + 2)))
+
+
+def ref_edge_after(cycle):
+    time = xc.core_edge_time(cycle)
+    return -(-(time - xc.REF_FIRST_EDGE) // xc.REF_PERIOD)
+
+
+def traffic_setup(case, outputs, ports, ticks, start=8):
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    cycle = case.packets(start, items)
+    case.epoch_after(cycle + 4)
+    if 0 in outputs:
+        delay, _, period, length = outputs[0]
+        case.out0 = dict(period=period, length=length, delay=delay, start=0)
+    for port, flow in ports.items():
+        case.stream(port, flow, 0, ticks, 4 + port % 3, burst=8 if port == 0 else 32, fast=(port == 0))
+    return cycle
+
+
+def case_core_reset():
+    case = Case("core_reset", 8)
+    case.power_up()
+    outputs = {0: (40, [term_word(1, 128), term_word(2, 64)], 1, 4),
+               1: (44, [term_word(3, 128), term_word(4, 128)], 1, 8),
+               2: (48, [term_word(2, 128), term_word(0, 0, enable=0)], 2, 4)}
+    traffic_setup(case, outputs, {1: 1, 2: 2, 3: 3, 4: 4}, 130)
+
+    # A core reset in mid-traffic while the next epoch level is high: that epoch is lost
+    k = ref_edge_after(case.cycle_of(120))
+    rise, fall = level_edges(k)
+    case.stim.epochs.append(k)
+    case.core_reset(rise - 3, rise + 4)
+    case.out0 = None
+    case.config_free = case.release
+    cycle = case.packets(case.release, [(STATUS, None), (TICK_COUNT, None)])
+    for port in (5, 6):
+        case.beat(case.release, port, 1, 0, (port << 28) | 7)
+        case.beat(case.release + 1, port, 0, 1, 0xA5A5A5A5)
+
+    # Outputs again, then a new epoch
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    items += [(MALFORMED + port, None) for port in range(1, 5)]
+    cycle = case.packets(cycle, items)
+    case.epoch_after(cycle + 4)
+    case.out0 = dict(period=1, length=4, delay=40, start=0)
+    for port in range(1, 5):
+        case.stream(port, port, 0, 200, 4 + port % 3)
+    cycle = case.packets(case.cycle_of(100), [(STATUS, None)])
+
+    # A core reset in mid-traffic, then a time load whose header is taken in the first
+    # cycle after the reset; the tick count read later shows when it ran.
+    case.core_reset(case.cycle_of(150), case.cycle_of(150) + 3)
+    case.out0 = None
+    case.config_free = case.release
+    last = case.packet(case.release, TIME_LOAD, 0x1000, exact=True)
+    case.time_loaded(last + 1, 0x1000)
+    cycle = case.packets(last + 20, [(TICK_COUNT, None), (STATUS, None)])
+
+    # Core resets released in every cycle around a stretched epoch level. The epoch is
+    # taken only when the first cycle out of reset comes before the level rises.
+    k = ref_edge_after(cycle + 20)
+    for offset in range(-3, 17):
+        rise, fall = level_edges(k)
+        case.stim.epochs.append(k)
+        release = rise + offset
+        case.core_reset(rise - 12, release - 2)
+        case.config_free = 0
+        cycle = case.packets(fall + 8, [(STATUS, None)])
+        k = ref_edge_after(cycle + 24)
+    case.end(cycle + 40)
+    return case
+
+
+def ref_edge_after_time(time):
+    return -(-(time - xc.REF_FIRST_EDGE) // xc.REF_PERIOD)
+
+
+def case_ref_reset():
+    case = Case("ref_reset", 9)
+    case.power_up()
+    outputs = {0: (40, [term_word(1, 128), term_word(2, 64)], 1, 4),
+               1: (44, [term_word(3, 128), term_word(4, 128)], 1, 8),
+               3: (48, [term_word(2, 128), term_word(1, 64, xc.REPEAT_2)], 2, 4)}
+    ports = {1: 1, 2: 2, 3: 3, 4: 4}
+    traffic_setup(case, outputs, ports, 0)
+
+    def streams(last_tick):
+        for port, flow in ports.items():
+            case.stream(port, flow, 0, last_tick - 6, 4 + port % 3)
+
+    # A reference reset alone: time runs on, and an epoch right after it restarts time
+    streams(110)
+    assert_cycle = case.cycle_of(90)
+    release_cycle = assert_cycle + 40
+    case.ref_reset(assert_cycle, release_cycle)
+    case.packets(assert_cycle + 4, [(TICK_COUNT, None)])
+    first_edge = ref_edge_after_time(xc.core_edge_time(release_cycle - 1) + 1)
+    start = case.epoch(first_edge + 2)
+    case.out0["start"] = 0
+    streams(110)
+    cycle = case.packets(case.cycle_of(60), [(TICK_COUNT, None)])
+
+    # A reference reset while the level of a seen epoch is high: the epoch stands
+    k = ref_edge_after(case.cycle_of(116))
+    rise, fall = level_edges(k)
+    case.epoch(k)
+    case.ref_reset(rise + 4, rise + 30)
+    streams(160)
+    cycle = case.packets(case.cycle_of(60), [(TICK_COUNT, None)])
+
+    # An epoch while the reference reset is asserted is lost
+    k = ref_edge_after(case.cycle_of(100))
+    case.stim.epochs.append(k)
+    edge = xc.first_core_edge_after(xc.ref_edge_time(k - 2))
+    case.ref_reset(edge, edge + 40)
+    cycle = case.packets(case.cycle_of(140), [(TICK_COUNT, None), (STATUS, None)])
+    case.end(cycle + 40)
+    return case
+
+
+def case_epoch():
+    case = Case("epoch", 10)
+    case.power_up()
+    outputs = {0: (40, [term_word(1, 128), term_word(2, 64)], 1, 2),
+               1: (44, [term_word(2, 128), term_word(3, 128, xc.REPEAT_2)], 1, 4),
+               2: (48, [term_word(3, 96), term_word(0, 0, enable=0)], 2, 4),
+               3: (52, [term_word(4, 128), term_word(0, 0, enable=0)], 1, 16)}
+    traffic_setup(case, outputs, {}, 0)
+    case.stream(1, 1, 0, 160, 4)
+    case.stream(2, 2, 0, 160, 5)
+    case.stream(3, 3, 0, 80, 6, rate=2, burst=16)
+    case.stream(4, 4, 0, 120, 4)
+
+    # A term started between epochs
+    items = case.configure_output(5, 42, [term_word(1, 128), term_word(4, 128)], 1, 6)
+    cycle = case.packets(case.cycle_of(60), items)
+
+    # The epoch lands while bursts are in flight; the flows then follow the new station
+    # time from their next header, and flow 4 has stopped for good.
+    start = case.epoch_after(case.cycle_of(150))
+    case.out0["start"] = 0
+    old_end = case.port_cycles
+    first = max(max(cycles) for cycles in old_end[1:4])
+    first_tick = case.tick_at(first) + 3
+    case.stream(1, 1, first_tick - 4, 340, first_tick)
+    case.stream(2, 2, first_tick - 4, 340, first_tick + 1)
+    case.stream(3, 3, (first_tick - 4) // 2, 170, first_tick + 2, rate=2, burst=16)
+    reads = [(out_reg(output, register), None) for output in (0, 1, 2)
+             for register in (LATE0, EXPIRED0, LATE1, EXPIRED1)]
+    reads += [(out_reg(5, LATE0), None), (out_reg(5, EXPIRED0), None)]
+    cycle = case.packets(case.cycle_of(140), reads)
+    assert case.tick_at(cycle) < 330, case.tick_at(cycle)
+    case.end(cycle + 40)
+    return case
+
+
+def case_late():
+    case = Case("late", 11)
+    case.power_up()
+
+    # With a delay of 20 a sample must be written about ten ticks after its timestamp,
+    # so bursts sent 11 to 13 ticks late lose the samples that wait longest for their bank.
+    delay = 20
+    outputs = {output: (delay, [term_word(output, 128), term_word(0, 0, enable=0)], 1, 8)
+               for output in range(1, 7)}
+    items = []
+    for output, (delay_ticks, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay_ticks, terms, period=period, length=length)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    end = 420
+    for port, lag in ((1, 11), (2, 12), (3, 13)):
+        case.stream(port, port, 0, 64, 4)
+        case.stream(port, port, 64, 32, 64 + lag)
+        start = case.cycle_of(96 + lag) + 1
+        case.burst(port, port, 96, [start + i for i in range(32)])
+        case.stream(port, port, 128, end - 128, 132)
+
+    # A forward jump of 30 on flow 4 expires the samples it skips and the ones not yet read
+    case.stream(4, 4, 0, 80, 4)
+    case.stream(4, 4, 110, end - 110, 114)
+
+    # Flow 5 runs normally; flow 6 starts late at timestamp 56
+    case.stream(5, 5, 0, end, 4)
+    case.stream(6, 6, 56, end - 56, 60)
+
+    reads = [(out_reg(output, register), None) for output in range(1, 7) for register in (LATE0, EXPIRED0)]
+    cycle = case.packets(case.cycle_of(220), reads)
+    assert case.tick_at(cycle) < end - 10, case.tick_at(cycle)
+    case.end(cycle + 40)
+    return case
+
+
+def ratio_for(period, rate):
+    """Ratio code that makes a term at this period consume a flow of this rate, if any."""
+    table = {1: xc.RATIO_1, 2: xc.REPEAT_2, 4: xc.REPEAT_4, 0.5: xc.SKIP_2, 0.25: xc.SKIP_4}
+    return table.get(rate / period)
+
+
+def random_case(seed):
+    case = Case("random", seed)
+    rng = case.rng
+    case.power_up()
+
+    # Flows on ports 1 to 7, each with its own rate, a few with a gap
+    flow_ids = rng.sample(range(15), 7)
+    flows = {port: (flow_ids[port - 1], rng.choice((1, 1, 2, 4))) for port in range(1, 8)}
+
+    # Outputs whose terms fit their flows' rates
+    outputs = {}
+    for output in range(8):
+        if rng.random() < 0.2:
+            continue
+        period = rng.choice((1, 2, 4))
+        terms = []
+        for _ in range(2):
+            choices = [(port, ratio_for(period, rate)) for port, (flow, rate) in flows.items()
+                       if ratio_for(period, rate) is not None]
+            if not choices or rng.random() < 0.15:
+                terms.append(term_word(0, 0, enable=0))
+                continue
+            port, ratio = rng.choice(choices)
+            terms.append(term_word(flows[port][0], rng.randrange(256), ratio))
+        outputs[output] = (rng.randrange(30, 80), terms, period, rng.randrange(2, 12))
+    if 0 not in outputs:
+        outputs[0] = (40, [term_word(flows[1][0], 128, ratio_for(1, flows[1][1])), term_word(0, 0, enable=0)],
+                      1, 4)
+    items = []
+    for output, (delay, terms, period, length) in outputs.items():
+        items += case.configure_output(output, delay, terms, period=period, length=length)
+    rng.shuffle(items)
+    items.sort(key=lambda item: (item[0] & 0xF) == CTRL)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    delay, _, period, length = outputs[0]
+    case.out0 = dict(period=period, length=length, delay=delay, start=0)
+
+    end = 700
+    gaps = {}
+    for port, (flow, rate) in flows.items():
+        count = end // rate
+        if rng.random() < 0.4:
+            cut = rng.randrange(count // 4, count // 2)
+            gap = rng.randrange(1, 20)
+            gaps[port] = (cut, gap)
+            case.stream(port, flow, 0, cut, 4, rate=rate, burst=max(4, 32 // rate))
+            case.stream(port, flow, cut + gap, count - cut - gap, 4 + rate * (cut + gap), rate=rate,
+                        burst=max(4, 32 // rate))
+        else:
+            case.stream(port, flow, 0, count, 4, rate=rate, burst=max(4, 32 // rate))
+
+    # Gain changes on running outputs and a stray beat on port 0 between packets
+    cycle = case.cycle_of(150)
+    for output in rng.sample(sorted(outputs), 3):
+        _, terms, _, _ = outputs[output]
+        index = rng.randrange(2)
+        word = (terms[index] & 0xFF00FFFF) | (rng.randrange(256) << 16)
+        last = case.packet(cycle, out_reg(output, TERM0 + index), word, phase=1)
+        cycle = last + 1
+    cycle = max(cycle, case.config_free) + 2
+    case.beat(cycle, 0, 0, 1, 0xDEADBEEF)
+    case.config_free = cycle + 4
+
+    reads = [(MALFORMED, None), (CFG_DROPPED, None)]
+    reads += [(out_reg(output, register), None) for output in sorted(outputs)
+              for register in (LATE0, EXPIRED0, LATE1, EXPIRED1)]
+    cycle = case.packets(case.cycle_of(420), reads)
+    if case.tick_at(cycle) > end - 20:
+        raise xc.Ambiguous("random case too long")
+    case.end(cycle + 40)
+    return case
+
+
+def case_random():
+    """The first seed from 12 on whose case the specification fully decides."""
+    seed = 12
+    while True:
+        try:
+            case = random_case(seed)
+            model = xc.Model(DEPTH).run(case.stim)
+            if not model.stale_reads and not model.overflows:
+                return case
+        except xc.Ambiguous:
+            pass
+        seed += 1
+
+
+CASES = [case_workload, case_clustered, case_ratios, case_config, case_runs, case_wrap, case_stall,
+         case_core_reset, case_ref_reset, case_epoch, case_late, case_random]
 
 
 def build(names=None):
