@@ -78,6 +78,7 @@ module dargaville_xc_tb;
     logic        first;
     logic        last;
     logic        in_window;
+    logic        after_restart;                // a time restart comes between it and the output's sample before
     logic [31:0] value;
     logic [31:0] due_cycle;
   } expected_sample_t;
@@ -104,6 +105,7 @@ module dargaville_xc_tb;
   stall_window_t    stall_windows [$];
   int unsigned      end_cycle;
   string            test_name;
+  bit               trace;
 
   // RUN STATE
   int unsigned cycle;
@@ -261,6 +263,7 @@ module dargaville_xc_tb;
     bit          restart_seen;
     bit          ended;
     int          output_number;
+    bit          restart_since [PORTS];
     expected_sample_t sample;
     expected_answer_t answer;
     stall_window_t window;
@@ -290,6 +293,8 @@ module dargaville_xc_tb;
       ended = expect_words[i][31:28] == 4'hF;
     end
 
+    foreach (restart_since[o])
+      restart_since[o] = 0;
     restart_seen = 0;
     restart_cycle = 0;
     restart_tick = 0;
@@ -323,6 +328,8 @@ module dargaville_xc_tb;
             return;
           end
           sample.due_cycle = restart_cycle + 2 * int'(ticks_after);
+          sample.after_restart = restart_since[output_number];
+          restart_since[output_number] = 0;
           sample.in_window = 0;
           foreach (stall_windows[k])
             if (stall_windows[k].cycle <= sample.due_cycle)
@@ -339,6 +346,8 @@ module dargaville_xc_tb;
           restart_cycle = word_cycle(w0);
           restart_tick = w1;
           restart_seen = 1;
+          foreach (restart_since[o])
+            restart_since[o] = 1;
         end
         4'h4: ;
         4'hF: ended = 1;
@@ -429,6 +438,8 @@ module dargaville_xc_tb;
     int            offered;
 
     beat = ingress_beats[p].pop_front();
+    if (trace)
+      $display("cycle %0d: ingress port %0d takes %h%s%s", cycle, p, beat.data, beat.first ? " first" : "", beat.last ? " last" : "");
     offered = int'(beat.cycle) > accept_cycle[p] + 1 ? int'(beat.cycle) : accept_cycle[p] + 1;
     accept_cycle[p] = int'(cycle);
     beats_accepted[p]++;
@@ -579,12 +590,19 @@ module dargaville_xc_tb;
     first = eg_first[o];
     last = eg_last[o];
     data = eg_data[32 * o +: 32];
+    if (trace)
+      $display("cycle %0d: egress port %0d takes %h%s%s", cycle, o, data, first ? " first" : "", last ? " last" : "");
     if ($isunknown({first, last, data})) begin
       fail($sformatf("egress port %0d: beat taken with unknown bits (first %b last %b data %h)", o, first, last, data));
       return;
     end
 
     if (first) begin
+      // A time restart may leave a sample burst without its last beat, where the model's records show it
+      if (open_kind[o] == 1 && expected_next[o] < expected_samples[o].size() && expected_samples[o][expected_next[o]].after_restart) begin
+        $display("note: cycle %0d: egress port %0d: a burst left open by a time restart ends at header %h", cycle, o, data);
+        open_kind[o] = 0;
+      end
       if (open_kind[o] != 0)
         fail($sformatf("egress port %0d: header %h inside an open burst", o, data));
       if (last)
@@ -797,6 +815,7 @@ module dargaville_xc_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
+    trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < 0.99 * CORE_PERIOD_NS || period_ns > 1.01 * CORE_PERIOD_NS))
       fail($sformatf("+period_ns=%f is not the case files' clk_core period of %f ns", period_ns, CORE_PERIOD_NS));
 
