@@ -380,6 +380,7 @@ class Model:
         self.framer_writes = [[] for _ in range(NUM_OUTPUTS)]
         self.notes = []
         self.frame_violations = []
+        self.open_at_restart = []
 
         self._reset_state()
         self.ring = {}
@@ -572,6 +573,7 @@ class Model:
         for flow in self.flows:
             flow.update(started=False, next_ts=0, high_water=0, run_length=0, mask=0)
         self.restarts.append((c + 1, self.tick))
+        self.open_at_restart += [(c, output.index) for output in self.outputs if output.burst_open]
 
         # Output 0's open burst never gets its last sample, so a framer that waits for one
         # holds answers until the first burst after the restart has ended.

@@ -83,6 +83,24 @@ class Case:
         self.restart_tick = 0
         return self.restart_start
 
+    def epoch_restart_tick(self, k):
+        """Last tick of the present time line before an epoch at reference edge k."""
+        seen = xc.first_core_edge_after(xc.ref_edge_time(k)) + 2
+        restart = seen if (seen - self.release) % 2 == 1 else seen + 1
+        return self.tick_at(restart)
+
+    def aligned_epoch(self, cycle, modulus, residue):
+        """An epoch after the cycle whose restart follows a tick of the given residue.
+
+        Every output then ends its burst at the restart, because the specification leaves
+        open what becomes of a burst that a restart cuts.
+        """
+        time = xc.core_edge_time(cycle)
+        k = max(1, -(-(time - xc.REF_FIRST_EDGE) // xc.REF_PERIOD))
+        while self.epoch_restart_tick(k) % modulus != residue:
+            k += 1
+        return self.epoch(k)
+
     def time_loaded(self, execute_cycle, value):
         restart = execute_cycle if (execute_cycle - self.release) % 2 == 1 else execute_cycle + 1
         self.restart_start = restart + 1
@@ -289,6 +307,8 @@ def check_model(case, model):
         problems.append(f"sample arrived after its due cycle {model.late_arrivals[:3]}")
     if model.frame_violations:
         problems.append(f"frame violations {model.frame_violations[:3]}")
+    if model.open_at_restart:
+        problems.append(f"time restart inside a burst {model.open_at_restart[:3]}")
     if problems:
         raise SystemExit(f"{case.name}: " + "; ".join(problems))
 
@@ -551,11 +571,15 @@ def case_config():
     items += [(MALFORMED + port, None) for port in range(8)]
     cycle = case.packets(cycle, items)
 
-    # Time load, then the count it gives
-    last = case.packet(cycle, TIME_LOAD, 0x00123456)
+    # Outputs stopped, then a time load and the count it gives
+    for output, (_, _, period, length) in sorted(outputs.items(), reverse=True):
+        length = 2 if output == 0 else length
+        last = case.packet(cycle, out_reg(output, CTRL), ctrl_word(0, period, length), phase=1)
+        cycle = last + 1
+    case.out0 = None
+    last = case.packet(cycle + 8, TIME_LOAD, 0x00123456)
     case.time_loaded(last + 1, 0x00123456)
-    case.out0 = dict(period=1, length=2, delay=40, start=0x00123456)
-    cycle = case.packets(last + 80, [(TIME_LOAD, None), (TICK_COUNT, None), (STATUS, None)])
+    cycle = case.packets(last + 1, [(TIME_LOAD, None), (TICK_COUNT, None), (STATUS, None)])
     assert case.tick_at(cycle) - 0x00123456 < 100
     case.end(cycle + 40)
     return case
@@ -567,7 +591,7 @@ def case_runs():
 
     # A short delay keeps each output close behind its flow's high water
     delay = 20
-    outputs = {output: (delay + output % 2, [term_word(flow, 128), term_word(flow, 0, enable=0)], 1, 8)
+    outputs = {output: (delay, [term_word(flow, 128), term_word(flow, 0, enable=0)], 1, 8)
                for output, flow in ((1, 1), (2, 2), (3, 3), (4, 4), (5, 5), (7, 7))}
     items = []
     for output, (delay_ticks, terms, period, length) in outputs.items():
@@ -621,7 +645,7 @@ def case_runs():
     assert case.tick_at(cycle) < end - 10, case.tick_at(cycle)
 
     # Epoch restart: the flows follow the new station time, flow 1 from timestamp 10
-    case.epoch_after(case.cycle_of(end + 6))
+    case.aligned_epoch(case.cycle_of(end + 6), 8, (delay + 7) % 8)
     for port, flow in ((1, 1), (2, 2), (4, 3), (5, 4), (6, 5)):
         first = 10 if flow == 1 else 0
         case.stream(port, flow, first, 200 - first, lag + first)
@@ -636,8 +660,8 @@ def case_wrap():
     case.power_up()
     r1, rep2, rep4, skip2 = xc.RATIO_1, xc.REPEAT_2, xc.REPEAT_4, xc.SKIP_2
     outputs = {
-        0: (40, [term_word(1, 128, r1), term_word(2, 128, rep2)], 1, 8),
-        1: (44, [term_word(3, 128, rep4), term_word(1, 64, r1)], 1, 4),
+        0: (41, [term_word(1, 128, r1), term_word(2, 128, rep2)], 1, 8),
+        1: (45, [term_word(3, 128, rep4), term_word(1, 64, r1)], 1, 4),
         2: (48, [term_word(1, 128, skip2), term_word(3, 128, rep2)], 2, 4),
     }
     items = []
@@ -647,7 +671,7 @@ def case_wrap():
                                    enable=False)
     cycle = case.packets(8, items)
     case.epoch_after(cycle + 4)
-    case.out0 = dict(period=1, length=8, delay=40, start=0)
+    case.out0 = dict(period=1, length=8, delay=41, start=0)
 
     def flows(first_tick, last_tick, lead=4):
         # Sample t of a flow with q ticks per sample enters at tick q x t + lead
@@ -665,8 +689,11 @@ def case_wrap():
     cycle = case.packets(case.cycle_of((1 << 28) + 420), [(TICK_COUNT, None)] + case.read_counters(range(3)))
 
     # An output started at tick 2^28 + 4000 with a repeat-4 term on timestamp 2^26 + 1000
+    # The load lands on the last tick of a burst of every output
     second_load = (1 << 28) + 3940
-    last = case.packet(max(cycle, case.cycle_of((1 << 28) + 572)), TIME_LOAD, second_load)
+    tick = max(case.tick_at(max(cycle, case.config_free)) + 2, (1 << 28) + 572)
+    tick += (first_load + 15 - tick) % 8
+    last = case.packet(case.cycle_of(tick) - 2, TIME_LOAD, second_load, exact=True)
     case.time_loaded(last + 1, second_load)
     case.out0["start"] = second_load
     flows(second_load + 2, (1 << 28) + 4300, lead=-4)
@@ -814,7 +841,7 @@ def case_ref_reset():
     case = Case("ref_reset", 9)
     case.power_up()
     outputs = {0: (40, [term_word(1, 128), term_word(2, 64)], 1, 4),
-               1: (44, [term_word(3, 128), term_word(4, 128)], 1, 8),
+               1: (48, [term_word(3, 128), term_word(4, 128)], 1, 8),
                3: (48, [term_word(2, 128), term_word(1, 64, xc.REPEAT_2)], 2, 4)}
     ports = {1: 1, 2: 2, 3: 3, 4: 4}
     traffic_setup(case, outputs, ports, 0)
@@ -825,11 +852,16 @@ def case_ref_reset():
 
     # A reference reset alone: time runs on, and an epoch right after it restarts time
     streams(110)
+    # Every burst ends at a tick of residue 7 modulo 8, where the restarts are placed
     assert_cycle = case.cycle_of(90)
     release_cycle = assert_cycle + 40
+    while True:
+        first_edge = ref_edge_after_time(xc.core_edge_time(release_cycle - 1) + 1)
+        if case.epoch_restart_tick(first_edge + 2) % 8 == 7:
+            break
+        release_cycle += 1
     case.ref_reset(assert_cycle, release_cycle)
     case.packets(assert_cycle + 4, [(TICK_COUNT, None)])
-    first_edge = ref_edge_after_time(xc.core_edge_time(release_cycle - 1) + 1)
     start = case.epoch(first_edge + 2)
     case.out0["start"] = 0
     streams(110)
@@ -837,6 +869,8 @@ def case_ref_reset():
 
     # A reference reset while the level of a seen epoch is high: the epoch stands
     k = ref_edge_after(case.cycle_of(116))
+    while case.epoch_restart_tick(k) % 8 != 7:
+        k += 1
     rise, fall = level_edges(k)
     case.epoch(k)
     case.ref_reset(rise + 4, rise + 30)
@@ -858,21 +892,25 @@ def case_epoch():
     case.power_up()
     outputs = {0: (40, [term_word(1, 128), term_word(2, 64)], 1, 2),
                1: (44, [term_word(2, 128), term_word(3, 128, xc.REPEAT_2)], 1, 4),
-               2: (48, [term_word(3, 96), term_word(0, 0, enable=0)], 2, 4),
-               3: (52, [term_word(4, 128), term_word(0, 0, enable=0)], 1, 16)}
+               2: (48, [term_word(3, 96), term_word(0, 0, enable=0)], 2, 2),
+               3: (52, [term_word(4, 128), term_word(0, 0, enable=0)], 1, 4)}
     traffic_setup(case, outputs, {}, 0)
     case.stream(1, 1, 0, 160, 4)
     case.stream(2, 2, 0, 160, 5)
     case.stream(3, 3, 0, 80, 6, rate=2, burst=16)
     case.stream(4, 4, 0, 120, 4)
 
-    # A term started between epochs
-    items = case.configure_output(5, 42, [term_word(1, 128), term_word(4, 128)], 1, 6)
-    cycle = case.packets(case.cycle_of(60), items)
+    # A term started between epochs. Its enable lands in a tick of residue 3 modulo 4,
+    # so that all bursts end at those ticks.
+    items = case.configure_output(5, 42, [term_word(1, 128), term_word(4, 128)], 1, 4)
+    cycle = case.packets(case.cycle_of(60), items[:-1])
+    tick = case.tick_at(cycle) + 2
+    tick += (3 - tick) % 4
+    case.packet(case.cycle_of(tick) - 2, items[-1][0], items[-1][1], exact=True)
 
-    # The epoch lands while bursts are in flight; the flows then follow the new station
-    # time from their next header, and flow 4 has stopped for good.
-    start = case.epoch_after(case.cycle_of(150))
+    # The epoch lands while flows are in mid-burst; they then follow the new station time
+    # from their next header, and flow 4 has stopped for good.
+    start = case.aligned_epoch(case.cycle_of(150), 4, 3)
     case.out0["start"] = 0
     old_end = case.port_cycles
     first = max(max(cycles) for cycles in old_end[1:4])

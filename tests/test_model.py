@@ -1,3 +1,4 @@
+import bisect
 import sys
 from pathlib import Path
 
@@ -217,6 +218,92 @@ def test_every_frame_keeps_one_read_per_bank_and_output_in_a_cycle():
     assert frame_problems([clash]) != []
     same_output = xc.Frame(7, 0, [xc.Grant(3, 1, 1, 0, 1, 10, 20), xc.Grant(4, 1, 1, 1, 2, 10, 20)], [], 2)
     assert frame_problems([same_output]) != []
+
+
+# EVERY CASE
+def case_playout_problems(model, samples):
+    """Each played sample mixes the data written in its own epoch, or zero for a counted drop.
+
+    The data comes from the accepted beats and the term settings from the answered writes,
+    so only the drop list is taken from the model.
+    """
+    restarts = [cycle for cycle, _ in model.restarts]
+
+    def epoch(cycle):
+        return bisect.bisect_right(restarts, cycle)
+
+    data = {}
+    state = {}
+    for cycle, port, beat in model.accepts:
+        if beat.first:
+            state[port] = [beat.data >> 28, beat.data & xc.TS_MASK]
+            continue
+        if port not in state:
+            continue
+        flow, ts = state[port]
+        if not (port == 0 and flow == xc.CONFIG_FLOW):
+            data.setdefault((flow, ts, epoch(cycle)), []).append((cycle, beat.data))
+        state[port][1] = (ts + 1) & xc.TS_MASK
+    dropped = {(number, ts, epoch(frame.cycle)) for frame in model.frames for number, ts, _, _ in frame.drops}
+    writes = [(a.cycle, a.address, a.data) for a in model.answers
+              if a.write and a.status == 0 and 0x100 <= a.address < 0x180 and a.address & 0xF in (2, 3)]
+
+    problems = []
+    for sample in samples:
+        terms = [0, 0]
+        for cycle, address, word in writes:
+            if cycle < sample.cycle and (address - 0x100) >> 4 == sample.output:
+                terms[(address & 0xF) - 2] = word
+        values = []
+        gains = []
+        for i, word in enumerate(terms):
+            gains.append((word >> 16) & 255 if word & 1 else 0)
+            if not word & 1:
+                values.append(0)
+                continue
+            ts = xc.term_timestamp((word >> 8) & 7, sample.m)
+            key = ((word >> 4) & 15, ts, epoch(sample.cycle))
+            if (2 * sample.output + i, ts, epoch(sample.cycle)) in dropped:
+                values.append(0)
+                continue
+            # Take the last write well before the sample fell due, since a rewind writes a
+            # timestamp again after its first copy was read.
+            earlier = [value for cycle, value in data.get(key, []) if cycle < sample.cycle - 10]
+            values.append(earlier[-1] if earlier else None)
+        if None in values or xc.mix(gains[0], values[0], gains[1], values[1]) != sample.value:
+            problems.append(f"{sample}")
+    return problems
+
+
+@pytest.fixture(scope="module")
+def built_cases():
+    return gen_cases.build()
+
+
+def test_every_case_plays_the_written_data(built_cases):
+    assert len(built_cases) == 12
+    for case, model in built_cases:
+        assert model.stale_reads == [] and model.conflicts == [] and model.overflows == [], case.name
+        assert model.late_arrivals == [] and frame_problems(model.frames) == [], case.name
+        assert case_playout_problems(model, model.samples) == [], case.name
+
+    case, model = built_cases[0]
+    broken = list(model.samples)
+    broken[500] = xc.Sample(**{**broken[500].__dict__, "value": broken[500].value ^ 0x10000})
+    assert case_playout_problems(model, broken) != []
+
+
+def test_workload_case_is_the_same_at_every_depth(built_cases):
+    case, model = built_cases[0]
+    assert case.name == "workload"
+    for depth in (4, 16):
+        other = run(case, depth)
+        assert [(s.output, s.due, s.value) for s in other.delivered] == \
+            [(s.output, s.due, s.value) for s in model.delivered]
+        assert [(a.tag, a.status, a.data) for a in other.answers] == \
+            [(a.tag, a.status, a.data) for a in model.answers]
+    window = [a for a in model.answers if a.tag in (0xB0B0, 0xB0B1)]
+    assert window[1].data == 8 * (window[1].cycle - window[0].cycle - 1)
 
 
 # MIXER
