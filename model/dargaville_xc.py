@@ -381,6 +381,7 @@ class Model:
         self.notes = []
         self.frame_violations = []
         self.open_at_restart = []
+        self.pending_peak = [0] * NUM_PORTS
 
         self._reset_state()
         self.ring = {}
@@ -508,6 +509,7 @@ class Model:
 
         ready = 0
         for port in range(NUM_PORTS):
+            self.pending_peak[port] = max(self.pending_peak[port], len(self.pending[port]))
             if len(self.pending[port]) < PENDING_MAX:
                 ready |= 1 << port
         self.ig_ready.append(ready)

@@ -585,6 +585,19 @@ def case_config():
     return case
 
 
+def burst_boundary(case, cycle):
+    """Flow 8 ends at timestamp 10 and flow 10 starts at 0 on port 0, both in bank 2.
+
+    The first sample goes in a cycle whose write slot is 3, where the boundary fills the
+    port's pending store to five writes without holding a beat back.
+    """
+    base = cycle + (3 - (cycle - case.release)) % 8
+    first = [base + 2 * i for i in range(11)]
+    case.burst(0, 8, 0, first)
+    case.burst(0, 10, 0, [first[-1] + 2 + 2 * i for i in range(16)])
+    return first[-1] + 34
+
+
 def case_runs():
     case = Case("runs", 5)
     case.power_up()
@@ -637,6 +650,9 @@ def case_runs():
         case.beat(cycle, 6, 0, 0, case.rng.getrandbits(32))
     case.stream(6, 7, 148, 32, lag + 2 + 148, burst=32)
     case.stream(6, 5, 200, end - 200, lag + 2 + 200)
+
+    # Pending writes at a burst boundary on port 0
+    burst_boundary(case, case.cycle_of(200))
 
     reads = [(out_reg(output, register), None) for output in (1, 2, 3, 4, 5)
              for register in (LATE0, EXPIRED0)]

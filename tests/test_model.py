@@ -220,6 +220,25 @@ def test_every_frame_keeps_one_read_per_bank_and_output_in_a_cycle():
     assert frame_problems([same_output]) != []
 
 
+# PENDING WRITES
+def waiting_beats(model):
+    return [(cycle, beat.port) for cycle, _, beat in model.accepts if cycle != beat.cycle]
+
+
+def test_five_pending_writes_hold_a_burst_boundary(monkeypatch):
+    case = gen_cases.Case("boundary", 6)
+    case.power_up()
+    case.epoch_after(20)
+    end = gen_cases.burst_boundary(case, case.cycle_of(10))
+    case.end(end + 20)
+    model = run(case)
+    assert model.pending_peak[0] == 5
+    assert waiting_beats(model) == []
+
+    monkeypatch.setattr(xc, "PENDING_MAX", 4)
+    assert waiting_beats(run(case)) != []
+
+
 # EVERY CASE
 def case_playout_problems(model, samples):
     """Each played sample mixes the data written in its own epoch, or zero for a counted drop.
