@@ -1,13 +1,11 @@
 from collections import deque
 from dataclasses import dataclass, field
-from typing import Optional
 
 # CONSTANTS
 NUM_PORTS = 8
 NUM_BANKS = 8
 NUM_FLOWS = 16
 NUM_OUTPUTS = 8
-NUM_TERMS = 16
 TS_MASK = (1 << 28) - 1
 CONFIG_FLOW = 15
 START_LEAD = 16
@@ -192,9 +190,6 @@ class Term:
         self.phase = 0
         self.buffer = deque()
 
-    def word(self):
-        return self.enable | (self.flow << 4) | (self.ratio << 8) | (self.gain << 16)
-
 
 class Output:
     def __init__(self, index):
@@ -212,7 +207,7 @@ class Output:
         self.m0 = 0
         self.next_m = 0
         self.read_gen = 0
-        self.framer = Framer(index)
+        self.framer = Framer()
 
     @property
     def period(self):
@@ -232,20 +227,16 @@ class Output:
 class Framer:
     """Egress framer at its nominal timing, used to predict cuts and overruns."""
 
-    def __init__(self, index):
-        self.index = index
+    def __init__(self):
         self.fifo = deque()
         self.register = None
         self.state = "idle"
         self.writes = deque()
-        self.write_cycles = []
 
     def schedule(self, cycle, sample):
         if sample.first:
             self.writes.append((cycle + HEADER_WRITE, "header", sample))
-            self.write_cycles.append(cycle + HEADER_WRITE)
         self.writes.append((cycle + SAMPLE_WRITE, "sample", sample))
-        self.write_cycles.append(cycle + SAMPLE_WRITE)
 
     def step(self, cycle, ready, delivered, overrun):
         if self.register is not None and ready:

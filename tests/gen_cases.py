@@ -21,9 +21,6 @@ MALFORMED = 0x008
 CTRL, DELAY, TERM0, TERM1, LATE0, EXPIRED0, LATE1, EXPIRED1, OVERRUN = range(9)
 WRITE = 1 << 31
 
-# Spacing of packets whose answers must have left before the next header
-PACKET_GAP = 12
-
 
 def out_reg(output, register):
     return 0x100 + 16 * output + register

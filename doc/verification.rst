@@ -1,0 +1,186 @@
+Verification
+============
+
+The top-level testbench plays cases that a reference model writes. The model is a cycle-level Python model of Dargaville-XC written from the specification and the interface specification alone, and ``tests/gen_cases.py`` builds each case's stimulus, runs the model on it and writes the stimulus and the expected results into ``tests/cases/NAME/``. The testbench drives the stimulus into the RTL and checks every egress sample, answer and burst boundary against the expected records.
+
+Reference model
+---------------
+
+``model/dargaville_xc.py`` uses the standard library only. It steps ``clk_core`` cycle by cycle and follows the unit split of the specification, so that each unit's state can be compared with the RTL when a run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What the model predicts
+   * - Resets and time base
+     - Both reset synchronisers, the epoch stretcher on the bench's ``clk_ref`` edges, the two-flop synchroniser with its reset value of 1, pending epochs and time loads, the tick count and every time restart (the cycle in which tick N0 starts).
+   * - Ingress
+     - Acceptance and ``ig_ready`` per port and cycle, burst parsing, malformed beats, the five-entry pending store and the write rotation.
+   * - Flow table
+     - Header and end events a cycle after acceptance, the highest port winning, completions counted from three cycles after the write is sent, the written mask, high water and run length.
+   * - Ring
+     - Every SRAM write and read with its flow, timestamp and generation, so that a read of another run or lap is seen as stale.
+   * - Scheduler
+     - The fetch state of the 16 terms, requests, two grants per bank, drops with their late or expired count, and the colouring of each frame (bank, cycle of the frame, output, term, flow, timestamp).
+   * - Playout
+     - Read-ahead buffer entries from their arrival cycle, tags, repeat use, the output sequencer's starts and stops, burst boundaries and the mixer.
+   * - Configuration
+     - Packet parsing, execution in the cycle after the last beat, every register, refusals, answers and dropped packets.
+   * - Egress
+     - Due ticks and values only. The framer is kept at its nominal timing to predict cut bursts and overruns while ``eg_ready`` is low.
+
+The model refuses a stimulus whose outcome the specification leaves open, with the reason, rather than guessing (see the last section). It also records its own hazards: stale reads, a read and a write on one row, a buffer half over ``READ_AHEAD_DEPTH / 2`` entries, an entry arriving after its due cycle and a frame that uses a bank or an output twice in a cycle. The generator fails when any of these occurs in a case.
+
+Case files
+----------
+
+Both files of a case are lists of 32-bit words, three to a record, in the format the testbench reads. Stimulus records are sorted by cycle. An epoch record is placed at the core cycle in which reference edge k - 1 falls, since the testbench raises ``ref_epoch`` just after that edge. Every expected file ends with a window over the last 20 cycles, because samples due then may still be in the egress pipeline when the run stops.
+
+The cases are generated and checked with:
+
+.. code-block:: text
+
+   python3 tests/gen_cases.py            # writes tests/cases
+   python3 tests/gen_cases.py --check    # fails if the committed files differ
+   python3 -m pytest tests/test_model.py
+
+Model checks
+------------
+
+``tests/test_model.py`` holds 14 checks that run in about 10 seconds. Each check is also given a bad input and must fail on it, as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Check
+     - Result
+     - Bad input that fails it
+   * - Sustained workload
+     - All 16 slots of every frame busy in the window, no drop, at depths 4, 8 and 16.
+     - the clustered load
+   * - Clustered load
+     - Counted late samples only, no stale data, every due tick played. Reads per tick are 4 at depth 4 and 8 at depth 8.
+     - one played sample altered
+   * - Clustered load at depth 16
+     - Full frames and no drop, because the window of 12 ticks spreads the terms' leads over all eight banks.
+     -
+   * - Frame case of the first review (R2)
+     - Six reads a tick, both cycles of the three banks used.
+     - a greedy slot filler
+   * - Shared reads (S1)
+     - Colouring never fails, six reads a tick, no late sample.
+     - one of the flows left out
+   * - Frame rules
+     - One read per bank and per output in each cycle, two per bank in a tick, over four loads.
+     - hand-made clashing frames
+   * - Pending writes (R10)
+     - A burst boundary on port 0 fills the store to five and no beat waits.
+     - a store of four
+   * - Every case
+     - Each played sample is the mix of the data accepted in its own epoch, or zero where a drop was counted.
+     - one played sample altered
+   * - Workload at every depth
+     - Samples and answers are the same at depths 4, 8 and 16, and the window's READ_COUNT is 8 per cycle.
+     -
+   * - Mixer
+     - Saturation both ways, -0.5 rounds to 0, 0.5 rounds to 1.
+     - truncating and wrapping mixers
+   * - Case check
+     - ``--check`` compares every file of every case.
+     - a changed word
+
+We also mutated the model by hand (rounding constant, colouring, three grants per bank, no new run on a differing header, repeat phase ignored) and saw the checks fail on each.
+
+Cases
+-----
+
+Every case configures its outputs with packets and then sends an epoch. Timestamps follow the station time, except where a case tests lateness. All cases together are about 22,700 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 56 24
+
+   * - Case
+     - Cycles
+     - What it exercises
+     - Review cases
+   * - workload
+     - 3,291
+     - Eight full-rate flows, each read by two outputs at period 1 with ratio-1 terms and residues covering each bank twice. The window opens with a clear of READ_COUNT (tag 0xB0B0) and closes with its read (tag 0xB0B1), followed by the 32 LATE and EXPIRED counters (tags 0xC000 + 4o + k).
+     - R1, R10, R12
+   * - clustered
+     - 2,710
+     - All 16 residues equal at delay 232, then a time load to tick 0 and the late counts read in the quiet spell before the first fetch. After a core reset, the frame case of the first review on outputs 0 to 2, then the shared-read case on outputs 3 to 5.
+     - R1, R2, S1
+   * - ratios
+     - 1,809
+     - Every ratio and period, flows of 1, 2, 4 and 8 ticks per sample, one flow split to four outputs, two-flow mixes, saturation both ways, a disabled term, burst lengths 2 to 16.
+     -
+   * - config
+     - 2,136
+     - Every register before the epoch, unknown addresses, refused writes (read-only, period code 3, ratio codes 5 and 7, running output), unused bits, malformed packets of each length, four back-to-back packets while output 0 is inside a burst of 64 (three dropped and counted), answers between bursts of two, a gain change, a stop and restart, a time load.
+     - R7, S5
+   * - runs
+     - 1,666
+     - A gap of 24, a rewind of 40 and its return, a flow moving from port 3 to port 4, gaps of 1 to 15 samples, each malformed beat, the burst boundary of R10 on port 0, and an epoch after which one flow starts late.
+     - R4, R10, S2
+   * - wrap
+     - 2,707
+     - A time load to 2^28 - 300 with flows crossing the timestamp wrap and repeat-2 and repeat-4 terms crossing 2^28 samples, then a load to 2^28 + 3940 and output 5 started at tick 2^28 + 4000 with a repeat-4 term at timestamp 2^26 + 1000.
+     - R5, R6, S4
+   * - stall
+     - 1,577
+     - ``eg_ready`` low on ports 1 to 4 mid-burst and at burst boundaries, short stalls that fit in the framer and long ones that cut bursts and drop whole bursts, then OVERRUN read.
+     -
+   * - core_reset
+     - 2,223
+     - A core reset in mid-traffic while a new epoch level is high (lost, time not valid after), beats offered in the first cycle after each reset, a time load whose header is taken in that cycle, and resets released in 20 cycles around a stretched level.
+     - R3, R9, S6
+   * - ref_reset
+     - 1,011
+     - A reference reset alone in mid-traffic (time runs on), an epoch at the first reference edge that counts after it, a reference reset during a level already seen (the epoch stands), and an epoch during a reference reset (lost).
+     - R3
+   * - epoch
+     - 1,103
+     - An epoch while flows are in mid-burst, flows following the new station time from their next header, a flow that stops before the epoch and is never played again, an output enabled between the epochs.
+     - R4, R8, S3
+   * - late
+     - 920
+     - Bursts written 11 to 13 ticks late against a delay of 20, a forward jump, a flow that starts late, and the exact late and expired counts.
+     - R11
+   * - random
+     - 1,601
+     - A seeded mix of periods, ratios, gains, burst lengths, flow rates and gaps, with gain changes and a stray beat on port 0.
+     -
+
+The 12 cases passed on the RTL as integrated with the testbench, and the workload also passed with the top rebuilt at depths 4 and 16. Each of those three workload runs printed ``bank_read_busy_pct 100``, ``egress_underruns 0`` and ``due_latency_max_cycles 8``.
+
+Readings where the specification is open
+----------------------------------------
+
+The model takes these readings. Where a reading could differ in the RTL, the cases are built so that the outcome does not depend on it, and the model refuses any stimulus that would.
+
+- No rule says how an open burst ends at a time restart. The model leaves it without ``last``, and every case places its restarts at the end of every running output's burst. When output 0's burst is left open, answers are assumed to wait until the first burst after the restart has ended.
+- The specification lets the terms of an enabled output request, while the sequencer only stops at the output's last sample. The model stops a stopped output's fetches after the tick of the write, also works out the other reading, and refuses a case in which another output's grants or drops differ. A counter whose value depends on the reading cannot be read until it is cleared.
+- A header inside a burst sends no end event for the cut burst. Cases give the cut flow a gap before its next header, so either reading starts a new run.
+- "At or below high water" is read as (high_water - t) mod 2^28 < 2^27.
+- Drops in the selection tick that ends with a time restart are counted.
+- A counter read returns the count at the start of its execution cycle, a clearing write wins over an increment in the same cycle, and READ_COUNT counts a read in the cycle its grant reaches the bank. Cases keep counter reads at least six cycles from any increment, except READ_COUNT inside the sustained window, where every cycle counts eight.
+- Each answer's departure is bracketed from output 0's bursts, and a packet header inside that bracket is refused. A packet is dropped only while output 0 is surely inside a burst.
+- During a stall the four FIFO entries and the output register hold five beats, and headers and samples are written in cycles 2D + 3 and 2D + 4. Changes of ``eg_ready`` stay at least three cycles from a write, which is why only period-4 outputs are stalled.
+- Gain changes and stops of a running output execute in the second cycle of a tick.
+- A header with ``last`` inside a burst, a header inside a configuration packet, a burst length of 0 or 1 (whose read-back value is not given), an enable written in the tick of a time restart and a restart while an output is stopping are not decided, and no case uses them.
+
+What is not covered
+-------------------
+
+- Egress cycle timing beyond the due tick. The testbench measures latency itself.
+- Stalls on period-1 and period-2 outputs and on port 0, and answers delayed by a stall.
+- Two ports carrying one flow at the same time.
+- The tick count passing 2^32, and epochs closer than four reference cycles.
+- A time load and an epoch taking effect at the same edge.
+- Scan, ``test_mode`` and clock-gate test enables, which the model does not describe.
+- The random case has no epoch or reset.
