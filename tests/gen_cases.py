@@ -238,6 +238,8 @@ class Case:
 def stim_records(stim):
     records = []
     for index, beat in enumerate(stim.beats):
+        if beat.cycle > stim.end:
+            continue
         word = beat.port | (beat.first << 4) | (beat.last << 5)
         records.append((beat.cycle, 1, index, [(1 << 28) | beat.cycle, word, beat.data]))
     for index, (cycle, mask) in enumerate(stim.eg_ready):
