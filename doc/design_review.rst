@@ -18,7 +18,7 @@ First review
    * - R1
      - serious
      - Outputs with clustered bank phases need leads of 3 to 10 ticks, which depths 4 and 8 cannot hold.
-     - The sustained workload is defined as phase-balanced, with the residues (f - delay) mod 8 covering each bank twice. Clustered cases exceed a bank's capacity and give counted late samples.
+     - The sustained workload is defined as phase-balanced, with the residues (f - delay) mod 8 covering each bank twice. Clustered cases exceed a bank's capacity and give counted late samples at depths 4 and 8.
      - model check at depths 4, 8 and 16; ``+test=workload`` at the chosen depth and rebuilt at 4 and 16; ``+test=clustered``
    * - R2
      - serious

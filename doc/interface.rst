@@ -123,7 +123,7 @@ While an output's enable bit is set:
 - a write to DELAY is refused;
 - a write to TERM0 or TERM1 whose fields other than the gain equal the current ones changes the gain from the next tick on; any other such write is refused and changes nothing;
 - a write to CTRL with the enable bit set is refused;
-- a write to CTRL with the enable bit clear stops the output. The first sample that falls due after the tick of the write ends the current burst and carries ``last``; if a new burst would have started with it, no burst is started. The output then plays nothing until it is enabled again, and its terms fetch nothing.
+- a write to CTRL with the enable bit clear stops the output. The first sample that falls due after the tick of the write ends the current burst and carries ``last``; if a new burst would have started with it, no burst is started. The output then plays nothing until it is enabled again. Its terms fetch nothing from the selection tick after the tick of the write, so samples that fall due later are neither read nor counted.
 
 A write that sets the enable bit starts the output in the next tick, as the specification describes, with a new burst.
 

@@ -74,7 +74,7 @@ A header of flow 15 on port 0 starts a configuration packet, and its beats go to
 
 Each port has a pending store of five writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than five writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. A beat accepted in cycle a can be sent from cycle a + 1.
 
-Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
+Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so the next header of its flow starts a new run. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
 
 Flow table
 ----------
@@ -112,7 +112,7 @@ The scheduler runs once a tick and keeps a fetch state for each of the 16 terms 
 
 In the selection tick S the fetch window is W = 4 + READ_AHEAD_DEPTH / 2 ticks. A term of an enabled output requests bank (t + f) mod 8 when D - S lies in 5 to W and the flow table, as it stands in the first cycle of tick S, allows the read. Each bank grants at most two requests, taking the smallest (D - S) first and breaking ties by the smallest (term - S) mod 16. A term therefore reads at most once a tick and an output at most twice.
 
-A candidate with D - S = 5 that is not granted is dropped. It is counted as expired if the flow is started and t lies at or below ``high_water`` but outside the run, and as late otherwise (not yet written, not started, or no free bank slot). The fetch state moves on in either case. Reads are never shared between terms. Two terms that want the same sample read it separately, which keeps every set of grants colourable into two cycles.
+A candidate with D - S = 5 that is not granted is dropped. It is counted as expired if the flow is started and (``high_water`` - t) mod 2^28 lies in ``run_length`` to 2^27 - 1, that is at or below high water but outside the run. It is counted as late otherwise (not yet written, not started, or no free bank slot). The fetch state moves on in either case. Drops in a selection tick that ends with a time restart are still counted. Reads are never shared between terms. Two terms that want the same sample read it separately, which keeps every set of grants colourable into two cycles.
 
 The granted reads of tick S form the frame of tick S + 2. Each read is given the first or second cycle of the frame so that no bank and no output is used twice in one cycle. Each output reads its term i in cycle x_o xor i. Outputs that share a bank form groups, the lowest-numbered output of each group has x_o = 0, and the others follow. A bipartite graph of degree two or less can always be coloured so. The grant for each bank is registered and reaches the bank one cycle later.
 
@@ -144,12 +144,12 @@ Every output plays its samples on its own port in bursts of L samples, counted f
 
 Without stalls, answers or headers, the beat of a sample due at tick D is presented in cycle 2D + 6, counting the first cycle of tick D as cycle 2D. A header ahead of it adds one cycle and an answer ahead of it two, so the latency from due to egress is at most 9 cycles, against the bound of 12. The bound holds for every sample while ``eg_ready`` has been high since its due tick, because a late or expired sample is replaced by a counted zero at its due time.
 
-Each framer has a four-entry FIFO ahead of its output register. While ``eg_ready`` is low, the FIFO fills and the burst is cut short, as the interface specification describes. An answer is sent only when the FIFO of port 0 is empty and output 0 is between bursts, so each answer delays output 0 by at most two cycles, and the delay drains before the next answer.
+Each framer has a four-entry FIFO ahead of its output register. The header of a burst whose first sample is due at tick D enters the FIFO in cycle 2D + 3 and the sample in cycle 2D + 4. While ``eg_ready`` is low, the FIFO and the output register hold five beats, and the burst is cut short as the interface specification describes. A time restart abandons a burst that is open at egress: no beat of it carries ``last``, and the next beat of the port is a header. A receiver takes a header inside a burst as the end of the cut burst, as the ingress ports do. An answer is sent only when the FIFO of port 0 is empty and output 0 is between bursts, so each answer delays output 0 by at most two cycles, and the delay drains before the next answer.
 
 Configuration
 -------------
 
-Configuration packets arrive on flow 15 of ingress port 0 and are answered on egress port 0. The decoder takes one packet at a time. A command executes in the cycle after the packet's last beat is accepted, and its answer of two beats waits for the egress framer of port 0. A packet that arrives while an answer waits is dropped and counted. The formats and the register map are in the interface specification.
+Configuration packets arrive on flow 15 of ingress port 0 and are answered on egress port 0. The decoder takes one packet at a time. A command executes in the cycle after the packet's last beat is accepted, and its answer of two beats waits for the egress framer of port 0. A packet that arrives while an answer waits is dropped and counted. A read returns the register's value at the start of the execution cycle, and a clearing write wins over an increment in the same cycle. READ_COUNT counts a read in the cycle in which its grant reaches the bank. The formats and the register map are in the interface specification.
 
 Clocks, resets and modes
 ------------------------
@@ -171,7 +171,7 @@ Sustained workload
 
 Eight full-rate flows enter one on each ingress port, and each flow is read by two outputs. Every output runs at period 1 with two ratio-1 terms, and the residues (f - delay) mod 8 of the 16 terms cover each bank exactly twice. At tick S a ratio-1 term with fetch state D = S + W reads bank (S + W + f - delay) mod 8, so each bank gets exactly two requests every tick. All 16 slots of every frame are busy, no sample is late, and this holds at every depth from 4 to 16.
 
-When all 16 residues are equal, each tick asks 16 reads of one bank, which gives two. The other terms drop their samples and count them as late, and the outputs keep playing on time.
+When all 16 residues are equal, each tick asks 16 reads of one bank, which gives two. At depths 4 and 8 the other terms drop their samples and count them as late, and the outputs keep playing on time. At depth 16 the window of 12 ticks lets the terms settle at eight different leads, one pair of terms for each bank, and nothing is late. The reference model shows both.
 
 Sizes
 -----
