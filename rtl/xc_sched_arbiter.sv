@@ -13,7 +13,7 @@ module xc_sched_arbiter
 
   // Outputs whose grants share a bank, by pair v * (v - 1) / 2 + u for u < v
   output logic [NUM_PAIRS-1:0]                 link_same,    // x_u = x_v
-  output logic [NUM_PAIRS-1:0]                 link_flip     // x_u /= x_v
+  output logic [NUM_PAIRS-1:0]                 link_flip     // x_u != x_v
 );
 
   // Two or more bits set, by a tree of (any, many) pairs

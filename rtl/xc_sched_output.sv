@@ -144,7 +144,7 @@ module xc_sched_output
       if (start_valid) begin
         ts_q <= start_ts[i];
         repeat_phase_q <= start_phase[i];
-      end else if (active_q && advance) begin
+      end else if (advance) begin
         ts_q <= ts_q + TS_BITS'(ts_step);
         repeat_phase_q <= 2'd0;
       end
