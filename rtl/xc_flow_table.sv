@@ -1,0 +1,201 @@
+// Flow table that keeps the run state of every flow from header events, end events and write completions.
+module xc_flow_table
+  import xc_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // TIME BASE
+  input  logic                                 time_restart,
+  input  logic                                 write_gen,
+
+  // EVENTS FROM THE ALIGNERS
+  input  logic [NUM_PORTS-1:0]                 evt_valid,
+  input  logic [NUM_PORTS-1:0]                 evt_header,
+  input  logic [NUM_PORTS-1:0][3:0]            evt_flow,
+  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]    evt_ts,
+
+  // COMPLETIONS FROM THE RING BANKS
+  input  logic [NUM_BANKS-1:0]                 comp_valid,
+  input  logic [NUM_BANKS-1:0][3:0]            comp_flow,
+  input  logic [NUM_BANKS-1:0][TS_BITS-1:0]    comp_ts,
+  input  logic [NUM_BANKS-1:0]                 comp_gen,
+
+  // STATE FOR THE SCHEDULER
+  output logic [NUM_FLOWS-1:0]                 flow_started,
+  output logic [NUM_FLOWS-1:0][TS_BITS-1:0]    flow_high_water,
+  output logic [NUM_FLOWS-1:0][7:0]            flow_run_length
+);
+
+  localparam int HI_BITS = TS_BITS - 4;
+  localparam int MASK_BITS = 16;
+
+  logic [NUM_FLOWS-1:0]                        started_q;
+  logic [NUM_FLOWS-1:0][TS_BITS-1:0]           next_ts_q;
+  logic [NUM_FLOWS-1:0][TS_BITS-1:0]           high_water_q;
+  logic [NUM_FLOWS-1:0][7:0]                   run_length_q;
+  logic [NUM_FLOWS-1:0][MASK_BITS-1:0]         mask_q;       // bit i: high water + 1 + i is written
+
+  logic [NUM_PORTS-1:0]                        event_win;
+  logic [NUM_PORTS-1:0][NUM_FLOWS-1:0]         event_flow_hot;
+  logic [NUM_BANKS-1:0][NUM_FLOWS-1:0]         comp_flow_hot;
+  logic [NUM_BANKS-1:0]                        comp_accept;
+  logic [NUM_BANKS-1:0][MASK_BITS-1:0]         comp_bit;
+
+  // EVENT ARBITRATION
+  // An event stands unless a higher port sends one for the same flow.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      event_win[p] = evt_valid[p];
+      for (int q = p + 1; q < NUM_PORTS; q++) begin
+        if (evt_valid[q] && evt_flow[q] == evt_flow[p]) begin
+          event_win[p] = 1'b0;
+        end
+      end
+      event_flow_hot[p] = event_win[p] ? NUM_FLOWS'(1) << evt_flow[p] : '0;
+    end
+  end
+
+  // COMPLETION WINDOW
+  // A completion counts when high water + 1 <= t <= high water + 16. The
+  // upper 24 bits of t then equal those of high water, or exceed them by one
+  // when the low four bits have wrapped, so two equality tests replace a
+  // 28-bit subtraction.
+  always_comb begin
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      logic [TS_BITS-1:0] high_water;
+      logic [HI_BITS-1:0] ts_hi;
+      logic [HI_BITS-1:0] ts_hi_less_one;
+      logic [3:0]         ts_lo;
+      logic [3:0]         offset;
+      logic               in_window;
+
+      comp_flow_hot[k] = NUM_FLOWS'(1) << comp_flow[k];
+      high_water = '0;
+      for (int f = 0; f < NUM_FLOWS; f++) begin
+        high_water = high_water | (high_water_q[f] & {TS_BITS{comp_flow_hot[k][f]}});
+      end
+      ts_hi = comp_ts[k][TS_BITS-1:4];
+      ts_hi_less_one = ts_hi - 1'b1;
+      ts_lo = comp_ts[k][3:0];
+
+      if (ts_lo > high_water[3:0]) begin
+        in_window = ts_hi == high_water[TS_BITS-1:4];
+      end else begin
+        in_window = ts_hi_less_one == high_water[TS_BITS-1:4];
+      end
+
+      offset = ts_lo - high_water[3:0] - 1'b1;
+      comp_accept[k] = comp_valid[k] & (comp_gen[k] == write_gen) & in_window;
+      comp_bit[k] = MASK_BITS'(1) << offset;
+    end
+  end
+
+  // PER FLOW
+  for (genvar f = 0; f < NUM_FLOWS; f++) begin : g_flow
+    logic [NUM_PORTS-1:0]  event_select;
+    logic                  event_any;
+    logic                  event_header;
+    logic [TS_BITS-1:0]    event_ts;
+    logic                  new_run;
+    logic [MASK_BITS-1:0]  written;
+    logic                  all_written;
+    logic [MASK_BITS:0]    run;          // run[i]: bits 0 to i-1 are all written
+    logic [4:0]            advance;
+    logic [MASK_BITS-1:0]  mask_next;
+    logic [4:0]            low_sum;
+    logic [HI_BITS-1:0]    high_plus_one;
+    logic [TS_BITS-1:0]    high_water_next;
+    logic [8:0]            run_sum;
+    logic [7:0]            run_length_next;
+
+    // Event of this flow
+    always_comb begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        event_select[p] = event_flow_hot[p][f];
+      end
+      event_any = |event_select;
+      event_header = |(event_select & evt_header);
+      event_ts = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        event_ts = event_ts | (evt_ts[p] & {TS_BITS{event_select[p]}});
+      end
+      new_run = event_any & event_header & (~started_q[f] | (event_ts != next_ts_q[f]));
+    end
+
+    // Completions, then the advance over contiguous written bits
+    always_comb begin
+      written = mask_q[f];
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        if (comp_accept[k] && comp_flow_hot[k][f]) begin
+          written = written | comp_bit[k];
+        end
+      end
+
+      all_written = 1'b1;
+      run[0] = 1'b1;
+      for (int i = 0; i < MASK_BITS; i++) begin
+        all_written = all_written & written[i];
+        run[i+1] = all_written;
+      end
+
+      advance = '0;
+      for (int a = 0; a < MASK_BITS; a++) begin
+        if (run[a] && !run[a+1]) begin
+          advance = advance | 5'(a);
+        end
+      end
+      if (run[MASK_BITS]) begin
+        advance = advance | 5'(MASK_BITS);
+      end
+
+      mask_next = written >> advance;
+
+      // High water and run length by the same advance
+      low_sum = {1'b0, high_water_q[f][3:0]} + advance;
+      high_plus_one = high_water_q[f][TS_BITS-1:4] + 1'b1;
+      high_water_next[3:0] = low_sum[3:0];
+      high_water_next[TS_BITS-1:4] = low_sum[4] ? high_plus_one : high_water_q[f][TS_BITS-1:4];
+
+      run_sum = {1'b0, run_length_q[f]} + {4'b0, advance};
+      run_length_next = (run_sum > 9'(RUN_MAX)) ? 8'(RUN_MAX) : run_sum[7:0];
+    end
+
+    // Only started is reset. The other run registers are loaded by the
+    // header that starts a run, and nothing reads them before that.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        started_q[f] <= 1'b0;
+      end else begin
+        if (time_restart) begin
+          started_q[f] <= 1'b0;
+        end else if (new_run) begin
+          started_q[f] <= 1'b1;
+        end
+        assert (!started_q[f] || run_length_q[f] <= 8'(RUN_MAX))
+          else $error("flow %0d: run length %0d past its limit", f, run_length_q[f]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (new_run) begin
+        next_ts_q[f] <= event_ts;
+        high_water_q[f] <= event_ts - 1'b1;
+        run_length_q[f] <= '0;
+        mask_q[f] <= '0;
+      end else begin
+        if (event_any && !event_header) begin
+          next_ts_q[f] <= event_ts;
+        end
+        high_water_q[f] <= high_water_next;
+        run_length_q[f] <= run_length_next;
+        mask_q[f] <= mask_next;
+      end
+    end
+  end
+
+  assign flow_started = started_q;
+  assign flow_high_water = high_water_q;
+  assign flow_run_length = run_length_q;
+
+endmodule
