@@ -1,0 +1,602 @@
+`timescale 1ns/1ps
+module xc_write_path_tb;
+  import xc_pkg::*;
+
+  localparam int CYCLES_PER_PHASE = 6000;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic [2:0] slot;
+  logic write_gen;
+  logic time_restart;
+
+  logic [NUM_PORTS-1:0]              ig_valid;
+  logic [NUM_PORTS-1:0]              ig_ready;
+  logic [NUM_PORTS-1:0]              ig_first;
+  logic [NUM_PORTS-1:0]              ig_last;
+  logic [NUM_PORTS-1:0][31:0]        ig_data;
+
+  logic [NUM_PORTS-1:0]              evt_valid;
+  logic [NUM_PORTS-1:0]              evt_header;
+  logic [NUM_PORTS-1:0][3:0]         evt_flow;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0] evt_ts;
+  logic [NUM_PORTS-1:0]              port_wr_valid;
+  logic [NUM_PORTS-1:0][3:0]         port_wr_flow;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0] port_wr_ts;
+  logic [NUM_PORTS-1:0][31:0]        port_wr_data;
+  logic [NUM_PORTS-1:0]              port_wr_gen;
+  logic [NUM_PORTS-1:0]              cfg_valid;
+  logic [NUM_PORTS-1:0]              cfg_first;
+  logic [NUM_PORTS-1:0]              cfg_last;
+  logic [NUM_PORTS-1:0][31:0]        cfg_data;
+  logic [NUM_PORTS-1:0]              malformed_pulse;
+
+  logic [NUM_BANKS-1:0]              bank_wr_valid;
+  logic [NUM_BANKS-1:0][3:0]         bank_wr_flow;
+  logic [NUM_BANKS-1:0][TS_BITS-1:0] bank_wr_ts;
+  logic [NUM_BANKS-1:0][31:0]        bank_wr_data;
+  logic [NUM_BANKS-1:0]              bank_wr_gen;
+  logic [NUM_BANKS-1:0]              gnt_valid;
+  logic [NUM_BANKS-1:0][8:0]         gnt_row;
+  logic [NUM_BANKS-1:0][31:0]        capture_q;
+  logic [NUM_BANKS-1:0]              comp_valid;
+  logic [NUM_BANKS-1:0][3:0]         comp_flow;
+  logic [NUM_BANKS-1:0][TS_BITS-1:0] comp_ts;
+  logic [NUM_BANKS-1:0]              comp_gen;
+
+  logic [NUM_FLOWS-1:0]              flow_started;
+  logic [NUM_FLOWS-1:0][TS_BITS-1:0] flow_high_water;
+  logic [NUM_FLOWS-1:0][7:0]         flow_run_length;
+
+  // DESIGN
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    xc_ingress_aligner #(.PORT(p)) u_aligner (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .ig_valid        (ig_valid[p]),
+      .ig_ready        (ig_ready[p]),
+      .ig_first        (ig_first[p]),
+      .ig_last         (ig_last[p]),
+      .ig_data         (ig_data[p]),
+      .slot            (slot),
+      .write_gen       (write_gen),
+      .evt_valid       (evt_valid[p]),
+      .evt_header      (evt_header[p]),
+      .evt_flow        (evt_flow[p]),
+      .evt_ts          (evt_ts[p]),
+      .wr_valid        (port_wr_valid[p]),
+      .wr_flow         (port_wr_flow[p]),
+      .wr_ts           (port_wr_ts[p]),
+      .wr_data         (port_wr_data[p]),
+      .wr_gen          (port_wr_gen[p]),
+      .cfg_valid       (cfg_valid[p]),
+      .cfg_first       (cfg_first[p]),
+      .cfg_last        (cfg_last[p]),
+      .cfg_data        (cfg_data[p]),
+      .malformed_pulse (malformed_pulse[p])
+    );
+  end
+
+  xc_write_rotation u_rotation (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slot          (slot),
+    .port_wr_valid (port_wr_valid),
+    .port_wr_flow  (port_wr_flow),
+    .port_wr_ts    (port_wr_ts),
+    .port_wr_data  (port_wr_data),
+    .port_wr_gen   (port_wr_gen),
+    .bank_wr_valid (bank_wr_valid),
+    .bank_wr_flow  (bank_wr_flow),
+    .bank_wr_ts    (bank_wr_ts),
+    .bank_wr_data  (bank_wr_data),
+    .bank_wr_gen   (bank_wr_gen)
+  );
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    xc_ring_bank u_ring_bank (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .wr_valid   (bank_wr_valid[b]),
+      .wr_flow    (bank_wr_flow[b]),
+      .wr_ts      (bank_wr_ts[b]),
+      .wr_data    (bank_wr_data[b]),
+      .wr_gen     (bank_wr_gen[b]),
+      .gnt_valid  (gnt_valid[b]),
+      .gnt_row    (gnt_row[b]),
+      .capture_q  (capture_q[b]),
+      .comp_valid (comp_valid[b]),
+      .comp_flow  (comp_flow[b]),
+      .comp_ts    (comp_ts[b]),
+      .comp_gen   (comp_gen[b])
+    );
+  end
+
+  xc_flow_table u_flow_table (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .time_restart    (time_restart),
+    .write_gen       (write_gen),
+    .evt_valid       (evt_valid),
+    .evt_header      (evt_header),
+    .evt_flow        (evt_flow),
+    .evt_ts          (evt_ts),
+    .comp_valid      (comp_valid),
+    .comp_flow       (comp_flow),
+    .comp_ts         (comp_ts),
+    .comp_gen        (comp_gen),
+    .flow_started    (flow_started),
+    .flow_high_water (flow_high_water),
+    .flow_run_length (flow_run_length)
+  );
+
+  // MODEL STATE
+  typedef struct {
+    logic [3:0]         flow;
+    logic [TS_BITS-1:0] ts;
+    logic [31:0]        data;
+    logic               gen;
+  } entry_t;
+
+  typedef struct {
+    logic               valid;
+    logic               header;
+    logic [3:0]         flow;
+    logic [TS_BITS-1:0] ts;
+  } event_t;
+
+  typedef struct {
+    logic               valid;
+    logic [3:0]         flow;
+    logic [TS_BITS-1:0] ts;
+    logic               gen;
+  } completion_t;
+
+  entry_t      store [NUM_PORTS][$];
+  logic        burst_open [NUM_PORTS];
+  logic        config_open;
+  logic [3:0]  burst_flow [NUM_PORTS];
+  logic [TS_BITS-1:0] burst_ts [NUM_PORTS];
+  event_t      expect_event [NUM_PORTS];
+  logic        expect_malformed [NUM_PORTS];
+  logic        expect_cfg_valid;
+  logic        expect_cfg_first;
+  logic        expect_cfg_last;
+  logic [31:0] expect_cfg_data;
+
+  completion_t comp_pipe [3][NUM_BANKS];     // [0]: offered this cycle
+
+  logic               ft_started [NUM_FLOWS];
+  logic [TS_BITS-1:0] ft_next_ts [NUM_FLOWS];
+  logic [TS_BITS-1:0] ft_high_water [NUM_FLOWS];
+  int                 ft_run_length [NUM_FLOWS];
+  logic [15:0]        ft_mask [NUM_FLOWS];
+
+  logic [31:0] memory [NUM_BANKS][512];
+  logic        memory_known [NUM_BANKS][512];
+  logic        read_expect_valid [3][NUM_BANKS];
+  logic [31:0] read_expect_data [3][NUM_BANKS];
+
+  int errors = 0;
+  int checks = 0;
+  int accepted_samples = 0;
+  int advances = 0;
+  int new_runs = 0;
+  int reads_checked = 0;
+  int malformed_seen = 0;
+  int cfg_seen = 0;
+  int stale_rejected = 0;
+  int saturated = 0;
+  int event_clashes = 0;
+  int comp_clashes = 0;
+  int multi_advances = 0;
+  int wraps = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors < 20) $display("ERROR at %0t: %s", $time, what);
+  endtask
+
+  task automatic model_reset();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      store[p].delete();
+      burst_open[p] = 1'b0;
+      expect_event[p].valid = 1'b0;
+      expect_malformed[p] = 1'b0;
+    end
+    config_open = 1'b0;
+    expect_cfg_valid = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        comp_pipe[s][b].valid = 1'b0;
+      end
+    end
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      ft_started[f] = 1'b0;
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_expect_valid[s][b] = 1'b0;
+      end
+    end
+    // Writes in flight at the reset edge may or may not land.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int r = 0; r < 512; r++) begin
+        memory_known[b][r] = 1'b0;
+      end
+    end
+  endtask
+
+  // FLOW TABLE MODEL
+  task automatic flow_table_step(input event_t events [NUM_PORTS], input completion_t comps [NUM_BANKS],
+                                 input logic restart, input logic gen);
+    event_t chosen [NUM_FLOWS];
+    logic   fresh [NUM_FLOWS];
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      chosen[f].valid = 1'b0;
+      fresh[f] = 1'b0;
+    end
+    if (restart) begin
+      for (int f = 0; f < NUM_FLOWS; f++) ft_started[f] = 1'b0;
+      return;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (events[p].valid) begin
+        if (chosen[events[p].flow].valid) event_clashes++;
+        chosen[events[p].flow] = events[p];
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int c = b + 1; c < NUM_BANKS; c++) begin
+        if (comps[b].valid && comps[c].valid && comps[b].flow == comps[c].flow) comp_clashes++;
+      end
+    end
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      if (!chosen[f].valid) continue;
+      if (chosen[f].header) begin
+        if (!ft_started[f] || chosen[f].ts != ft_next_ts[f]) begin
+          ft_started[f] = 1'b1;
+          ft_high_water[f] = chosen[f].ts - 1;
+          ft_run_length[f] = 0;
+          ft_mask[f] = '0;
+          ft_next_ts[f] = chosen[f].ts;
+          fresh[f] = 1'b1;
+          new_runs++;
+        end
+      end else begin
+        ft_next_ts[f] = chosen[f].ts;
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [TS_BITS-1:0] distance;
+      int f;
+      if (!comps[b].valid) continue;
+      f = comps[b].flow;
+      if (fresh[f] || !ft_started[f] || comps[b].gen != gen) continue;
+      distance = comps[b].ts - ft_high_water[f] - 1;
+      if (distance < 16) begin
+        ft_mask[f][distance[3:0]] = 1'b1;
+      end else begin
+        stale_rejected++;
+      end
+    end
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      int step;
+      if (!ft_started[f] || fresh[f]) continue;
+      step = 0;
+      while (ft_mask[f][0]) begin
+        ft_mask[f] = ft_mask[f] >> 1;
+        ft_high_water[f] = ft_high_water[f] + 1;
+        if (ft_high_water[f] == 0) wraps++;
+        if (ft_run_length[f] < RUN_MAX) ft_run_length[f]++;
+        else saturated++;
+        advances++;
+        step++;
+      end
+      if (step > 1) multi_advances++;
+    end
+  endtask
+
+  // STIMULUS
+  typedef struct {
+    logic        first;
+    logic        last;
+    logic [31:0] data;
+  } beat_t;
+
+  beat_t beats [NUM_PORTS][$];
+  logic [TS_BITS-1:0] flow_last_end [NUM_FLOWS];
+  int valid_percent = 100;
+  int share_percent = 10;
+  int odd_percent = 5;
+  int restart_permille = 2;
+  int continue_percent = 70;
+  int max_length = 24;
+
+  function automatic logic [3:0] pick_flow(int p);
+    if ($urandom_range(99) < share_percent) return 4'($urandom_range(15));
+    return 4'(p + 8 * $urandom_range(1));
+  endfunction
+
+  task automatic plan_episode(int p);
+    int kind = $urandom_range(99);
+    if (p == 0 && kind < 10) begin
+      int length = $urandom_range(4, 1);
+      beats[p].push_back('{1'b1, 1'b0, {4'hf, 12'($urandom), 16'($urandom)}});
+      for (int i = 0; i < length; i++) begin
+        beats[p].push_back('{1'b0, i == length - 1, $urandom});
+      end
+    end else if (kind < 10 + odd_percent) begin
+      beats[p].push_back('{1'b1, 1'b1, {pick_flow(p), 28'($urandom)}});
+    end else if (kind < 10 + 2 * odd_percent) begin
+      beats[p].push_back('{1'b0, $urandom_range(1) == 1, $urandom});
+    end else begin
+      logic [3:0] flow = pick_flow(p);
+      logic [TS_BITS-1:0] ts;
+      int length = $urandom_range(max_length, 1);
+      int cut = ($urandom_range(99) < odd_percent) ? $urandom_range(length) : length + 1;
+      int style = $urandom_range(99);
+      if (style < continue_percent) ts = flow_last_end[flow];
+      else if (style < continue_percent + 15) ts = flow_last_end[flow] + 28'($urandom_range(40)) - 28'd20;
+      else if (style < 95) ts = 28'($urandom);
+      else ts = 28'hfffffff - 28'($urandom_range(30));
+      if (p == 0 && flow == 4'hf) flow = 4'he;
+      beats[p].push_back('{1'b1, 1'b0, {flow, ts}});
+      for (int i = 0; i < length && i < cut; i++) begin
+        beats[p].push_back('{1'b0, i == length - 1, $urandom});
+      end
+      if (cut > length) flow_last_end[flow] = ts + 28'(length);
+    end
+  endtask
+
+  // CLOCK AND TIME BASE
+  always #5 clk = ~clk;
+
+  logic [2:0] slot_q;
+  logic       gen_q;
+  assign slot = slot_q;
+  assign write_gen = gen_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_q <= 3'd0;
+      gen_q <= 1'b0;
+    end else begin
+      slot_q <= slot_q + 3'd1;
+      if (time_restart) gen_q <= ~gen_q;
+    end
+  end
+
+  // CHECK AND MODEL, ONE CYCLE AT EVERY EDGE
+  always @(posedge clk) begin
+    event_t      now_events [NUM_PORTS];
+    completion_t now_comps [NUM_BANKS];
+    logic [31:0] offer_data [NUM_BANKS];
+
+    if (!rst_n) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (ig_ready[p] !== 1'b0) fail($sformatf("port %0d ready in reset", p));
+      end
+      model_reset();
+    end else begin
+      // Outputs of this cycle
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        checks++;
+        if (ig_ready[p] !== (store[p].size() < 5)) fail($sformatf("port %0d ready %b, store %0d", p, ig_ready[p], store[p].size()));
+        if (evt_valid[p] !== expect_event[p].valid) fail($sformatf("port %0d event valid %b", p, evt_valid[p]));
+        else if (evt_valid[p] && (evt_header[p] !== expect_event[p].header || evt_flow[p] !== expect_event[p].flow || evt_ts[p] !== expect_event[p].ts))
+          fail($sformatf("port %0d event %b %h %h, expected %b %h %h", p, evt_header[p], evt_flow[p], evt_ts[p],
+                         expect_event[p].header, expect_event[p].flow, expect_event[p].ts));
+        if (malformed_pulse[p] !== expect_malformed[p]) fail($sformatf("port %0d malformed %b", p, malformed_pulse[p]));
+        if (malformed_pulse[p]) malformed_seen++;
+      end
+      if (cfg_valid[0] !== expect_cfg_valid) fail("configuration valid");
+      else if (cfg_valid[0]) begin
+        cfg_seen++;
+        if (cfg_first[0] !== expect_cfg_first || cfg_last[0] !== expect_cfg_last || cfg_data[0] !== expect_cfg_data)
+          fail("configuration beat");
+      end
+      for (int p = 1; p < NUM_PORTS; p++) begin
+        if (cfg_valid[p] !== 1'b0) fail("configuration beat outside port 0");
+      end
+      for (int f = 0; f < NUM_FLOWS; f++) begin
+        checks++;
+        if (flow_started[f] !== ft_started[f]) fail($sformatf("flow %0d started %b", f, flow_started[f]));
+        else if (ft_started[f] && (flow_high_water[f] !== ft_high_water[f] || flow_run_length[f] !== 8'(ft_run_length[f])))
+          fail($sformatf("flow %0d high water %h run %0d, expected %h %0d", f, flow_high_water[f], flow_run_length[f],
+                         ft_high_water[f], ft_run_length[f]));
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (read_expect_valid[2][b]) begin
+          reads_checked++;
+          if (capture_q[b] !== read_expect_data[2][b]) fail($sformatf("bank %0d read %h, expected %h", b, capture_q[b], read_expect_data[2][b]));
+        end
+      end
+
+      // Write offers of this cycle, oldest pending write for the port's bank
+      for (int b = 0; b < NUM_BANKS; b++) now_comps[b].valid = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int bank;
+        int found;
+        bank = (p + slot) % 8;
+        found = -1;
+        for (int i = 0; i < store[p].size(); i++) begin
+          if (((store[p][i].ts + store[p][i].flow) % 8) == bank) begin
+            found = i;
+            break;
+          end
+        end
+        if (port_wr_valid[p] !== (found >= 0)) fail($sformatf("port %0d offer valid %b", p, port_wr_valid[p]));
+        if (found >= 0) begin
+          entry_t e;
+          e = store[p][found];
+          if (port_wr_valid[p] && (port_wr_flow[p] !== e.flow || port_wr_ts[p] !== e.ts || port_wr_data[p] !== e.data || port_wr_gen[p] !== e.gen))
+            fail($sformatf("port %0d offer %h %h, expected %h %h", p, port_wr_flow[p], port_wr_ts[p], e.flow, e.ts));
+          store[p].delete(found);
+          now_comps[bank] = '{1'b1, e.flow, e.ts, e.gen};
+          offer_data[bank] = e.data;
+        end
+      end
+
+      // Reads granted this cycle see every write offered before it
+      for (int s = 2; s > 0; s--) begin
+        read_expect_valid[s] = read_expect_valid[s-1];
+        read_expect_data[s] = read_expect_data[s-1];
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_expect_valid[0][b] = gnt_valid[b] && memory_known[b][gnt_row[b]];
+        read_expect_data[0][b] = memory[b][gnt_row[b]];
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (now_comps[b].valid) begin
+          logic [8:0] row;
+          row = {now_comps[b].flow, now_comps[b].ts[7:3]};
+          memory_known[b][row] = 1'b1;
+          memory[b][row] = offer_data[b];
+        end
+      end
+
+      // Flow table: this cycle's events and the completions of writes offered two cycles ago
+      for (int p = 0; p < NUM_PORTS; p++) now_events[p] = expect_event[p];
+      flow_table_step(now_events, comp_pipe[2], time_restart, write_gen);
+      comp_pipe[2] = comp_pipe[1];
+      comp_pipe[1] = now_comps;
+
+      // Beats accepted this cycle
+      expect_cfg_valid = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        expect_event[p].valid = 1'b0;
+        expect_malformed[p] = 1'b0;
+        if (!(ig_valid[p] && ig_ready[p])) continue;
+        if (ig_first[p]) begin
+          expect_malformed[p] = ig_last[p] || burst_open[p];
+          burst_open[p] = !ig_last[p];
+          if (!ig_last[p]) begin
+            burst_flow[p] = ig_data[p][31:28];
+            burst_ts[p] = ig_data[p][27:0];
+            if (p == 0) config_open = burst_flow[p] == 4'hf;
+            if (p == 0 && config_open) begin
+              expect_cfg_valid = 1'b1;
+              expect_cfg_first = 1'b1;
+              expect_cfg_last = 1'b0;
+              expect_cfg_data = ig_data[p];
+            end else begin
+              expect_event[p] = '{1'b1, 1'b1, burst_flow[p], burst_ts[p]};
+            end
+          end
+        end else if (!burst_open[p]) begin
+          expect_malformed[p] = 1'b1;
+        end else if (p == 0 && config_open) begin
+          expect_cfg_valid = 1'b1;
+          expect_cfg_first = 1'b0;
+          expect_cfg_last = ig_last[p];
+          expect_cfg_data = ig_data[p];
+          if (ig_last[p]) burst_open[p] = 1'b0;
+        end else begin
+          store[p].push_back('{burst_flow[p], burst_ts[p], ig_data[p], write_gen});
+          accepted_samples++;
+          burst_ts[p] = burst_ts[p] + 1;
+          if (ig_last[p]) begin
+            burst_open[p] = 1'b0;
+            expect_event[p] = '{1'b1, 1'b0, burst_flow[p], burst_ts[p]};
+          end
+        end
+      end
+    end
+  end
+
+  // DRIVE
+  task automatic drive_cycle();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (beats[p].size() == 0) plan_episode(p);
+      ig_valid[p] = $urandom_range(99) < valid_percent;
+      ig_first[p] = beats[p][0].first;
+      ig_last[p] = beats[p][0].last;
+      ig_data[p] = beats[p][0].data;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      gnt_valid[b] = $urandom_range(1);
+      gnt_row[b] = 9'($urandom);
+    end
+    time_restart = slot[0] && $urandom_range(999) < restart_permille;
+  endtask
+
+  task automatic run_cycles(int count);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (ig_valid[p] && ig_ready[p]) void'(beats[p].pop_front());
+      end
+      #1;
+      drive_cycle();
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) beats[p].delete();
+    repeat (cycles) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    drive_cycle();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    for (int f = 0; f < NUM_FLOWS; f++) flow_last_end[f] = 28'($urandom);
+    rst_n = 1'b0;
+    ig_valid = '0;
+    ig_first = '0;
+    ig_last = '0;
+    ig_data = '0;
+    gnt_valid = '0;
+    gnt_row = '0;
+    time_restart = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    drive_cycle();
+
+    // Steady runs, long enough to saturate the run length
+    valid_percent = 60;
+    share_percent = 0;
+    odd_percent = 0;
+    continue_percent = 100;
+    max_length = 64;
+    run_cycles(CYCLES_PER_PHASE);
+
+    // Full-rate traffic, one beat a cycle
+    valid_percent = 100;
+    share_percent = 10;
+    odd_percent = 5;
+    continue_percent = 70;
+    max_length = 24;
+    run_cycles(CYCLES_PER_PHASE);
+
+    // Sparse traffic with more shared flows and malformed beats
+    valid_percent = 40;
+    share_percent = 40;
+    odd_percent = 15;
+    run_cycles(CYCLES_PER_PHASE);
+
+    // Reset in mid-traffic
+    core_reset(4);
+    valid_percent = 80;
+    share_percent = 20;
+    odd_percent = 5;
+    restart_permille = 20;
+    run_cycles(CYCLES_PER_PHASE);
+
+    $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d wraps %0d", saturated, event_clashes, comp_clashes, multi_advances, wraps);
+    $display("seen: samples %0d advances %0d new_runs %0d stale %0d reads %0d malformed %0d config %0d checks %0d",
+             accepted_samples, advances, new_runs, stale_rejected, reads_checked, malformed_seen, cfg_seen, checks);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
