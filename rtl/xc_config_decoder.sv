@@ -132,7 +132,7 @@ module xc_config_decoder (
   logic [7:0][15:0]      burst_q;
   logic [7:0][15:0]      delay_q;
   logic [7:0][1:0][15:0] term_q;      // {gain, ratio, flow, enable}
-  logic [31:0]         time_load_q;
+  logic [31:0]           time_load_q;
 
   // Write data as each register keeps it
   logic        write_enable_bit;
