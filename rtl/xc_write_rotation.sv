@@ -34,9 +34,12 @@ module xc_write_rotation
 
   // CHECKS
   // Every offer must be for the bank that the rotation gives its port, so
-  // that no bank ever sees two writes in one cycle.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // that no bank ever sees two writes in one cycle. The block takes the
+  // asynchronous reset form, with nothing to reset, because lint and
+  // synthesis expect the reset net to be used in that form alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         assert (!port_wr_valid[p] || port_wr_ts[p][2:0] + port_wr_flow[p][2:0] == 3'(p) + slot)
           else $error("port %0d offers a write outside its bank", p);
