@@ -1,0 +1,14 @@
+# Synthesis, layout, simulation and equivalence commands
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+PNR_RUN   = $(PNR) -exit -no_init
+SIM_RUN   = $(SIM) sim
+EQUIV_RUN = $(EQUIV) --config
+
+# The layout tool's own database reads only in itself, so every stage hands on a DEF for other tools
+PNR_DB_SUFFIX = .odb
