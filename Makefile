@@ -1,0 +1,125 @@
+include tools/tools.mk
+
+DESIGN_TOP := dargaville_xc
+THREADS    := 8
+B          := build/flow
+
+# KIT
+PDK_DIR      ?= $(PDK_ROOT)/sky130A
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEW    := $(SRAM)_TT_1p8V_25C.lib
+SLOW_LIBS    := $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(B)/kit/$(SRAM_VIEW)
+LAYOUT_LEFS  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                $(PDK_DIR)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+# Cells that the kit update bans are kept out from the start, with the probe and low-power cells
+DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+                  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__dlygate4sd1_1 \
+                  sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__o2111ai_1
+
+# DESIGN
+RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC  := constraints/flow.sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+
+export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS LAYOUT_LEFS DONT_USE_CELLS RTL_FILES SYNTH_SDC FLOW_SDC
+export FLOW_BUILD := $(B)
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_DIR  := $(B)/synth
+
+# Each stage hangs on a sum of what it reads, which changes only when their content does, so a
+# fresh checkout with new file dates rebuilds nothing that is already built
+SUMS := $(B)/sums
+define content_sum
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
+PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
+
+.PHONY: all synth floorplan place early picture check-floorplan check-floorplan-bad cts route gds clean FORCE
+FORCE:
+
+all: place
+
+# KIT COPIES
+# The SRAM view asks 0.04 ns at its address and mask pins, which stops repair at the slow
+# corner; the flow reads a copy without that limit, and the constraints set their own
+$(B)/kit/$(SRAM_VIEW): $(PDK_DIR)/libs.ref/sky130_sram_macros/lib/$(SRAM_VIEW)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# SYNTHESIS
+$(SUMS)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(RTL_FILES) $(DONT_USE_CELLS))
+
+$(B)/1_synth.v: $(SUMS)/synth.sum $(B)/kit/$(SRAM_VIEW)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json gives no 'files'"; exit 1; }
+	@mkdir -p $(SYNTH_DIR) $(B)/logs $(B)/reports
+	$(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 || { tail -20 $(B)/logs/1_synth.log; exit 1; }
+	python3 scripts/count_cells.py $(SYNTH_DIR)/$(DESIGN_TOP).synth.v $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) > $(B)/reports/synth_cells_by_unit.txt
+	cp $(SYNTH_DIR)/$(DESIGN_TOP).synth.v $@
+
+synth: $(B)/1_synth.v
+
+# FLOORPLAN, SCAN SWAP, TAPS AND GRID
+$(SUMS)/%.sum: FORCE
+	$(call content_sum,flow/$*.tcl $(FLOW_COMMON),$(PLATFORM_DIR) $(THREADS))
+
+$(B)/2_1_floorplan.odb: $(B)/1_synth.v $(SUMS)/floorplan.sum
+	@mkdir -p $(B)/logs $(B)/reports
+	$(call PNR_STAGE,floorplan)
+$(B)/2_2_scan_swap.odb: $(B)/2_1_floorplan.odb $(SUMS)/scan_swap.sum
+	$(call PNR_STAGE,scan_swap)
+$(B)/2_3_tapcell.odb: $(B)/2_2_scan_swap.odb $(SUMS)/tapcell.sum
+	$(call PNR_STAGE,tapcell)
+$(B)/2_4_pdn.odb: $(B)/2_3_tapcell.odb $(SUMS)/pdn.sum
+	$(call PNR_STAGE,pdn)
+
+floorplan: $(B)/2_4_pdn.odb
+
+# PLACEMENT, SCAN CHAINS AND REPAIR
+$(B)/3_1_global_place.odb: $(B)/2_4_pdn.odb $(SUMS)/global_place.sum
+	$(call PNR_STAGE,global_place)
+$(B)/3_2_scan_stitch.odb: $(B)/3_1_global_place.odb $(SUMS)/scan_stitch.sum
+	$(call PNR_STAGE,scan_stitch)
+$(B)/3_3_repair.odb: $(B)/3_2_scan_stitch.odb $(SUMS)/repair.sum
+	$(call PNR_STAGE,repair)
+$(B)/3_4_detail_place.odb: $(B)/3_3_repair.odb $(SUMS)/detail_place.sum
+	$(call PNR_STAGE,detail_place)
+$(B)/reports/place_summary.txt: $(B)/3_4_detail_place.odb $(SUMS)/report.sum
+	$(call PNR_STAGE,report)
+	@cat $@
+
+place: $(B)/reports/place_summary.txt
+
+# CHECKS
+early: $(B)/3_4_detail_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(B)/3_4_detail_place.def
+
+check-floorplan: $(B)/3_4_detail_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(B)/2_3_tapcell.def --placed $(B)/3_4_detail_place.def \
+	    --settings flow/settings.tcl --lef $(LAYOUT_LEFS)
+
+# The check must reject the small faulty floorplan kept among the test cases
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
+	    --settings flow/settings.tcl --lef $(LAYOUT_LEFS) > $(B)/check_floorplan_bad.txt 2>&1; then \
+	    cat $(B)/check_floorplan_bad.txt; echo "the floorplan check passed a faulty floorplan"; exit 1; \
+	else grep FAIL $(B)/check_floorplan_bad.txt; echo "the floorplan check caught the faulty floorplan"; fi
+
+# PICTURE
+picture: $(B)/place.png
+$(B)/place.png: $(B)/3_4_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/3_4_detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1
+
+# LATER STAGES
+cts route gds:
+	@echo "make $@: the $@ stage is not written yet; the flow ends at detailed placement (make place)"; exit 1
+
+clean:
+	rm -rf $(B)

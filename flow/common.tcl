@@ -1,0 +1,20 @@
+source flow/settings.tcl
+
+set build    $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# Reads a stage's database with the slow libraries and the flow's constraints
+proc load_stage {name} {
+    foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+    read_db $::build/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}

@@ -1,0 +1,6 @@
+foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    $::env(PICTURE_PNG)

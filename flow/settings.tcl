@@ -1,0 +1,63 @@
+# FLOORPLAN
+set sram_master       sky130_sram_2kbyte_1rw1r_32x512_8
+set core_utilization  0.45
+set core_aspect       1.6
+set column_gap_weight 90.0   ;# gaps between SRAM columns against the end margins, as 90 to 85
+set end_gap_weight    85.0
+set edge_channel      50.0   ;# write-register channel between each SRAM row and the core edge
+set die_margin        10.0
+set macro_halo        10.0
+set row_site          unithd
+set row_height        2.72
+set site_width        0.46
+
+# PINS
+set pin_layer_west_east met3
+set pin_layer_south     met2
+set pin_south_pitch     2.76
+set pin_band_margin     40.0   ;# kept free at each end of the centre band for the edge pins
+
+# ROUTING LAYERS
+set signal_layers met1-met4
+set clock_layers  met3-met4
+set grid_layers   {met1 met4 met5}
+
+# TAPCELLS
+set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tap_density  0.0168   ;# tap area over row area at that distance, for the outline
+
+# POWER GRID
+set supply_net   vccd1
+set ground_net   vssd1
+set rail_width   0.48
+set met4_width   1.6
+set met4_pitch   55.2
+set met4_offset  13.8
+set met5_width   3.2
+set met5_pitch   40.8
+set met5_offset  20.4
+
+# GLOBAL PLACEMENT
+set place_density  0.62
+set capture_rows   3     ;# rows of the capture-register fence in front of each read port
+set capture_span   {130.0 545.0}   ;# along the macro edge, covering dout1[0] to dout1[31]
+set write_span     {-40.0 310.0}   ;# along the write edge, covering din0, wmask0 and addr0[1:0]
+
+# SCAN
+set scan_twins {
+    dfxtp sdfxtp  dfrtp sdfrtp  dfstp sdfstp  dfrtn sdfrtn  dfxbp sdfxbp  dfrbp sdfrbp
+    dfsbp sdfsbp  dfbbn sdfbbn  dfbbp sdfbbp  edfxtp sedfxtp  edfxbp sedfxbp
+}
+set scan_core_clock  clk_core
+set scan_core_chains 8
+set scan_ref_clock   clk_ref
+set scan_ref_chain   8
+set scan_bin_height  10.0
+
+# TIMING REPAIR
+set repair_setup_margin 0.0
+set max_fanout          24
+
+# DETAILED PLACEMENT
+set tie_padding 1
