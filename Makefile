@@ -23,7 +23,7 @@ SYNTH_SDC := constraints/func.sdc
 FLOW_SDC  := constraints/flow.sdc
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
-export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS LAYOUT_LEFS DONT_USE_CELLS RTL_FILES SYNTH_SDC FLOW_SDC
+export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS LAYOUT_LEFS DONT_USE_CELLS RTL_FILES SYNTH_SDC FLOW_SDC MODE_SDCS
 export FLOW_BUILD := $(B)
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SYNTH_DIR  := $(B)/synth
@@ -40,7 +40,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture check-floorplan check-floorplan-bad cts route gds clean FORCE
+.PHONY: all synth floorplan place early picture check-flow check-floorplan check-floorplan-bad ci cts route gds clean FORCE
 FORCE:
 
 all: place
@@ -97,6 +97,14 @@ $(B)/reports/place_summary.txt: $(B)/3_4_detail_place.odb $(SUMS)/report.sum
 place: $(B)/reports/place_summary.txt
 
 # CHECKS
+# Each mode's constraints against the placed netlist, the SRAMs' legality and the supplies
+check-flow: $(B)/3_4_detail_place.odb flow/check.tcl
+	@for sdc in $(MODE_SDCS); do \
+	    CHECK_SDC=$$sdc $(PNR_RUN) -threads $(THREADS) flow/check.tcl > $(B)/logs/check_$$(basename $$sdc .sdc).log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|PASSED|FAILED)' $(B)/logs/check_$$(basename $$sdc .sdc).log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
 early: $(B)/3_4_detail_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(B)/3_4_detail_place.def
 
@@ -106,10 +114,14 @@ check-floorplan: $(B)/3_4_detail_place.odb
 
 # The check must reject the small faulty floorplan kept among the test cases
 check-floorplan-bad:
+	@mkdir -p $(B)
 	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
 	    --settings flow/settings.tcl --lef $(LAYOUT_LEFS) > $(B)/check_floorplan_bad.txt 2>&1; then \
 	    cat $(B)/check_floorplan_bad.txt; echo "the floorplan check passed a faulty floorplan"; exit 1; \
 	else grep FAIL $(B)/check_floorplan_bad.txt; echo "the floorplan check caught the faulty floorplan"; fi
+
+# What every landing runs, after the testbench
+ci: place check-flow check-floorplan check-floorplan-bad early
 
 # PICTURE
 picture: $(B)/place.png
