@@ -127,9 +127,7 @@ module xc_flow_table
     always_comb begin
       written = mask_q[f];
       for (int k = 0; k < NUM_BANKS; k++) begin
-        if (comp_accept[k] && comp_flow_hot[k][f]) begin
-          written = written | comp_bit[k];
-        end
+        written = written | (comp_bit[k] & {MASK_BITS{comp_accept[k] & comp_flow_hot[k][f]}});
       end
 
       all_written = 1'b1;
@@ -139,14 +137,9 @@ module xc_flow_table
         run[i+1] = all_written;
       end
 
-      advance = '0;
-      for (int a = 0; a < MASK_BITS; a++) begin
-        if (run[a] && !run[a+1]) begin
-          advance = advance | 5'(a);
-        end
-      end
-      if (run[MASK_BITS]) begin
-        advance = advance | 5'(MASK_BITS);
+      advance = 5'(MASK_BITS) & {5{run[MASK_BITS]}};
+      for (int a = 1; a < MASK_BITS; a++) begin
+        advance = advance | (5'(a) & {5{run[a] & ~run[a+1]}});
       end
 
       mask_next = written >> advance;
