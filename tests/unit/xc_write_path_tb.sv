@@ -191,6 +191,7 @@ module xc_write_path_tb;
   int comp_clashes = 0;
   int multi_advances = 0;
   int wraps = 0;
+  int full_advances = 0;
 
   task automatic fail(string what);
     errors++;
@@ -294,6 +295,7 @@ module xc_write_path_tb;
         step++;
       end
       if (step > 1) multi_advances++;
+      if (step == 16) full_advances++;
     end
   endtask
 
@@ -312,8 +314,11 @@ module xc_write_path_tb;
   int restart_permille = 2;
   int continue_percent = 70;
   int max_length = 24;
+  int crowd_flows = 0;
+  logic [NUM_PORTS-1:0] auto_plan = '1;
 
   function automatic logic [3:0] pick_flow(int p);
+    if (crowd_flows > 0) return 4'(1 + $urandom_range(crowd_flows - 1));
     if ($urandom_range(99) < share_percent) return 4'($urandom_range(15));
     return 4'(p + 8 * $urandom_range(1));
   endfunction
@@ -508,11 +513,11 @@ module xc_write_path_tb;
   // DRIVE
   task automatic drive_cycle();
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (beats[p].size() == 0) plan_episode(p);
-      ig_valid[p] = $urandom_range(99) < valid_percent;
-      ig_first[p] = beats[p][0].first;
-      ig_last[p] = beats[p][0].last;
-      ig_data[p] = beats[p][0].data;
+      if (beats[p].size() == 0 && auto_plan[p]) plan_episode(p);
+      ig_valid[p] = beats[p].size() > 0 && $urandom_range(99) < valid_percent;
+      ig_first[p] = beats[p].size() > 0 && beats[p][0].first;
+      ig_last[p] = beats[p].size() > 0 && beats[p][0].last;
+      ig_data[p] = beats[p].size() > 0 ? beats[p][0].data : '0;
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       gnt_valid[b] = $urandom_range(1);
@@ -530,6 +535,36 @@ module xc_write_path_tb;
       #1;
       drive_cycle();
     end
+  endtask
+
+  // Port 1 holds the first sample of a run behind four older writes for the
+  // same bank, while port 2 writes the next fifteen, so the run advances by
+  // 16 at once.
+  task automatic full_advance();
+    logic [TS_BITS-1:0] ts;
+    int bank;
+    auto_plan = '0;
+    valid_percent = 100;
+    while (beats[1].size() > 0 || beats[2].size() > 0) run_cycles(1);
+    run_cycles(50);
+    ts = 28'($urandom);
+    bank = (ts + 5) % 8;
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] flow = 4'(9 + i);
+      logic [TS_BITS-1:0] other = {25'($urandom), 3'(bank - flow)};
+      beats[1].push_back('{1'b1, 1'b0, {flow, other}});
+      beats[1].push_back('{1'b0, 1'b1, $urandom});
+    end
+    beats[1].push_back('{1'b1, 1'b0, {4'd5, ts}});
+    beats[1].push_back('{1'b0, 1'b1, $urandom});
+    while (beats[1].size() > 0) run_cycles(1);
+    run_cycles(2);
+    beats[2].push_back('{1'b1, 1'b0, {4'd5, ts + 28'd1}});
+    for (int i = 1; i < 16; i++) begin
+      beats[2].push_back('{1'b0, i == 15, $urandom});
+    end
+    run_cycles(80);
+    auto_plan = '1;
   endtask
 
   task automatic core_reset(int cycles);
@@ -561,6 +596,9 @@ module xc_write_path_tb;
     rst_n = 1'b1;
     drive_cycle();
 
+    full_advance();
+    full_advance();
+
     // Steady runs, long enough to saturate the run length
     valid_percent = 60;
     share_percent = 0;
@@ -583,6 +621,17 @@ module xc_write_path_tb;
     odd_percent = 15;
     run_cycles(CYCLES_PER_PHASE);
 
+    // All ports take turns on two flows, so that writes of one flow complete
+    // far out of order
+    crowd_flows = 2;
+    odd_percent = 0;
+    continue_percent = 100;
+    max_length = 6;
+    run_cycles(CYCLES_PER_PHASE);
+    crowd_flows = 0;
+    continue_percent = 70;
+    max_length = 24;
+
     // Reset in mid-traffic
     core_reset(4);
     valid_percent = 80;
@@ -591,7 +640,7 @@ module xc_write_path_tb;
     restart_permille = 20;
     run_cycles(CYCLES_PER_PHASE);
 
-    $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d wraps %0d", saturated, event_clashes, comp_clashes, multi_advances, wraps);
+    $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d full_advances %0d wraps %0d", saturated, event_clashes, comp_clashes, multi_advances, full_advances, wraps);
     $display("seen: samples %0d advances %0d new_runs %0d stale %0d reads %0d malformed %0d config %0d checks %0d",
              accepted_samples, advances, new_runs, stale_rejected, reads_checked, malformed_seen, cfg_seen, checks);
     if (errors == 0) $display("BENCH PASS");
