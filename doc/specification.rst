@@ -74,7 +74,7 @@ A header of flow 15 on port 0 starts a configuration packet, and its beats go to
 
 Each port has a pending store of five writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than five writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. A beat accepted in cycle a can be sent from cycle a + 1.
 
-Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so the next header of its flow starts a new run. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
+Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
 
 Flow table
 ----------
