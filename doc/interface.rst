@@ -135,7 +135,7 @@ Case                                                Outcome
 =================================================== =====================================================================
 a read and a write on one SRAM row                  never happens: a read is allowed only inside the run, 16 timestamps clear of every write in flight
 two writes to one bank in one cycle                 never happens: the write rotation gives each bank to one port a cycle
-two ports carrying one flow at once                not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; events from two ports in one cycle take effect in port order, the higher port last; a flow that moves to another port after its last burst on the old port has ended is read cleanly
+two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; events from two ports in one cycle take effect in port order, the higher port last; a flow that moves to another port after its last burst on the old port has ended is read cleanly
 two terms reading one sample                        each reads it separately, in separate bank slots
 a configuration write to an output while it plays   as described above; gains change at the next tick, other changes need the output stopped
 answers against sample bursts on egress port 0      an answer waits until port 0's FIFO is empty and output 0 is between bursts, and never splits a burst
