@@ -156,7 +156,7 @@ Every case configures its outputs with packets and then sends an epoch. Timestam
      - A seeded mix of periods, ratios, gains, burst lengths, flow rates and gaps, with gain changes and a stray beat on port 0.
      -
 
-The 12 cases passed on the RTL as integrated with the testbench, and the workload also passed with the top rebuilt at depths 4 and 16. Each of those three workload runs printed ``bank_read_busy_pct 100``, ``egress_underruns 0`` and ``due_latency_max_cycles 8``.
+The cases are generated at READ_AHEAD_DEPTH 4, the depth that the first synthesis count chose (see the runs record). The clustered case's late samples depend on the depth, so it holds only at that depth. The 12 cases passed on the RTL at depth 4, and the workload also passed with the top rebuilt at depths 8 and 16. Each of those three workload runs printed ``bank_read_busy_pct 100``, ``egress_underruns 0`` and ``due_latency_max_cycles 8``.
 
 Readings where the specification is open
 ----------------------------------------

@@ -1,6 +1,6 @@
 // Dargaville-XC IF sample cross-connect, top level.
 module dargaville_xc #(
-  parameter int READ_AHEAD_DEPTH = 8
+  parameter int READ_AHEAD_DEPTH = 4
 ) (
   // Ingress
   input  logic [7:0]   ig_valid,
