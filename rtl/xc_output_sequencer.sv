@@ -295,13 +295,14 @@ module xc_output_sequencer
     end
   end
 
-  // A missing or disabled term is mixed with a gain of zero. Words are read
-  // only under mix_valid.
+  // A missing or disabled term is mixed as a zero sample. Zeroing the word
+  // rather than the gain keeps entries never written since reset out of the
+  // mix in four-state simulation. Words are read only under mix_valid.
   always_ff @(posedge clk) begin
     mix_first_q <= burst_first;
-    mix_sample_q <= front_data;
+    mix_gain_q <= term_gain;
     for (int i = 0; i < 2; i++) begin
-      mix_gain_q[i] <= (term_enable[i] & match[i]) ? term_gain[i] : 8'd0;
+      mix_sample_q[i] <= (term_enable[i] & match[i]) ? front_data[i] : 32'd0;
     end
   end
 
