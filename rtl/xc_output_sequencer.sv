@@ -203,8 +203,9 @@ module xc_output_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active_q) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (active_q) begin
       assert ((due_q[TS_BITS-1:0] - tick_count[TS_BITS-1:0]) <= TS_BITS'(65535)) else $error("due tick out of reach of the 16-bit compare");
     end
   end

@@ -73,13 +73,16 @@ module xc_sched_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    assert (!(start_valid && phase)) else $error("start in a phase-1 cycle");
-    if (start_valid) begin
-      assert ((start_due - entry_tick) < 32'h0001_0000) else $error("first due tick %0d too far ahead", start_due);
-    end
-    if (phase && running && !start_valid && !near_q) begin
-      assert ((due_q - entry_tick[DUE_BITS-1:0]) < DUE_BITS'(32'h0001_0000)) else $error("window entry passed");
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(start_valid && phase)) else $error("start in a phase-1 cycle");
+      if (start_valid) begin
+        assert ((start_due - entry_tick) < 32'h0001_0000) else $error("first due tick %0d too far ahead", start_due);
+      end
+      if (phase && running && !start_valid && !near_q) begin
+        assert ((due_q - entry_tick[DUE_BITS-1:0]) < DUE_BITS'(32'h0001_0000)) else $error("window entry passed");
+      end
     end
   end
 
