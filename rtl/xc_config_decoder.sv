@@ -199,12 +199,17 @@ module xc_config_decoder (
     end
   end
 
-  // Register writes through per-register clock gates
+  // Register writes through per-register clock gates. The gates also open
+  // while reset is asserted, so that every gated register sees clock edges
+  // under reset even from a start state in which the reset never falls.
+  logic        reset_open;
   logic        time_load_clk;
+
+  assign reset_open = ~rst_n;
 
   xc_clock_gate u_time_load_gate (
     .clk       (clk),
-    .enable    (time_load_valid),
+    .enable    (time_load_valid | reset_open),
     .scan_en   (scan_en),
     .gated_clk (time_load_clk)
   );
@@ -236,14 +241,14 @@ module xc_config_decoder (
 
     xc_clock_gate u_ctrl_gate (
       .clk       (clk),
-      .enable    (write_register[0]),
+      .enable    (write_register[0] | reset_open),
       .scan_en   (scan_en),
       .gated_clk (ctrl_clk)
     );
 
     xc_clock_gate u_delay_gate (
       .clk       (clk),
-      .enable    (write_register[1]),
+      .enable    (write_register[1] | reset_open),
       .scan_en   (scan_en),
       .gated_clk (delay_clk)
     );
@@ -279,7 +284,7 @@ module xc_config_decoder (
 
       xc_clock_gate u_term_gate (
         .clk       (clk),
-        .enable    (write_register[2 + i]),
+        .enable    (write_register[2 + i] | reset_open),
         .scan_en   (scan_en),
         .gated_clk (term_clk[i])
       );
