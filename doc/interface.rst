@@ -67,7 +67,7 @@ command bit 31 = 1 for a write, 0 for a read; bits 11:0 = register address
 data    write data (writes only)
 ======= ================================================================
 
-A read is two beats and a write three, with ``last`` on the final beat. A packet of any other length is malformed. The decoder answers every packet that it takes:
+A read is two beats and a write three, with ``last`` on the final beat. A packet of any other length is malformed. A packet cut short by a new header has no last beat, so it is dropped without an answer, and the new packet is taken. The decoder answers every packet that it takes:
 
 ======= ================================================================
 Beat    Contents
@@ -85,7 +85,7 @@ Status    Meaning
 3         malformed packet
 ========= ==========================================================
 
-The decoder takes one packet at a time. A command executes in the cycle after the last beat of its packet is accepted, and the answer then waits until egress port 0 can take it. A packet whose header arrives while an answer waits is dropped whole and counted in CFG_DROPPED, and ``ig_ready[0]`` is never held low for it.
+The decoder takes one packet at a time. A command executes in the cycle after the last beat of its packet is accepted, and the answer then waits until egress port 0 can take it. A packet whose header arrives while an answer waits, including the cycle in which the answer leaves, is dropped whole and counted in CFG_DROPPED, and ``ig_ready[0]`` is never held low for it.
 
 Register map
 ------------
@@ -113,7 +113,7 @@ Address   Name            Access Contents
 0x108+16o OVERRUN[o]      R/clr  samples dropped at egress (16 bits)
 ========= =============== ====== ==============================================================
 
-Ratio codes: 0 ratio 1, 1 repeat 2, 2 repeat 4, 3 skip 2, 4 skip 4. A burst length of 0 or 1 is taken as 2. Unused bits read as 0. Writes to ID, STATUS and TICK_COUNT are refused. A write of period code 3 or ratio codes 5 to 7 is refused and changes nothing.
+Ratio codes: 0 ratio 1, 1 repeat 2, 2 repeat 4, 3 skip 2, 4 skip 4. A burst length of 0 or 1 is played as 2 and reads back as written. Unused bits read as 0. Writes to ID, STATUS and TICK_COUNT are refused. A write of period code 3 or ratio codes 5 to 7 is refused and changes nothing.
 
 Output configuration in service
 -------------------------------

@@ -166,13 +166,16 @@ module xc_sched_frame
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      assert (phase || !crowded[b]) else $error("bank %0d granted more than two reads", b);
-      assert ((pick[b] & (pick[b] - 16'd1)) == '0) else $error("bank %0d has two reads in one cycle", b);
-      for (int c = b + 1; c < NUM_BANKS; c++) begin
-        assert (!(gnt_valid[b] && gnt_valid[c] && gnt_output[b] == gnt_output[c]))
-          else $error("output %0d reads banks %0d and %0d in one cycle", gnt_output[b], b, c);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        assert (phase || !crowded[b]) else $error("bank %0d granted more than two reads", b);
+        assert ((pick[b] & (pick[b] - 16'd1)) == '0) else $error("bank %0d has two reads in one cycle", b);
+        for (int c = b + 1; c < NUM_BANKS; c++) begin
+          assert (!(gnt_valid[b] && gnt_valid[c] && gnt_output[b] == gnt_output[c]))
+            else $error("output %0d reads banks %0d and %0d in one cycle", gnt_output[b], b, c);
+        end
       end
     end
   end
