@@ -47,10 +47,13 @@ all: place
 
 # KIT COPIES
 # The SRAM view asks 0.04 ns at its address and mask pins, which stops repair at the slow
-# corner; the flow reads a copy without that limit, and the constraints set their own
-$(B)/kit/$(SRAM_VIEW): $(PDK_DIR)/libs.ref/sky130_sram_macros/lib/$(SRAM_VIEW)
+# corner; the flow reads a copy that asks 0.5 ns there, as the view does of its other inputs
+SRAM_VIEW_EDIT := s/max_transition *: *0.04 *;/max_transition : 0.5 ;/
+$(SUMS)/kit.sum: FORCE
+	$(call content_sum,$(PDK_DIR)/libs.ref/sky130_sram_macros/lib/$(SRAM_VIEW),$(SRAM_VIEW_EDIT))
+$(B)/kit/$(SRAM_VIEW): $(SUMS)/kit.sum
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed '$(SRAM_VIEW_EDIT)' $(PDK_DIR)/libs.ref/sky130_sram_macros/lib/$(SRAM_VIEW) > $@
 
 # SYNTHESIS
 $(SUMS)/synth.sum: FORCE
@@ -124,10 +127,13 @@ check-floorplan-bad:
 ci: place check-flow check-floorplan check-floorplan-bad early
 
 # PICTURE
-picture: $(B)/place.png
+# Cells show only at full size, so the small copy for the run records is scaled down after
+picture: runs/placement.png
 $(B)/place.png: $(B)/3_4_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/3_4_detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1
+runs/placement.png: $(B)/place.png
+	convert $< -resize 800x -colors 32 PNG8:$@
 
 # LATER STAGES
 cts route gds:

@@ -19,9 +19,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # ELECTRICAL
-# The SRAM view asks 0.04 ns at its address and mask pins, which no cell reaches; those pins are
-# held to this limit instead, the one that the same view gives its other inputs
-set_max_transition 0.5 [current_design]
+# The SRAM view asks 0.04 ns at its address and mask pins, which no cell reaches. Sign-off holds
+# those pins to the cells' own limit of 1.5 ns, set here for the whole block; the layout flow
+# reads a copy of the view that asks 0.5 ns there, the limit of the view's other inputs
+set_max_transition 1.5 [current_design]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

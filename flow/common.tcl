@@ -4,11 +4,11 @@ set build    $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
-# Reads a stage's database with the slow libraries and the flow's constraints
-proc load_stage {name} {
+# Reads a stage's database with the slow libraries and the flow's constraints, or others
+proc load_stage {name {sdc ""}} {
     foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
     read_db $::build/$name.odb
-    read_sdc $::env(FLOW_SDC)
+    read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::env(DONT_USE_CELLS)

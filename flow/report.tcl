@@ -1,5 +1,8 @@
 source flow/common.tcl
-load_stage 3_4_detail_place
+
+# The figures are those of the functional mode, as sign-off times it, without the flow's
+# open test inputs
+load_stage 3_4_detail_place constraints/func.sdc
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -30,12 +33,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoin
     dict lappend counts $unit 1
 }
 set table [open $build/reports/place_paths_by_unit.txt w]
-puts $table [format "%-28s %9s %6s  %s" unit slack ends "worst path"]
+puts $table [format "%-34s %9s %6s  %s" unit slack ends "worst path"]
 foreach unit [lsort -command {apply {{a b} {
     expr {[lindex [dict get $::units $a] 0] < [lindex [dict get $::units $b] 0] ? -1 : 1}
 }}} [dict keys $units]] {
     lassign [dict get $units $unit] slack start end
-    puts $table [format "%-28s %9.3f %6d  %s -> %s" $unit $slack [llength [dict get $counts $unit]] $start $end]
+    puts $table [format "%-34s %9.3f %6d  %s -> %s" $unit $slack [llength [dict get $counts $unit]] $start $end]
 }
 close $table
 

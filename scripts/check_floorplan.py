@@ -197,7 +197,8 @@ def check_macros(report, design, macros):
     report.item(columns == sorted(columns) and all(banks[bank][1] == banks[bank + 4][1] for bank in range(4)),
                 "columns", "banks 0 to 3 and 4 to 7 run west to east in the same columns")
     gaps = [columns[index + 1] - columns[index] - width for index in range(3)]
-    ends = [columns[0] - die[0], die[2] - columns[3] - width]
+    core = core_box(design) if design["rows"] else die
+    ends = [columns[0] - core[0], core[2] - columns[3] - width]
     report.item(min(gaps) > 0 and max(gaps) - min(gaps) < 1.0, "column gaps", " ".join(f"{gap:.1f}" for gap in gaps))
     report.item(all(end > 0 for end in ends), "end gaps", " ".join(f"{end:.1f}" for end in ends))
     return banks

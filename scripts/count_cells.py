@@ -65,7 +65,7 @@ def main():
     units = collections.defaultdict(lambda: [0, collections.Counter()])
     for kind, _ in modules[args.top]:
         if kind in modules:
-            unit = re.sub(r"\$\d+$", "", kind)
+            unit = re.sub(r"(__[0-9a-f]{8})?(\$\d+)?$", "", kind)
             units[unit][0] += 1
             units[unit][1].update(leaves(modules, kind, memo))
         else:

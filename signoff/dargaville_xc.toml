@@ -20,7 +20,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the SRAM view asks 0.04 ns at its address and mask pins, which no cell of the library drives; the constraints hold them to 0.5 ns, the view's limit for its other inputs"
+reason = "the SRAM view asks 0.04 ns at its address and mask pins, which no cell of the library drives; the constraints hold them to the cells' own 1.5 ns, and the layout flow sizes their drivers for 0.5 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_epoch_stretch*epoch_level_q*"]
+reason = "the epoch level is held for two clk_ref cycles and enters clk_core through the two-flop synchroniser u_time_base.u_epoch_sync"
 
 [[crossing]]
 scheme = "reset"
