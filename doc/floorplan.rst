@@ -1,0 +1,180 @@
+Dargaville-XC floorplan and clocking
+====================================
+
+Dargaville-XC is one flat block. Its eight SRAM banks stand in two rows of four along the
+north and south edges, with their read ports facing a centre band that holds the logic.
+Data flows west to east through the band, from the ingress pins on the west edge to the
+egress pins on the east edge. The clock, reset and test pins enter at the centre of the
+south edge. This note derives the outline, the SRAM places and keep-outs, the pins, the
+power grid, the scan chains and the clock trunk. The scripts in ``flow/`` compute the same
+figures from the netlist at every run, and ``flow/settings.tcl`` holds the inputs.
+
+Outline
+-------
+
+Utilization counts standard cells, tap cells and SRAMs over the core, and the specification
+sets it to 45% at the floorplan with an outline 1.6 times as wide as it is high. Every flop
+is counted at the size of its scan twin, because the swap follows the floorplan. Taps
+stand only in the rows, so their area is a share of the core that the SRAMs leave free.
+
+===================================  ==============  =========================================
+Item                                 Area (um2)      Source
+===================================  ==============  =========================================
+Standard cells with scan twins       932,183         synthesis of RTL 5735e84, 15,265 flops
+SRAMs                                2,276,308       8 x 683.10 x 416.54 um
+Taps                                 1.68% of rows   sky130_fd_sc_hd__tapvpwrvgnd_1 at 14 um
+===================================  ==============  =========================================
+
+With cells C, SRAMs S, tap share t and utilization u, the core area A satisfies
+u A = C + S + t (A - S), so
+
+   A = (C + S (1 - t)) / (u - t) = (932,183 + 2,276,308 x 0.9832) / 0.4332 = 7.32 mm2
+
+and the core is sqrt(1.6 A) wide. Snapped to the site and row grid this gives a core of
+3421.94 x 2137.92 um. The die adds a margin of 10.12 um at the sides and 10.88 um at the
+top and bottom, one whole number of sites and rows, for a die of 3442.18 x 2159.68 um.
+The core then measures 45.0% at the floorplan, with 64,485 taps in 1.66% of the rows.
+
+The plan expected about 0.48 mm2 of cells and a core near 3,170 x 1,980 um. Synthesis
+measures 0.84 mm2 before the scan swap (80,991 cells with the SRAMs), so the core is
+larger and the gaps between SRAMs are wider than planned. The outline is fixed at RTL freeze from the
+measured areas of that day.
+
+SRAM rows
+---------
+
+The four columns of SRAMs take 4 x 683.10 = 2732.40 um of the core width. The rest is
+shared between three column gaps and two end gaps in the plan's ratio of 90 to 85:
+
+===========================  ===========  ============================================
+Figure                       Value (um)   Derivation
+===========================  ===========  ============================================
+Column gap                   141.04       689.54 x 90 / (3 x 90 + 2 x 85)
+End gap (west and east)      133.21       689.54 x 85 / (3 x 90 + 2 x 85)
+Edge channel                 51.68        50 um rounded up to whole rows (19 rows)
+Centre band                  1201.48      2137.92 - 2 x 416.54 - 2 x 51.68
+===========================  ===========  ============================================
+
+- Banks 0 to 3 run west to east along the south edge in R0, so that their read ports
+  (``dout1``, ``addr1`` bits 0 and 1, ``clk1``) face north into the band.
+- Banks 4 to 7 run west to east along the north edge in MX, so that their read ports face
+  south. Bank b and bank b + 4 share a column.
+- Each macro stands on the site grid in x and on the row grid at its band-side edge or
+  its channel-side edge, which keeps every SRAM on the manufacturing grid and leaves no
+  partial row against a macro. No row beside a macro is shorter than the 14 um that a tap
+  needs, since the narrowest gap is 133 um.
+
+Keep-outs
+---------
+
+- A halo of 10 um around each SRAM holds no rows, so no cell is placed there. It leaves room
+  to reach the met3 pins on the macros' sides and the met4 pins on their edges.
+- Each column gap carries one bank's write bus, the neighbouring bank's read address and
+  some controls, about 65 signals, on its vertical met2 and met4 tracks. A soft placement
+  blockage over each gap, the full height of the SRAM row, keeps the placer's logic out of
+  it. Repair buffers may still stand there.
+
+Bank register fences
+--------------------
+
+SRAM read data appears after the falling edge of the clock, so only half a cycle covers
+the access and the wire to the capture register. The ``dout1`` pins may also drive no more
+than 27.6 fF, which is about 100 um of wire and one flop. Each bank's 32 capture registers
+(those whose D pins sit on the bank's ``dout1`` nets) are therefore fenced into three rows
+right in front of the read port, beyond the halo, over the span of the ``dout1`` pins
+(130 to 545 um from the macro's west edge). The fence is a region with a group rather than
+a placement hint, because the placer keeps a group inside its region at every step, where
+a hint would be lost in the first spreading.
+
+The write registers (the flops that drive ``din0``, ``wmask0``, ``addr0``, ``csb0`` and
+``web0``) are fenced into the edge channel under their bank, from 40 um west of the macro
+to 310 um along it, which covers the data and mask pins and reaches the side pins through
+the column gap. Both fences are inclusive: other cells may stand in them, so that repair
+buffers on these nets keep their places when the design is legalised.
+
+Pins
+----
+
+============================  =====================  ===========================================
+Ports                         Edge                   Placement
+============================  =====================  ===========================================
+``ig_*`` (288 pins)           west, met3             centre band less 40 um at each end, port 0
+                                                     at the south, by port then valid, first,
+                                                     last, ready and data
+``eg_*`` (288 pins)           east, met3             the same, mirrored
+clocks, resets, test, scan    south, met2            centre of the middle column gap, 2.76 um
+(25 pins)                                            apart, ``clk_core`` in the middle
+============================  =====================  ===========================================
+
+The edge pins are spread evenly over the band at a pitch of whole met3 tracks (0.68 um).
+With 288 pins over 1121 um that is 3.40 um, five tracks.
+
+Routing layers
+--------------
+
+Signals and clocks route on met1 to met4, clocks on met3 and met4. Met5 carries the power
+grid and nothing else, because it belongs to the chip above the block.
+
+Power grid
+----------
+
+- Rails on met1 follow the rows, 0.48 um wide.
+- Met4 straps run north to south, 1.6 um wide, one pair every 55.2 um. They are cut at the
+  SRAMs and their halos. A pair blocks about six of the 60 met4 tracks in each pitch,
+  10% of the layer that the signals share.
+- Met5 straps run east to west over the whole block, 3.2 um wide, one pair every 40.8 um.
+  They cross every SRAM and drop onto its met4 supply ring (``vccd1`` and ``vssd1``), about
+  ten straps of each net over each macro. The met5 straps are also the block's supply pins.
+- The supply nets are ``vccd1`` and ``vssd1``, the SRAMs' own pin names.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin after the floorplan, with its SCE pin on
+``scan_en``. After global placement the flops are stitched by location into nine chains.
+
+- The ``clk_core`` flops are sorted west to east and cut into eight strips of equal count,
+  one chain each. A chain runs up the west half of its strip and down the east half, in
+  bins of 10 um, so that it starts and ends near the south edge.
+- The ``clk_ref`` flops form chain 8.
+- Falling-edge flops, if any, lead their chain, so that no chain needs a lockup latch.
+- No chain ends on a synchroniser's first stage, a flop whose D comes from a port, a
+  constant or another clock, because that stage would then drive a port as well as the
+  next stage.
+- ``scan_en`` gets a buffer tree from the repair step, under a fanout limit of 24.
+
+Clock trunk
+-----------
+
+The specification allows 3.5 ns of insertion delay and 0.6 ns of skew at every flop and SRAM
+clock pin, and we aim at 3.2 ns and 0.45 ns to leave room for the kit update. The plan put
+the farthest sink 3.3 mm of wire from the ``clk_core`` pin. In this outline the pin stands
+at x = 1721 um on the south edge, and the farthest sink is bank 4's ``clk0`` on the west side
+of the north-west SRAM, at (143, 2055) um, 3.63 mm away along x and y.
+
+A trunk of sky130_fd_sc_hd__clkbuf_16 at the slow corner (ss, 1.60 V, 100 C), each driving
+its next copy over a segment of met3 or met4 (0.18 fF and 0.16 ohm per um), settles as
+follows, from the Liberty tables:
+
+=============  ================  ==============  ===============  ================
+Segment (um)   Stage delay (ns)  Output slew     Delay per mm     3.63 mm of trunk
+=============  ================  ==============  ===============  ================
+300            0.300             0.127           1.01             3.65
+400            0.331             0.152           0.84             3.03
+500            0.363             0.177           0.73             2.66
+600            0.394             0.202           0.67             2.42
+=============  ================  ==============  ===============  ================
+
+The wire's own delay is under 6 ps a segment, so the trunk is set by the buffers. Two leaf
+levels of the tree add about 0.5 ns. With 500 um segments the farthest sink sees 3.16 ns,
+just inside the aim. With 600 um segments it sees 2.92 ns, which leaves 0.28 ns to the
+aim for detours round the macros, and 0.58 ns to the limit. We take 600 um segments for
+the long runs of the trunk. Their slew of 0.20 ns at the slow corner must stay under the
+150 ps that the typical corner allows at clock pins, and the first tree is to show it.
+
+The trunk is an H from the centre of the band. It rises from the south pin through the
+middle column gap to the band's centre, splits east and west along the band, and drops
+north and south at the quarter points to the SRAM rows and the fences. Every sink then
+sees the same number of trunk stages, and the skew is left to the leaf levels, which the
+tree builder balances within each quarter. The first tree is measured early against
+0.45 ns.

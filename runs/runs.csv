@@ -1,0 +1,10 @@
+run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,setting
+01a,before eee1eb4,detailed placement,-0.996,-7.489,0.225,7732,not run,1309393,48.9,flow constraints; density 0.62; block slew limit 0.5 ns
+01b,before eee1eb4,detailed placement,1.279,0.000,0.225,7492,not run,1309393,48.9,func constraints; density 0.62; block slew limit 0.5 ns
+02a,eee1eb4,detailed placement,1.132,0.000,0.233,4218,not run,1249371,48.7,density 0.62
+02b,eee1eb4,detailed placement,1.134,0.000,0.193,1561,not run,1264615,48.9,density 0.50
+02c,eee1eb4,detailed placement,1.066,0.000,0.233,1329,not run,1286220,49.2,density 0.42
+03a,5735e84,detailed placement,0.508,0.000,0.211,3158,not run,1280497,49.3,block slew limit 0.5 ns; density 0.42
+03b,5735e84,detailed placement,0.653,0.000,0.191,8819,not run,1004356,45.9,block slew limit 1.5 ns; density 0.42
+04a,5735e84,detailed placement,1.198,0.000,0.239,2613,not run,1007935,46.0,density 0.35
+04b,5735e84,detailed placement,0.872,0.000,0.216,1488,not run,1011880,46.0,density 0.30
