@@ -39,7 +39,7 @@ set met5_pitch   40.8
 set met5_offset  20.4
 
 # GLOBAL PLACEMENT
-set place_density  0.35
+set place_density  0.30
 set capture_rows   3     ;# rows of the capture-register fence in front of each read port
 set capture_span   {130.0 545.0}   ;# along the macro edge, covering dout1[0] to dout1[31]
 set write_span     {-40.0 310.0}   ;# along the write edge, covering din0, wmask0 and addr0[1:0]

@@ -8,3 +8,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 03b,5735e84,detailed placement,0.653,0.000,0.191,8819,not run,1004356,45.9,block slew limit 1.5 ns; density 0.42
 04a,5735e84,detailed placement,1.198,0.000,0.239,2613,not run,1007935,46.0,density 0.35
 04b,5735e84,detailed placement,0.872,0.000,0.216,1488,not run,1011880,46.0,density 0.30
+05a,bfb24b1,detailed placement,0.454,0.000,0.216,7447,not run,1005617,45.9,density 0.35
+05b,bfb24b1,detailed placement,0.700,0.000,0.224,4247,not run,1010767,46.0,density 0.30
