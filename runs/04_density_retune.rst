@@ -16,7 +16,7 @@ Cell area (um2)     1,004,356   1,007,935   1,011,880
 ==================  ==========  ==========  ==========
 
 We took 0.35: it meets every gcell and gives the best slack, where 0.30 spreads the wires
-further for little less congestion. The picture of this run is ``placement.png``.
+further for little less congestion. Run 05 revisits the choice on the next netlist.
 
 Worst paths by unit
 -------------------

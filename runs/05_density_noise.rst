@@ -23,7 +23,7 @@ better of the two densities changed sides for slack, but 0.30 gave less congesti
 Fix
 ---
 
-The target density is now 0.30.
+The target density is now 0.30. The picture in ``placement.png`` is of that run.
 
 =====================  ===========  ===========  ===========  ===========
 RTL                    5735e84      5735e84      bfb24b1      bfb24b1
