@@ -40,7 +40,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture check-flow check-floorplan check-floorplan-bad ci cts route gds clean FORCE
+.PHONY: all synth floorplan place early picture check-flow check-floorplan check-floorplan-bad verify ci cts route gds clean FORCE
 FORCE:
 
 all: place
@@ -123,8 +123,17 @@ check-floorplan-bad:
 	    cat $(B)/check_floorplan_bad.txt; echo "the floorplan check passed a faulty floorplan"; exit 1; \
 	else grep FAIL $(B)/check_floorplan_bad.txt; echo "the floorplan check caught the faulty floorplan"; fi
 
-# What every landing runs, after the testbench
-ci: place check-flow check-floorplan check-floorplan-bad early
+# FUNCTION
+# The reference model's own checks and cases, then the bench, its coverage and its mutants as the sign-off command judges them
+verify:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 tests/gen_cases.py --check
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# What every landing runs: the function checks beside the flow through placement and its checks
+ci:
+	$(MAKE) -j 2 verify place
+	$(MAKE) check-flow check-floorplan check-floorplan-bad early
 
 # PICTURE
 # Cells show only at full size, so the small copy for the run records is scaled down after
