@@ -12,3 +12,6 @@ EQUIV_RUN = $(EQUIV) --config
 
 # The layout tool's own database reads only in itself, so every stage hands on a DEF for other tools
 PNR_DB_SUFFIX = .odb
+
+# Equivalence of a netlist with the RTL, and the simulator on a gate netlist with the kit's cell models
+EQUIV_NETLIST = python3 tools/equiv.py
