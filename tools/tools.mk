@@ -15,3 +15,4 @@ PNR_DB_SUFFIX = .odb
 
 # Equivalence of a netlist with the RTL, and the simulator on a gate netlist with the kit's cell models
 EQUIV_NETLIST = python3 tools/equiv.py
+SIM_NETLIST   = tools/sim_netlist.sh
