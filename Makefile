@@ -154,6 +154,68 @@ equiv-bad: $(C)/placed.v
 	    grep -E "^(FAIL|  difference)" $(C)/equiv_bad.txt; echo "the equivalence check caught the changed gate"; \
 	else cat $(C)/equiv_bad.txt; echo "the equivalence check failed for another reason than the changed gate"; exit 1; fi
 
+# OWN SIGN-OFF SCRIPTS
+# Targets of the specification that the sign-off command does not measure. Each has a faulty
+# case that it must refuse
+SIM_MODELS     := $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                  $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v tb/models/$(SRAM).v
+CLOCK_DB       ?= $(B)/4_2_cts_repair.odb
+CLOCK_SPEF     ?=
+HOLD_BEFORE    ?= $(B)/4_1_cts.def
+HOLD_AFTER     ?= $(B)/4_2_cts_repair.def
+CLOCK_CHECK     = CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF) $(PNR_RUN) -threads $(CHECK_THREADS) scripts/clock_insertion.tcl
+
+# Runs a check that must fail, and shows the lines of its failure
+define expect_failure
+	@mkdir -p $(C)
+	@if $(1) > $(C)/$@.txt 2>&1; then cat $(C)/$@.txt; echo "$@: the check passed a faulty input"; exit 1; \
+	else grep -E "^(  |FAIL)" $(C)/$@.txt; echo "$@: the check refused the faulty input"; fi
+endef
+
+.PHONY: checks checks-bad utilization utilization-bad clock clock-bad hold-buffers hold-buffers-bad \
+        scan-shift scan-shift-bad xcheck xcheck-bad
+
+checks: equiv utilization clock hold-buffers scan-shift xcheck
+checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad
+
+# Cells, taps and SRAMs over the core, judged at the floorplan and shown after placement
+utilization: $(PLACED_DB)
+	python3 scripts/check_utilization.py --start $(B)/2_4_pdn.def --placed $(B)/3_4_detail_place.def --lef $(LAYOUT_LEFS)
+utilization-bad:
+	$(call expect_failure,python3 scripts/check_utilization.py --start tests/cases/bad_utilization.def \
+	    --placed tests/cases/bad_utilization.def --lef $(LAYOUT_LEFS))
+
+# Insertion delay and skew at the slow corner to every flop and SRAM clock pin, from a database
+# with its clock tree; a placed database has none and must be refused
+clock: $(CLOCK_DB)
+	@mkdir -p $(C)
+	CLOCK_DB=$(CLOCK_DB) $(CLOCK_CHECK) > $(C)/clock.log 2>&1; status=$$?; \
+	    grep -E "^(parasitics|PASS|FAIL|PASSED|FAILED|clock |clk_|latest|earliest|Error)" $(C)/clock.log; exit $$status
+clock-bad: $(PLACED_DB)
+	$(call expect_failure,CLOCK_DB=$(PLACED_DB) $(CLOCK_CHECK))
+
+# Cells that hold repair added, against the standard-cell area
+hold-buffers: $(HOLD_BEFORE) $(HOLD_AFTER)
+	python3 scripts/check_hold_buffers.py --before $(HOLD_BEFORE) --after $(HOLD_AFTER) --lef $(LAYOUT_LEFS)
+hold-buffers-bad:
+	$(call expect_failure,python3 scripts/check_hold_buffers.py --after tests/cases/bad_hold_buffers.def --lef $(LAYOUT_LEFS))
+
+# A pattern through each of the nine chains of the placed netlist, in shift mode
+scan-shift: $(C)/placed.v
+	python3 scripts/scan_shift.py --netlist $< --report $(B)/reports/scan_chains.txt --models $(SIM_MODELS) \
+	    --bench tb/scan_shift_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/scan_shift
+scan-shift-bad:
+	$(call expect_failure,python3 scripts/scan_shift.py --netlist tests/cases/bad_scan_netlist.v --models $(SIM_MODELS) \
+	    --bench tb/scan_shift_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/scan_shift_bad)
+
+# No control output of the placed netlist unknown after reset, from an unknown start
+xcheck: $(C)/placed.v
+	python3 scripts/xcheck.py --netlist $< --models $(SIM_MODELS) --bench tb/xcheck_tb.sv \
+	    --simulator '$(SIM_NETLIST)' --out $(C)/xcheck
+xcheck-bad:
+	$(call expect_failure,python3 scripts/xcheck.py --netlist tests/cases/bad_xcheck_netlist.v --models $(SIM_MODELS) \
+	    --bench tb/xcheck_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/xcheck_bad)
+
 # FUNCTION
 # The reference model's own checks and cases, then the bench, its coverage and its mutants as the sign-off command judges them
 verify:
