@@ -223,10 +223,12 @@ verify:
 	python3 tests/gen_cases.py --check
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-# What every landing runs: the function checks beside the flow through placement and its checks
+# What every landing runs: the function checks beside the flow through placement and its checks,
+# then the placed netlist's equivalence with the RTL and the own checks against their faulty cases
 ci:
 	$(MAKE) -j 2 verify place
 	$(MAKE) check-flow check-floorplan check-floorplan-bad early
+	$(MAKE) equiv checks-bad
 
 # PICTURE
 # Cells show only at full size, so the small copy for the run records is scaled down after
