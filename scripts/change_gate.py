@@ -22,6 +22,14 @@ def dual(kind):
     return None
 
 
+def netlist_net(assigns, net):
+    seen = set()
+    while net in assigns and net not in seen:
+        seen.add(net)
+        net = assigns[net]
+    return net
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -44,23 +52,31 @@ def main():
                 driver[pins[pin]] = name
     assigns = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
 
-    net = args.output
-    for _ in range(100):
-        net = assigns.get(net, net)
+    # Nearest gate with a dual in the combinational cone behind the port
+    queue = [netlist_net(assigns, args.output)]
+    seen = set(queue)
+    chosen = None
+    while queue and chosen is None:
+        net = queue.pop(0)
         name = driver.get(net)
         if name is None:
-            sys.exit(f"change_gate: no gate drives {net} behind {args.output}")
+            continue
         master, pins, start = cells[name]
         kind = master[len(PREFIX):]
-        if not PASS_THROUGH.match(kind):
+        if "CLK" in pins:
+            continue
+        if not PASS_THROUGH.match(kind) and dual(kind):
+            chosen = (name, kind, master, start)
             break
-        net = pins["A"]
-    else:
-        sys.exit(f"change_gate: no logic gate found behind {args.output}")
-
+        for pin, source in sorted(pins.items()):
+            source = netlist_net(assigns, source)
+            if pin not in OUTPUT_PINS and source not in seen:
+                seen.add(source)
+                queue.append(source)
+    if chosen is None:
+        sys.exit(f"change_gate: no gate with a dual of the same pins behind {args.output}")
+    name, kind, master, start = chosen
     other = dual(kind)
-    if other is None:
-        sys.exit(f"change_gate: {name} is a {kind}, which has no dual of the same pins")
     if not re.search(rf"cell\s*\(\s*\"?{PREFIX}{other}\"?\s*\)", open(args.lib).read()):
         sys.exit(f"change_gate: the library has no {PREFIX}{other}")
     changed = text[:start] + PREFIX + other + text[start + len(master):]
