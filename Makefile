@@ -165,10 +165,12 @@ HOLD_BEFORE    ?= $(B)/4_1_cts.def
 HOLD_AFTER     ?= $(B)/4_2_cts_repair.def
 CLOCK_CHECK     = CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF) $(PNR_RUN) -threads $(CHECK_THREADS) scripts/clock_insertion.tcl
 
-# Runs a check that must fail, and shows the lines of its failure
+# Runs a check that must fail with the given line, so that a missing file or tool does not
+# pass for the fault, and shows the lines of its failure
 define expect_failure
 	@mkdir -p $(C)
 	@if $(1) > $(C)/$@.txt 2>&1; then cat $(C)/$@.txt; echo "$@: the check passed a faulty input"; exit 1; \
+	elif ! grep -qE '$(2)' $(C)/$@.txt; then cat $(C)/$@.txt; echo "$@: the check failed for another reason"; exit 1; \
 	else grep -E "^(  |FAIL)" $(C)/$@.txt; echo "$@: the check refused the faulty input"; fi
 endef
 
@@ -183,7 +185,7 @@ utilization: $(PLACED_DB)
 	python3 scripts/check_utilization.py --start $(B)/2_4_pdn.def --placed $(B)/3_4_detail_place.def --lef $(LAYOUT_LEFS)
 utilization-bad:
 	$(call expect_failure,python3 scripts/check_utilization.py --start tests/cases/bad_utilization.def \
-	    --placed tests/cases/bad_utilization.def --lef $(LAYOUT_LEFS))
+	    --placed tests/cases/bad_utilization.def --lef $(LAYOUT_LEFS),^FAIL utilization: 60)
 
 # Insertion delay and skew at the slow corner to every flop and SRAM clock pin, from a database
 # with its clock tree; a placed database has none and must be refused
@@ -192,13 +194,13 @@ clock: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) $(CLOCK_CHECK) > $(C)/clock.log 2>&1; status=$$?; \
 	    grep -E "^(parasitics|PASS|FAIL|PASSED|FAILED|clock |clk_|latest|earliest|Error)" $(C)/clock.log; exit $$status
 clock-bad: $(PLACED_DB)
-	$(call expect_failure,CLOCK_DB=$(PLACED_DB) $(CLOCK_CHECK))
+	$(call expect_failure,CLOCK_DB=$(PLACED_DB) $(CLOCK_CHECK),^FAIL tree: no clock tree)
 
 # Cells that hold repair added, against the standard-cell area
 hold-buffers: $(HOLD_BEFORE) $(HOLD_AFTER)
 	python3 scripts/check_hold_buffers.py --before $(HOLD_BEFORE) --after $(HOLD_AFTER) --lef $(LAYOUT_LEFS)
 hold-buffers-bad:
-	$(call expect_failure,python3 scripts/check_hold_buffers.py --after tests/cases/bad_hold_buffers.def --lef $(LAYOUT_LEFS))
+	$(call expect_failure,python3 scripts/check_hold_buffers.py --after tests/cases/bad_hold_buffers.def --lef $(LAYOUT_LEFS),^FAIL hold buffers: 3 cells)
 
 # A pattern through each of the nine chains of the placed netlist, in shift mode
 scan-shift: $(C)/placed.v
@@ -206,7 +208,7 @@ scan-shift: $(C)/placed.v
 	    --bench tb/scan_shift_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/scan_shift
 scan-shift-bad:
 	$(call expect_failure,python3 scripts/scan_shift.py --netlist tests/cases/bad_scan_netlist.v --models $(SIM_MODELS) \
-	    --bench tb/scan_shift_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/scan_shift_bad)
+	    --bench tb/scan_shift_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/scan_shift_bad,^  SCAN chain 4 length 2 .* FAIL)
 
 # No control output of the placed netlist unknown after reset, from an unknown start
 xcheck: $(C)/placed.v
@@ -214,7 +216,7 @@ xcheck: $(C)/placed.v
 	    --simulator '$(SIM_NETLIST)' --out $(C)/xcheck
 xcheck-bad:
 	$(call expect_failure,python3 scripts/xcheck.py --netlist tests/cases/bad_xcheck_netlist.v --models $(SIM_MODELS) \
-	    --bench tb/xcheck_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/xcheck_bad)
+	    --bench tb/xcheck_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/xcheck_bad,XCHECK ig_ready.0. is x)
 
 # FUNCTION
 # The reference model's own checks and cases, then the bench, its coverage and its mutants as the sign-off command judges them
