@@ -29,7 +29,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-if {$spef ne "" && [file exists $spef]} {
+# A SPEF that is named must be there; without one the placement gives the estimate
+if {$spef ne ""} {
+    if {![file exists $spef]} { error "no SPEF $spef" }
     read_spef $spef
     puts "parasitics: $spef"
 } else {
