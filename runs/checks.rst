@@ -202,8 +202,9 @@ simulation that prints no summary.
 Not run
 -------
 
-- No routed database or SPEF existed, so the clock script's SPEF path is untried and the
-  figures rest on placement estimates.
+- No routed database existed, so the clock figures rest on placement estimates. The
+  script's SPEF path was run once with a SPEF written from the same estimate, and gave
+  the same figures. Extracted parasitics have not been read.
 - The scan shift and the unknown-output runs used the placed netlist, not a routed one.
 - Hold buffers were counted after the first repair only. Repairs after routing will add to
   them.
