@@ -97,11 +97,26 @@ proc stitch {chain index} {
             odb::dbNet_destroy $old
         }
     }
-    $scan_out connect $net
+    # The chain's end reaches its port through an AND with scan_en, so that scan_out stays low in
+    # functional mode, as the RTL ties it, and is never unknown after reset. The gate starts at the
+    # last flop and detailed placement moves it to a free site.
+    set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_out_gate_cell] "scan_out_gate_$index"]
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
+    set gated_name "scan_out\[$index\]"
+    if {[$::block findNet $gated_name] ne "NULL"} { set gated_name "scan_out_gated_$index" }
+    set gated [odb::dbNet_create $::block $gated_name]
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
     return $chain
 }
 
 # CHAINS
+set scan_out_gate_cell sky130_fd_sc_hd__and2_1
+
 # clk_core flops are cut into equal strips from west to east, one chain each; clk_ref has one
 set falling_names {}
 foreach clock [list $scan_core_clock $scan_ref_clock] {
@@ -129,4 +144,5 @@ set chain [stitch [snake $ref_flops] $scan_ref_chain]
 puts $report "chain $scan_ref_chain $scan_ref_clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 close $report
 
+global_connect
 save_stage 3_2_scan_stitch
