@@ -9,9 +9,10 @@ PDK_DIR      ?= $(PDK_ROOT)/sky130A
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEW    := $(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF     := $(B)/kit/$(SRAM).lef
 SLOW_LIBS    := $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(B)/kit/$(SRAM_VIEW)
-LAYOUT_LEFS  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-                $(PDK_DIR)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+FAST_LIBS    := $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(B)/kit/$(SRAM_VIEW)
+LAYOUT_LEFS  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 # Cells that the kit update bans are kept out from the start, with the probe and low-power cells
 DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
                   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__dlygate4sd1_1 \
@@ -23,7 +24,7 @@ SYNTH_SDC := constraints/func.sdc
 FLOW_SDC  := constraints/flow.sdc
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
-export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS LAYOUT_LEFS DONT_USE_CELLS RTL_FILES SYNTH_SDC FLOW_SDC MODE_SDCS
+export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS LAYOUT_LEFS DONT_USE_CELLS RTL_FILES SYNTH_SDC FLOW_SDC MODE_SDCS
 export FLOW_BUILD := $(B)
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SYNTH_DIR  := $(B)/synth
@@ -40,7 +41,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture check-flow check-floorplan check-floorplan-bad verify ci cts route gds clean FORCE
+.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route gds clean FORCE
 FORCE:
 
 all: place
@@ -55,11 +56,20 @@ $(B)/kit/$(SRAM_VIEW): $(SUMS)/kit.sum
 	@mkdir -p $(@D)
 	sed '$(SRAM_VIEW_EDIT)' $(PDK_DIR)/libs.ref/sky130_sram_macros/lib/$(SRAM_VIEW) > $@
 
+# The SRAM LEF gives its pins no antenna values, so the router would see no gate behind them and
+# leave long wires into the macros unprotected; the flow reads a copy with a gate area on each input
+SRAM_LEF_EDIT := /DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;
+$(SUMS)/kit_lef.sum: FORCE
+	$(call content_sum,$(PDK_DIR)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef,$(SRAM_LEF_EDIT))
+$(SRAM_LEF): $(SUMS)/kit_lef.sum
+	@mkdir -p $(@D)
+	sed '$(SRAM_LEF_EDIT)' $(PDK_DIR)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef > $@
+
 # SYNTHESIS
 $(SUMS)/synth.sum: FORCE
 	$(call content_sum,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(RTL_FILES) $(DONT_USE_CELLS))
 
-$(B)/1_synth.v: $(SUMS)/synth.sum $(B)/kit/$(SRAM_VIEW)
+$(B)/1_synth.v: $(SUMS)/synth.sum $(B)/kit/$(SRAM_VIEW) | $(SRAM_LEF)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json gives no 'files'"; exit 1; }
 	@mkdir -p $(SYNTH_DIR) $(B)/logs $(B)/reports
 	$(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 || { tail -20 $(B)/logs/1_synth.log; exit 1; }
@@ -72,7 +82,7 @@ synth: $(B)/1_synth.v
 $(SUMS)/%.sum: FORCE
 	$(call content_sum,flow/$*.tcl $(FLOW_COMMON),$(PLATFORM_DIR) $(THREADS))
 
-$(B)/2_1_floorplan.odb: $(B)/1_synth.v $(SUMS)/floorplan.sum
+$(B)/2_1_floorplan.odb: $(B)/1_synth.v $(SUMS)/floorplan.sum $(SRAM_LEF)
 	@mkdir -p $(B)/logs $(B)/reports
 	$(call PNR_STAGE,floorplan)
 $(B)/2_2_scan_swap.odb: $(B)/2_1_floorplan.odb $(SUMS)/scan_swap.sum
@@ -241,9 +251,47 @@ $(B)/place.png: $(B)/3_4_detail_place.odb flow/picture.tcl
 runs/placement.png: $(B)/place.png
 	convert $< -resize 800x -colors 32 PNG8:$@
 
-# LATER STAGES
-cts route gds:
-	@echo "make $@: the $@ stage is not written yet; the flow ends at detailed placement (make place)"; exit 1
+$(B)/routed.png: $(B)/5_2_detail_route.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/5_2_detail_route.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1
+runs/routed.png: $(B)/routed.png
+	convert $< -resize 800x -colors 32 PNG8:$@
+
+# Where the global route reaches into the share held back for the detailed router
+runs/congestion.png: $(B)/5_1_global_route.odb flow/congestion_picture.py
+	PICTURE_DEF=$(B)/5_1_global_route.def PICTURE_REPORT=$(B)/reports/global_route_congestion.rpt PICTURE_PNG=$@ \
+	    python3 flow/congestion_picture.py
+
+pictures: runs/placement.png runs/routed.png runs/congestion.png
+
+# CLOCK TREE
+$(B)/4_1_cts.odb: $(B)/3_4_detail_place.odb $(SUMS)/cts.sum
+	$(call PNR_STAGE,cts)
+$(B)/4_2_cts_repair.odb: $(B)/4_1_cts.odb $(SUMS)/cts_repair.sum
+	$(call PNR_STAGE,cts_repair)
+	@cat $(B)/reports/cts_summary.txt $(B)/reports/cts_latency.txt
+
+cts: $(B)/4_2_cts_repair.odb
+
+# ROUTING
+$(B)/5_1_global_route.odb: $(B)/4_2_cts_repair.odb $(SUMS)/global_route.sum
+	$(call PNR_STAGE,global_route)
+	@cat $(B)/reports/global_route_summary.txt
+$(B)/5_2_detail_route.odb: $(B)/5_1_global_route.odb $(SUMS)/detail_route.sum
+	$(call PNR_STAGE,detail_route)
+	@cat $(B)/reports/route_summary.txt
+
+route: $(B)/5_2_detail_route.odb
+
+# GDS
+# The SRAMs' own layout is merged in, and pin shapes are copied to the pin datatype
+GDS_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+$(B)/$(DESIGN_TOP).gds: $(B)/5_2_detail_route.odb flow/gds.py
+	GDS_DEF=$(B)/5_2_detail_route.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	    $(PYTHON_EXE) flow/gds.py > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+	@tail -4 $(B)/logs/gds.log
+
+gds: $(B)/$(DESIGN_TOP).gds
 
 clean:
 	rm -rf $(B)

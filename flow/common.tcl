@@ -14,6 +14,18 @@ proc load_stage {name {sdc ""}} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Reads a stage's database at both corners, with the SRAM's typical view in each
+proc load_corners {name} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+    read_db $::build/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def

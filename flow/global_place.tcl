@@ -82,6 +82,16 @@ close $report
 
 # PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+# The read scheduler talks to every output, the flow table and all eight banks, and the flow
+# table to every aligner and bank. At the placer's density the middle of the band then needs
+# more horizontal tracks than it holds, so their cells keep free sites beside them
+foreach {unit sites} $unit_padding {
+    set cells [get_cells -hierarchical $unit/*]
+    if {![llength $cells]} { error "no cells of $unit" }
+    set_placement_padding -instances $cells -left $sites -right $sites
+    puts "padded [llength $cells] cells of $unit by $sites sites"
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage 3_1_global_place

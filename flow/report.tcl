@@ -66,9 +66,7 @@ foreach inst [$block getInsts] {
 # CONGESTION
 set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2-met4 0.3
-tee -variable route_log {
-    global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose
-}
+tee -variable route_log [list global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose]
 if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $route_log -> overflow]} {
     error "no congestion total in the global route's report"
 }

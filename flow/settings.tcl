@@ -43,6 +43,7 @@ set place_density  0.30
 set capture_rows   3     ;# rows of the capture-register fence in front of each read port
 set capture_span   {130.0 545.0}   ;# along the macro edge, covering dout1[0] to dout1[31]
 set write_span     {-40.0 310.0}   ;# along the write edge, covering din0, wmask0 and addr0[1:0]
+set unit_padding {u_read_scheduler 2 u_flow_table 1}   ;# sites each side of every cell
 
 # SCAN
 set scan_twins {
@@ -61,3 +62,25 @@ set max_fanout          24
 
 # DETAILED PLACEMENT
 set tie_padding 1
+
+# CLOCK TREE
+set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
+set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew    0.3
+set clock_max_slew    0.22   ;# at the slow corner, for 150 ps at the typical one
+set clock_leaf_size   24
+
+# REPAIR AFTER THE TREE
+set cts_setup_margin  0.3    ;# kept for the kit update's heavier wires
+set hold_margin       0.1
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from the global router for the detailed router's
+# own detours; met5 carries only the grid
+set route_adjustments {met1 0.45 met2 0.3 met3 0.05 met4 0.15}
+set route_setup_margin 0.2
+set diode_cell        sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+
+# DETAILED ROUTE
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
