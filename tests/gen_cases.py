@@ -371,20 +371,24 @@ def case_workload():
     case.power_up()
     items = []
     delays = [40 + ((-output) % 8) for output in range(8)]
+
+    # Port p carries flow 8 + p, so the upper eight flows see long runs of continued bursts.
+    # Bursts of over 1024 samples take the burst counters of outputs 1 to 7 through bit 10.
     for output in range(8):
-        terms = [term_word(output, 64), term_word((output + 1) % 8, 64)]
-        length = 4 if output == 0 else 16
+        terms = [term_word(8 + output, 64), term_word(8 + (output + 1) % 8, 64)]
+        length = 4 if output == 0 else 1000 + 101 * output
         items += case.configure_output(output, delays[output], terms, period=1, length=length)
     cycle = case.packets(8, items)
     start = case.epoch_after(cycle + 4)
     case.out0 = dict(period=1, length=4, delay=delays[0], start=0)
 
+    # Bursts of 9 and 31 move every low timestamp bit through the headers that continue a run
     ticks = 1500
     for port in range(8):
         if port == 0:
-            case.stream(0, 0, 0, ticks, 4, burst=8, fast=True)
+            case.stream(0, 8, 0, ticks, 4, burst=9, fast=True)
         else:
-            case.stream(port, port, 0, ticks, 4 + port % 3, burst=32)
+            case.stream(port, 8 + port, 0, ticks, 4 + port % 3, burst=31)
 
     open_cycle = case.cycle_of(120)
     last = case.packet(open_cycle, READ_COUNT, 0, tag=0xB0B0)
@@ -601,10 +605,11 @@ def case_runs():
     case = Case("runs", 5)
     case.power_up()
 
-    # A short delay keeps each output close behind its flow's high water
+    # A short delay keeps each output close behind its flow's high water. Flows 9, 11 and
+    # 15 take the gap, the rewind and the move, since the other cases never break their runs.
     delay = 20
     outputs = {output: (delay, [term_word(flow, 128), term_word(flow, 0, enable=0)], 1, 8)
-               for output, flow in ((1, 1), (2, 2), (3, 3), (4, 4), (5, 5), (7, 7))}
+               for output, flow in ((1, 9), (2, 11), (3, 15), (4, 4), (5, 5), (7, 7))}
     items = []
     for output, (delay_ticks, terms, period, length) in outputs.items():
         items += case.configure_output(output, delay_ticks, terms, period=period, length=length)
@@ -613,18 +618,18 @@ def case_runs():
     lag = 4
     end = 470
 
-    # Gap of 24 on flow 1
-    case.stream(1, 1, 0, 80, lag)
-    case.stream(1, 1, 104, end - 104, lag + 104)
+    # Gap of 24 on flow 9
+    case.stream(1, 9, 0, 80, lag)
+    case.stream(1, 9, 104, end - 104, lag + 104)
 
-    # Rewind by 40 on flow 2, then forward again
-    case.stream(2, 2, 0, 96, lag)
-    case.stream(2, 2, 56, 96, lag + 96)
-    case.stream(2, 2, 192, end - 192, lag + 192)
+    # Rewind by 40 on flow 11, then forward again
+    case.stream(2, 11, 0, 96, lag)
+    case.stream(2, 11, 56, 96, lag + 96)
+    case.stream(2, 11, 192, end - 192, lag + 192)
 
-    # Flow 3 moves from port 3 to port 4 with a gap of three
-    case.stream(3, 3, 0, 112, lag)
-    case.stream(4, 3, 115, end - 115, lag + 115)
+    # Flow 15 moves from port 3 to port 4 with a gap of three
+    case.stream(3, 15, 0, 112, lag)
+    case.stream(4, 15, 115, end - 115, lag + 115)
 
     # Gaps of 1 to 15 samples on flow 4, each followed by a burst of ten
     ts = 0
@@ -659,10 +664,10 @@ def case_runs():
     cycle = case.packets(case.cycle_of(360), reads)
     assert case.tick_at(cycle) < end - 10, case.tick_at(cycle)
 
-    # Epoch restart: the flows follow the new station time, flow 1 from timestamp 10
+    # Epoch restart: the flows follow the new station time, flow 9 from timestamp 10
     case.aligned_epoch(case.cycle_of(end + 6), 8, (delay + 7) % 8)
-    for port, flow in ((1, 1), (2, 2), (4, 3), (5, 4), (6, 5)):
-        first = 10 if flow == 1 else 0
+    for port, flow in ((1, 9), (2, 11), (4, 15), (5, 4), (6, 5)):
+        first = 10 if flow == 9 else 0
         case.stream(port, flow, first, 200 - first, lag + first)
     cycle = case.packets(case.cycle_of(120), reads[:-1])
     assert case.tick_at(cycle) < 190, case.tick_at(cycle)
@@ -678,6 +683,10 @@ def case_wrap():
         0: (41, [term_word(1, 128, r1), term_word(2, 128, rep2)], 1, 8),
         1: (45, [term_word(3, 128, rep4), term_word(1, 64, r1)], 1, 4),
         2: (48, [term_word(1, 128, skip2), term_word(3, 128, rep2)], 2, 4),
+        3: (50, [term_word(0, 128), term_word(4, 64)], 1, 8),
+        4: (53, [term_word(5, 128), term_word(6, 96)], 1, 4),
+        6: (44, [term_word(7, 128), term_word(0, 32)], 1, 2),
+        7: (57, [term_word(4, 200), term_word(6, 128)], 1, 8),
     }
     items = []
     for output, (delay, terms, period, length) in outputs.items():
@@ -688,19 +697,25 @@ def case_wrap():
     case.epoch_after(cycle + 4)
     case.out0 = dict(period=1, length=8, delay=41, start=0)
 
-    def flows(first_tick, last_tick, lead=4):
+    def flows(first_tick, last_tick, lead=4, ports=range(1, 8)):
         # Sample t of a flow with q ticks per sample enters at tick q x t + lead
-        for port, flow, rate in ((1, 1, 1), (2, 2, 2), (3, 3, 4)):
+        for port, flow, rate in ((0, 7, 1), (1, 1, 1), (2, 2, 2), (3, 3, 4), (4, 0, 1), (5, 4, 1), (6, 5, 1),
+                                 (7, 6, 1)):
+            if port not in ports:
+                continue
             first = -(-(first_tick - lead) // rate)
             count = (last_tick - lead) // rate - first
-            case.stream(port, flow, first, count, first * rate + lead, rate=rate, burst=max(4, 32 // rate))
+            burst = 8 if port == 0 else max(4, 32 // rate)
+            case.stream(port, flow, first, count, first * rate + lead, rate=rate, burst=burst, fast=(port == 0))
 
-    # Time near the end of the timestamp range, then across it
+    # Time near the end of the timestamp range, then across it. Flow 7 on port 0 stops before
+    # the second load, whose packet is placed by cycle.
     first_load = (1 << 28) - 300
     last = case.packet(case.cycle_of(20), TIME_LOAD, first_load)
     start = case.time_loaded(last + 1, first_load)
     case.out0["start"] = first_load
     flows(first_load + 2, (1 << 28) + 560)
+    flows(first_load + 2, (1 << 28) + 400, ports=[0])
     cycle = case.packets(case.cycle_of((1 << 28) + 420), [(TICK_COUNT, None)] + case.read_counters(range(3)))
 
     # An output started at tick 2^28 + 4000 with a repeat-4 term on timestamp 2^26 + 1000
@@ -948,33 +963,44 @@ def case_late():
 
     # With a delay of 20 a sample must be written about ten ticks after its timestamp,
     # so bursts sent 11 to 13 ticks late lose the samples that wait longest for their bank.
+    # Port p carries flow 8 + p, and time starts from a load with bits 10 to 27 set, so
+    # that the upper flows see every high timestamp bit.
     delay = 20
-    outputs = {output: (delay, [term_word(output, 128), term_word(0, 0, enable=0)], 1, 8)
-               for output in range(1, 7)}
+    outputs = {output: (delay, [term_word(8 + output, 128), term_word(0, 0, enable=0)], 1, 8) for output in range(8)}
+    outputs[0] = (delay, outputs[0][1], 1, 2)
     items = []
     for output, (delay_ticks, terms, period, length) in outputs.items():
         items += case.configure_output(output, delay_ticks, terms, period=period, length=length)
     cycle = case.packets(8, items)
-    case.epoch_after(cycle + 4)
+    base = 0x0FFFFC00
+    last = case.packet(cycle, TIME_LOAD, base)
+    case.time_loaded(last + 1, base)
+    case.out0 = dict(period=1, length=2, delay=delay, start=base)
     end = 420
+
+    def stream(port, first_ts, count, first_tick, **options):
+        case.stream(port, 8 + port, base + first_ts, count, base + first_tick, **options)
+
     for port, lag in ((1, 11), (2, 12), (3, 13)):
-        case.stream(port, port, 0, 64, 4)
-        case.stream(port, port, 64, 32, 64 + lag)
-        start = case.cycle_of(96 + lag) + 1
-        case.burst(port, port, 96, [start + i for i in range(32)])
-        case.stream(port, port, 128, end - 128, 132)
+        stream(port, 0, 64, 4)
+        stream(port, 64, 32, 64 + lag)
+        start = case.cycle_of(base + 96 + lag) + 1
+        case.burst(port, 8 + port, base + 96, [start + i for i in range(32)])
+        stream(port, 128, end - 128, 132)
 
-    # A forward jump of 30 on flow 4 expires the samples it skips and the ones not yet read
-    case.stream(4, 4, 0, 80, 4)
-    case.stream(4, 4, 110, end - 110, 114)
+    # A forward jump of 30 on flow 12 expires the samples it skips and the ones not yet read
+    stream(4, 0, 80, 4)
+    stream(4, 110, end - 110, 114)
 
-    # Flow 5 runs normally; flow 6 starts late at timestamp 56
-    case.stream(5, 5, 0, end, 4)
-    case.stream(6, 6, 56, end - 56, 60)
+    # Flows 8, 13 and 15 run normally; flow 14 starts late at timestamp 56
+    stream(0, 0, end, 4, burst=8, fast=True)
+    stream(5, 0, end, 4)
+    stream(6, 56, end - 56, 60)
+    stream(7, 0, end, 4)
 
     reads = [(out_reg(output, register), None) for output in range(1, 7) for register in (LATE0, EXPIRED0)]
-    cycle = case.packets(case.cycle_of(220), reads)
-    assert case.tick_at(cycle) < end - 10, case.tick_at(cycle)
+    cycle = case.packets(case.cycle_of(base + 220), reads)
+    assert case.tick_at(cycle) < base + end - 10, case.tick_at(cycle) - base
     case.end(cycle + 40)
     return case
 
