@@ -502,6 +502,21 @@ def case_ratios():
     return case
 
 
+def readback_items():
+    term_a = term_word(0b1010, 0xAA, 0b100) | 0xFF00F80E
+    term_b = term_word(0b0101, 0x55, 0b011, enable=0)
+    ctrl_a = ctrl_word(1, 2, 0xAAAA) | 0x0000FFCE
+    ctrl_b = ctrl_word(0, 4, 0x5555)
+    items = []
+    for output in range(8):
+        # Terms and delay go first, since an enabled output refuses them
+        writes = [(TERM0, term_a), (TERM1, term_a), (DELAY, 0xFFFFA5A5), (CTRL, ctrl_a), (CTRL, ctrl_b),
+                  (DELAY, 0x5A5A), (TERM0, term_b), (TERM1, term_b)]
+        for register, value in writes:
+            items += [(out_reg(output, register), value), (out_reg(output, register), None)]
+    return items
+
+
 def case_config():
     case = Case("config", 4)
     case.power_up()
@@ -524,6 +539,10 @@ def case_config():
                   [0x0, 0x0, 0x0, 0x0]):
         last = case.packet(cycle, 0, beats=beats)
         cycle = max(last + 1, case.config_free)
+
+    # Every output's registers written and read back with two complementary patterns, the
+    # first with the unused bits set
+    cycle = case.packets(cycle, readback_items())
 
     # Outputs for the traffic phase
     outputs = {
