@@ -764,7 +764,9 @@ def case_stall():
         2: (44, [term_word(2, 128, xc.SKIP_4), term_word(0, 0, enable=0)], 4, 4),
         3: (48, [term_word(3, 128, xc.SKIP_4), term_word(1, 32, xc.SKIP_4)], 4, 16),
         4: (52, [term_word(4, 128), term_word(0, 0, enable=0)], 4, 2),
-        5: (56, [term_word(1, 128), term_word(0, 0, enable=0)], 1, 8),
+        5: (56, [term_word(1, 128, xc.SKIP_4), term_word(3, 64, xc.SKIP_4)], 4, 8),
+        6: (60, [term_word(2, 100, xc.SKIP_4), term_word(4, 128)], 4, 4),
+        7: (62, [term_word(3, 128, xc.SKIP_4), term_word(0, 0, enable=0)], 4, 16),
     }
     items = []
     for output, (delay, terms, period, length) in outputs.items():
@@ -779,7 +781,8 @@ def case_stall():
     # Each window covers the samples that may be cut and ends at the first clean burst.
     ready = 0xFF
     changes = []
-    stalls = [(1, 43, 69), (2, 20, 23), (2, 40, 50), (3, 21, 27), (3, 60, 100), (4, 13, 18), (1, 90, 93)]
+    stalls = [(1, 43, 69), (2, 20, 23), (2, 40, 50), (3, 21, 27), (3, 60, 100), (4, 13, 18), (1, 90, 93),
+              (5, 30, 33), (5, 50, 75), (6, 25, 28), (6, 61, 90), (7, 35, 70), (7, 100, 104)]
     for output, first, last in stalls:
         delay, _, period, length = outputs[output]
         start = case.cycle_of(delay + first * period)
@@ -794,8 +797,8 @@ def case_stall():
         ready = (ready | (1 << output)) if level else (ready & ~(1 << output))
         case.eg_ready(cycle, ready)
 
-    cycle = case.packets(case.cycle_of(500), [(out_reg(output, OVERRUN), None) for output in range(1, 6)] +
-                         case.read_counters(range(1, 6)))
+    cycle = case.packets(case.cycle_of(500), [(out_reg(output, OVERRUN), None) for output in range(1, 8)] +
+                         case.read_counters(range(1, 8)))
     assert case.tick_at(cycle) < ticks - 20, case.tick_at(cycle)
     case.end(cycle + 40)
     return case
