@@ -1027,81 +1027,86 @@ def case_late():
     return case
 
 
-def ratio_for(period, rate):
-    """Ratio code that makes a term at this period consume a flow of this rate, if any."""
-    table = {1: xc.RATIO_1, 2: xc.REPEAT_2, 4: xc.REPEAT_4, 0.5: xc.SKIP_2, 0.25: xc.SKIP_4}
-    return table.get(rate / period)
-
-
 def random_case(seed):
     case = Case("random", seed)
     rng = case.rng
     case.power_up()
 
-    # Flows on ports 1 to 7, each with its own rate, a few with a gap
-    flow_ids = rng.sample(range(15), 7)
-    flows = {port: (flow_ids[port - 1], rng.choice((1, 1, 2, 4))) for port in range(1, 8)}
-
-    # Outputs whose terms fit their flows' rates
+    # Output o reads flows o and o + 8, each with one term, and every term takes one sample
+    # in two ticks: ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4. The bank
+    # of the sample due at tick D is then (D - delay) / 2 + o, so delays of 2o + C put
+    # every request of a tick on one bank, and the odd delays bring last calls into the
+    # same bank as first requests. Tight delays and writes that arrive early or late
+    # choose which terms request in each tick.
+    modes = [(2, xc.RATIO_1), (1, xc.REPEAT_2), (4, xc.SKIP_2)]
     outputs = {}
     for output in range(8):
-        if rng.random() < 0.2:
-            continue
-        period = rng.choice((1, 2, 4))
-        terms = []
-        for _ in range(2):
-            choices = [(port, ratio_for(period, rate)) for port, (flow, rate) in flows.items()
-                       if ratio_for(period, rate) is not None]
-            if not choices or rng.random() < 0.15:
-                terms.append(term_word(0, 0, enable=0))
-                continue
-            port, ratio = rng.choice(choices)
-            terms.append(term_word(flows[port][0], rng.randrange(256), ratio))
-        outputs[output] = (rng.randrange(30, 80), terms, period, rng.randrange(2, 12))
-    if 0 not in outputs:
-        outputs[0] = (40, [term_word(flows[1][0], 128, ratio_for(1, flows[1][1])), term_word(0, 0, enable=0)],
-                      1, 4)
+        period, ratio = rng.choice(modes)
+        gains = [rng.randrange(1, 256) for _ in range(2)]
+        terms = [term_word(output, gains[0], ratio), term_word(output + 8, gains[1], ratio)]
+        delay = 13 + 2 * output - rng.randrange(2)
+        outputs[output] = (delay, terms, period, rng.randrange(2, 12))
     items = []
     for output, (delay, terms, period, length) in outputs.items():
         items += case.configure_output(output, delay, terms, period=period, length=length)
     rng.shuffle(items)
     items.sort(key=lambda item: (item[0] & 0xF) == CTRL)
     cycle = case.packets(8, items)
-    case.epoch_after(cycle + 4)
-    delay, _, period, length = outputs[0]
-    case.out0 = dict(period=period, length=length, delay=delay, start=0)
 
-    end = 700
-    gaps = {}
-    for port, (flow, rate) in flows.items():
-        count = end // rate
-        if rng.random() < 0.4:
-            cut = rng.randrange(count // 4, count // 2)
-            gap = rng.randrange(1, 20)
-            gaps[port] = (cut, gap)
-            case.stream(port, flow, 0, cut, 4, rate=rate, burst=max(4, 32 // rate))
-            case.stream(port, flow, cut + gap, count - cut - gap, 4 + rate * (cut + gap), rate=rate,
-                        burst=max(4, 32 // rate))
-        else:
-            case.stream(port, flow, 0, count, 4, rate=rate, burst=max(4, 32 // rate))
+    # Time starts high, so that timestamps near 2^28 - 1024 carry bits 10 to 27
+    base = 0x1FFFF800
+    last = case.packet(cycle, TIME_LOAD, base)
+    case.time_loaded(last + 1, base)
+    delay, _, period, length = outputs[0]
+    case.out0 = dict(period=period, length=length, delay=delay, start=base)
+
+    # Every 64 ticks each flow moves to the next port, after its last burst on the old one
+    # has ended, so that each flow passes every port. Flow 15 never goes to port 0.
+    turn = 64
+    end = 8 * turn + 60
+    first_ts = base // 2
+    free = {port: 0 for port in range(8)}
+    for round_number in range(end // turn):
+        ports = {}
+        for flow in range(16):
+            ports[flow] = (flow + round_number) % 8
+        if ports[15] == 0:
+            ports[15], ports[14] = ports[14], ports[15]
+        flows_of = {port: [flow for flow in range(16) if ports[flow] == port] for port in range(8)}
+        for port, flows in flows_of.items():
+            ts = {flow: first_ts + round_number * turn // 2 for flow in flows}
+            last_ts = first_ts + (round_number + 1) * turn // 2
+            index = 0
+            while min(ts.values()) < last_ts:
+                flow = flows[index % 2]
+                index += 1
+                if ts[flow] >= last_ts:
+                    continue
+                size = min(rng.randrange(2, 8), last_ts - ts[flow])
+                tick = base + 2 * (ts[flow] - first_ts) + outputs[flow % 8][0] - 16 + rng.randrange(13)
+                start = max(case.cycle_of(tick), free[port] + 2)
+                if port == 0:
+                    start = case.free_port0(start, size + 1)
+                cycles = [start + i for i in range(size)]
+                case.burst(port, flow, ts[flow], cycles)
+                free[port] = cycles[-1]
+                ts[flow] += size
 
     # Gain changes on running outputs and a stray beat on port 0 between packets
-    cycle = case.cycle_of(150)
+    cycle = case.cycle_of(base + 150)
     for output in rng.sample(sorted(outputs), 3):
         _, terms, _, _ = outputs[output]
         index = rng.randrange(2)
         word = (terms[index] & 0xFF00FFFF) | (rng.randrange(256) << 16)
         last = case.packet(cycle, out_reg(output, TERM0 + index), word, phase=1)
         cycle = last + 1
-    cycle = max(cycle, case.config_free) + 2
+    cycle = case.free_port0(max(cycle, case.config_free) + 2, 3)
     case.beat(cycle, 0, 0, 1, 0xDEADBEEF)
+    case.port0_busy.append((cycle, cycle))
     case.config_free = cycle + 4
 
-    reads = [(MALFORMED, None), (CFG_DROPPED, None)]
-    reads += [(out_reg(output, register), None) for output in sorted(outputs)
-              for register in (LATE0, EXPIRED0, LATE1, EXPIRED1)]
-    cycle = case.packets(case.cycle_of(420), reads)
-    if case.tick_at(cycle) > end - 20:
+    cycle = case.packets(case.cycle_of(base + 8 * turn + 4), [(MALFORMED, None), (CFG_DROPPED, None)])
+    if case.tick_at(cycle) > base + end - 20:
         raise xc.Ambiguous("random case too long")
     case.end(cycle + 40)
     return case
