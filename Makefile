@@ -41,7 +41,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route gds clean FORCE
+.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds clean FORCE
 FORCE:
 
 all: place
@@ -251,8 +251,8 @@ $(B)/place.png: $(B)/3_4_detail_place.odb flow/picture.tcl
 runs/placement.png: $(B)/place.png
 	convert $< -resize 800x -colors 32 PNG8:$@
 
-$(B)/routed.png: $(B)/5_2_detail_route.odb flow/picture.tcl
-	PICTURE_DEF=$(B)/5_2_detail_route.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+$(B)/routed.png: $(B)/6_1_eco.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/6_1_eco.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1
 runs/routed.png: $(B)/routed.png
 	convert $< -resize 800x -colors 32 PNG8:$@
@@ -283,11 +283,18 @@ $(B)/5_2_detail_route.odb: $(B)/5_1_global_route.odb $(SUMS)/detail_route.sum
 
 route: $(B)/5_2_detail_route.odb
 
+# ECO ON THE ROUTED DESIGN
+$(B)/6_1_eco.odb: $(B)/5_2_detail_route.odb $(SUMS)/eco.sum
+	$(call PNR_STAGE,eco)
+	@cat $(B)/reports/eco_summary.txt
+
+eco: $(B)/6_1_eco.odb
+
 # GDS
 # The SRAMs' own layout is merged in, and pin shapes are copied to the pin datatype
 GDS_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
-$(B)/$(DESIGN_TOP).gds: $(B)/5_2_detail_route.odb flow/gds.py
-	GDS_DEF=$(B)/5_2_detail_route.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+$(B)/$(DESIGN_TOP).gds: $(B)/6_1_eco.odb flow/gds.py
+	GDS_DEF=$(B)/6_1_eco.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(LAYOUT_LEFS)" \
 	    $(PYTHON_EXE) flow/gds.py > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 	@tail -4 $(B)/logs/gds.log
 
