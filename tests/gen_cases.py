@@ -1027,31 +1027,30 @@ def case_late():
     return case
 
 
-def random_case(seed):
-    case = Case("random", seed)
-    rng = case.rng
-    case.power_up()
+def contention_phase(case, rng, parities, start_cycle, rounds):
+    """Outputs and flows of one contention phase, returning the outputs and the tick after it.
 
-    # Output o reads flows o and o + 8, each with one term, and every term takes one sample
-    # in two ticks: ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4. The bank
-    # of the sample due at tick D is then (D - delay) / 2 + o, so delays of 2o + C put
-    # every request of a tick on one bank, and the odd delays bring last calls into the
-    # same bank as first requests. Tight delays and writes that arrive early or late
-    # choose which terms request in each tick.
+    Output o reads flows o and o + 8, each with one term, and every term takes one sample
+    in two ticks: ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4. The bank
+    of the sample due at tick D is then (D - delay) / 2 + o, so delays of 2o + C put every
+    request of a tick on one bank, and odd delays bring last calls into the same bank as
+    first requests. Tight delays and writes that arrive early or late choose which terms
+    request in each tick.
+    """
     modes = [(2, xc.RATIO_1), (1, xc.REPEAT_2), (4, xc.SKIP_2)]
     outputs = {}
     for output in range(8):
         period, ratio = rng.choice(modes)
         gains = [rng.randrange(1, 256) for _ in range(2)]
         terms = [term_word(output, gains[0], ratio), term_word(output + 8, gains[1], ratio)]
-        delay = 13 + 2 * output - rng.randrange(2)
+        delay = 13 + 2 * output - parities[output]
         outputs[output] = (delay, terms, period, rng.randrange(2, 12))
     items = []
     for output, (delay, terms, period, length) in outputs.items():
         items += case.configure_output(output, delay, terms, period=period, length=length)
     rng.shuffle(items)
     items.sort(key=lambda item: (item[0] & 0xF) == CTRL)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start_cycle, items)
 
     # Time starts high, so that timestamps near 2^28 - 1024 carry bits 10 to 27
     base = 0x1FFFF800
@@ -1063,10 +1062,9 @@ def random_case(seed):
     # Every 64 ticks each flow moves to the next port, after its last burst on the old one
     # has ended, so that each flow passes every port. Flow 15 never goes to port 0.
     turn = 64
-    end = 8 * turn + 60
     first_ts = base // 2
     free = {port: 0 for port in range(8)}
-    for round_number in range(end // turn):
+    for round_number in range(rounds):
         ports = {}
         for flow in range(16):
             ports[flow] = (flow + round_number) % 8
@@ -1091,9 +1089,23 @@ def random_case(seed):
                 case.burst(port, flow, ts[flow], cycles)
                 free[port] = cycles[-1]
                 ts[flow] += size
+    return outputs, base + rounds * turn
+
+
+def random_case(seed):
+    case = Case("random", seed)
+    rng = case.rng
+    case.power_up()
+
+    # Delays of odd parity meet the others with their last calls, so six phases with the
+    # parity of each output taken from one bit of its number, then from its complement,
+    # give every pair of outputs a meeting with the last call on either side. The first
+    # phase moves each flow over all eight ports.
+    phases = [[(output >> bit & 1) ^ flip for output in range(8)] for flip in (0, 1) for bit in range(3)]
+    outputs, end_tick = contention_phase(case, rng, phases[0], 8, 8)
 
     # Gain changes on running outputs and a stray beat on port 0 between packets
-    cycle = case.cycle_of(base + 150)
+    cycle = case.cycle_of(end_tick - 360)
     for output in rng.sample(sorted(outputs), 3):
         _, terms, _, _ = outputs[output]
         index = rng.randrange(2)
@@ -1104,11 +1116,18 @@ def random_case(seed):
     case.beat(cycle, 0, 0, 1, 0xDEADBEEF)
     case.port0_busy.append((cycle, cycle))
     case.config_free = cycle + 4
-
-    cycle = case.packets(case.cycle_of(base + 8 * turn + 4), [(MALFORMED, None), (CFG_DROPPED, None)])
-    if case.tick_at(cycle) > base + end - 20:
+    cycle = case.packets(case.cycle_of(end_tick + 4), [(MALFORMED, None), (CFG_DROPPED, None)])
+    if case.tick_at(cycle) > end_tick + 40:
         raise xc.Ambiguous("random case too long")
-    case.end(cycle + 40)
+
+    # The other phases, each after a core reset
+    for parities in phases[1:]:
+        case.core_reset(cycle + 20, cycle + 24)
+        case.out0 = None
+        case.config_free = 0
+        _, end_tick = contention_phase(case, rng, parities, case.release + 2, 3)
+        cycle = case.cycle_of(end_tick + 10)
+    case.end(cycle)
     return case
 
 
