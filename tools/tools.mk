@@ -16,3 +16,6 @@ PNR_DB_SUFFIX = .odb
 # Equivalence of a netlist with the RTL, and the simulator on a gate netlist with the kit's cell models
 EQUIV_NETLIST = python3 tools/equiv.py
 SIM_NETLIST   = tools/sim_netlist.sh
+
+# Every run of the top-level testbench in four states, with the kit's own cell models
+BENCH_4STATE = tools/bench_4state.sh
