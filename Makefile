@@ -235,6 +235,11 @@ verify:
 	python3 tests/gen_cases.py --check
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
+# Every testbench run again in four states
+.PHONY: bench-4state
+bench-4state:
+	$(BENCH_4STATE)
+
 # What every landing runs: the function checks beside the flow through placement and its checks,
 # then the placed netlist's equivalence with the RTL and the own checks against their faulty cases
 ci:
