@@ -325,6 +325,44 @@ def test_workload_case_is_the_same_at_every_depth(built_cases):
     assert window[1].data == 8 * (window[1].cycle - window[0].cycle - 1)
 
 
+# REACH OF THE CASES
+# Bits of CTRL, DELAY, TERM0 and TERM1 that hold a field
+REGISTER_FIELDS = {0: 0xFFFF0031, 1: 0x0000FFFF, 2: 0x00FF07F1, 3: 0x00FF07F1}
+
+
+def reach_problems(built):
+    """Flow and port pairs never seen at high timestamps, and register bits never read back both ways."""
+    high = set()
+    read_back = {}
+    for case, model in built:
+        for _, port, beat in model.accepts:
+            flow, ts = beat.data >> 28, beat.data & xc.TS_MASK
+            if beat.first and not (port == 0 and flow == xc.CONFIG_FLOW) and ts >> 10 == xc.TS_MASK >> 10:
+                high.add((flow, port))
+        for answer in model.answers:
+            if answer.write or answer.status or not 0x100 <= answer.address < 0x180 or answer.address & 0xF > 3:
+                continue
+            key = ((answer.address - 0x100) >> 4, answer.address & 0xF)
+            ones, zeros = read_back.get(key, (0, 0))
+            read_back[key] = (ones | answer.data, zeros | ~answer.data)
+
+    # Flow 15 on port 0 is a configuration packet, and the random case's rotation moves
+    # flow 14 to port 0 in the round where flow 15 would land there
+    problems = [f"flow {flow} on port {port}" for flow in range(16) for port in range(8)
+                if (flow, port) not in high and (flow, port) not in ((15, 0), (14, 7))]
+    for output in range(8):
+        for register, mask in REGISTER_FIELDS.items():
+            ones, zeros = read_back.get((output, register), (0, 0))
+            if ones & mask != mask or zeros & mask != mask:
+                problems.append(f"register {register} of output {output}: {ones & mask:08x} {zeros & mask:08x}")
+    return problems
+
+
+def test_cases_reach_every_flow_port_and_register_bit(built_cases):
+    assert reach_problems(built_cases) == []
+    assert reach_problems([(case, model) for case, model in built_cases if case.name not in ("config", "random")])
+
+
 # MIXER
 def word(i, q):
     return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
