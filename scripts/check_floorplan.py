@@ -17,6 +17,7 @@ CHAIN_CLOCKS = {index: "clk_core" for index in range(CORE_CHAINS)} | {CORE_CHAIN
 SOUTH_PORTS = ["clk_core", "clk_ref", "ref_epoch", "rst_core_n", "rst_ref_n", "scan_en", "test_mode",
                "scan_in", "scan_out"]
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
+SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
 
 
 class Report:
@@ -333,14 +334,34 @@ def check_scan(report, design, macros):
     scan_flops = {inst for inst, placed in design["components"].items()
                   if placed and "SCD" in macros.get(placed[0], {}).get("pins", {})}
 
+    def from_scan_enable(net):
+        """True when a net is scan_en's, directly or through its buffer tree."""
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return False
+            if source[0] == "PIN":
+                return source[1] == "scan_en"
+            if not PASS_THROUGH.match(master_of(design, source[0])):
+                return False
+            net = net_of.get((source[0], "A"))
+        return False
+
     def reach(net, seen):
-        """SCD pins and scan_out ports behind a net, through buffers and inverters."""
+        """SCD pins and scan_out ports behind a net, through buffers, inverters and the AND with
+        scan_en that holds each scan_out low in functional mode."""
         found = []
         for inst, pin in loads.get(net, []):
             if inst == "PIN":
                 found.append(("PIN", pin))
             elif pin == "SCD":
                 found.append((inst, pin))
+            elif (pin == "A" and SCAN_OUT_GATE.match(master_of(design, inst))
+                  and from_scan_enable(net_of.get((inst, "B")))):
+                out = net_of.get((inst, "X"))
+                if out and out not in seen:
+                    seen.add(out)
+                    found.extend(reach(out, seen))
             elif PASS_THROUGH.match(master_of(design, inst)) and pin == "A":
                 out = net_of.get((inst, "X")) or net_of.get((inst, "Y"))
                 if out and out not in seen:
