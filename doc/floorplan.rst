@@ -115,6 +115,28 @@ Routing layers
 Signals and clocks route on met1 to met4, clocks on met3 and met4. Met5 carries the power
 grid and nothing else, because it belongs to the chip above the block.
 
+Data flows west to east, so the horizontal layers (met1 and met3) bind, and met4 is the
+least used. The global router holds back a share of each layer for the detailed router:
+
+=======  =======  ================================================================
+Layer    Share    Reason
+=======  =======  ================================================================
+met1     0.45     cell pins and rails, and the detailed router's way into them
+met2     0.30     the vertical way into the pins
+met3     0.05     long horizontal wires and the edge pins only
+met4     0.15     long vertical wires, between the grid's straps
+=======  =======  ================================================================
+
+The read scheduler and the flow table are the densest wiring of the band. Their cells are
+placed with two and one free sites at each side, which spreads them over more rows.
+
+Antennas
+--------
+
+The SRAM LEF gives its pins no antenna values, so the router would see no gate behind them.
+The flow reads a copy of the LEF with a gate area of 0.06 um2 on every input pin, and repairs
+antennas after global routing with diodes at a margin of 30% below the rule.
+
 Power grid
 ----------
 
@@ -143,14 +165,13 @@ Every flop is swapped for its scan twin after the floorplan, with its SCE pin on
   next stage.
 - ``scan_en`` gets a buffer tree from the repair step, under a fanout limit of 24.
 
-Clock trunk
------------
+Clock tree
+----------
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew at every flop and SRAM
-clock pin, and we aim at 3.2 ns and 0.45 ns to leave room for the kit update. The plan put
-the farthest sink 3.3 mm of wire from the ``clk_core`` pin. In this outline the pin stands
-at x = 1721 um on the south edge, and the farthest sink is bank 4's ``clk0`` on the west side
-of the north-west SRAM, at (143, 2055) um, 3.63 mm away along x and y.
+clock pin, and we aim at 3.2 ns and 0.45 ns to leave room for the kit update. The ``clk_core``
+pin stands at x = 1721 um on the south edge, and the farthest sink is bank 4's ``clk0`` on
+the west side of the north-west SRAM, at (143, 2055) um, 3.63 mm away along x and y.
 
 A trunk of sky130_fd_sc_hd__clkbuf_16 at the slow corner (ss, 1.60 V, 100 C), each driving
 its next copy over a segment of met3 or met4 (0.18 fF and 0.16 ohm per um), settles as
@@ -165,16 +186,21 @@ Segment (um)   Stage delay (ns)  Output slew     Delay per mm     3.63 mm of tru
 600            0.394             0.202           0.67             2.42
 =============  ================  ==============  ===============  ================
 
-The wire's own delay is under 6 ps a segment, so the trunk is set by the buffers. Two leaf
-levels of the tree add about 0.5 ns. With 500 um segments the farthest sink sees 3.16 ns,
-just inside the aim. With 600 um segments it sees 2.92 ns, which leaves 0.28 ns to the
-aim for detours round the macros, and 0.58 ns to the limit. We take 600 um segments for
-the long runs of the trunk. Their slew of 0.20 ns at the slow corner must stay under the
-150 ps that the typical corner allows at clock pins, and the first tree is to show it.
+With 600 um segments and two leaf levels (about 0.5 ns) the farthest sink would see 2.92 ns.
 
-The trunk is an H from the centre of the band. It rises from the south pin through the
-middle column gap to the band's centre, splits east and west along the band, and drops
-north and south at the quarter points to the SRAM rows and the fences. Every sink then
-sees the same number of trunk stages, and the skew is left to the leaf levels, which the
-tree builder balances within each quarter. The first tree is measured early against
-0.45 ns.
+The tree is built by the tree builder, with these settings:
+
+- a clkbuf_16 at the root, and leaf clusters of at most 24 sinks;
+- a slew aim of 0.22 ns at the slow corner, which gives 0.18 ns at the worst clock pin at
+  the typical corner on placement estimates, near the 150 ps that sign-off allows there;
+- every clock gate sized up to sdlclkp_4, since each clocks 16 to 40 registers spread
+  over up to 0.3 pF of wire;
+- a skew bound of 0.3 ns.
+
+The tree builder balances every sink to the latest one, and its latency moves with the
+placement, from 3.21 to 4.15 ns (raw, slow corner) over the placements of runs 05 to 07.
+The trunk above, which would fix the upper levels, is not built yet, so the insertion delay
+misses the 3.5 ns limit (run 06 and run 08 give the figures).
+
+``clk_ref`` has four registers. The tree builder gives them one buffer, and the flow inserts
+one itself if the tree builder leaves none.
