@@ -49,7 +49,7 @@ The cases are generated and checked with:
 Model checks
 ------------
 
-``tests/test_model.py`` holds 14 checks that run in about 10 seconds. Each check is also given a bad input and must fail on it, as listed.
+``tests/test_model.py`` holds 15 checks that run in about 15 seconds. Each check is also given a bad input and must fail on it, as listed.
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +91,16 @@ Model checks
    * - Case check
      - ``--check`` compares every file of every case.
      - a changed word
+   * - Reach of the cases
+     - Every flow on every port at timestamps with bits 10 to 27 set, except flow 15 on port 0 (a configuration packet) and flow 14 on port 7. Every field bit of every output's CTRL, DELAY, TERM0 and TERM1 read back as 0 and as 1.
+     - the cases without config and random
 
 We also mutated the model by hand (rounding constant, colouring, three grants per bank, no new run on a differing header, repeat phase ignored) and saw the checks fail on each.
 
 Cases
 -----
 
-Every case configures its outputs with packets and then sends an epoch. Timestamps follow the station time, except where a case tests lateness. All cases together are about 22,700 cycles.
+Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. All cases together are about 28,600 cycles, and the 12 runs take about 3 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +111,8 @@ Every case configures its outputs with packets and then sends an epoch. Timestam
      - What it exercises
      - Review cases
    * - workload
-     - 3,291
-     - Eight full-rate flows, each read by two outputs at period 1 with ratio-1 terms and residues covering each bank twice. The window opens with a clear of READ_COUNT (tag 0xB0B0) and closes with its read (tag 0xB0B1), followed by the 32 LATE and EXPIRED counters (tags 0xC000 + 4o + k).
+     - 3,179
+     - Eight full-rate flows (flow 8 + p on port p), each read by two outputs at period 1 with ratio-1 terms and residues covering each bank twice. Bursts of 9 and 31 samples on ingress, and bursts of 1,101 to 1,707 samples on outputs 1 to 7. The window opens with a clear of READ_COUNT (tag 0xB0B0) and closes with its read (tag 0xB0B1), followed by the 32 LATE and EXPIRED counters (tags 0xC000 + 4o + k).
      - R1, R10, R12
    * - clustered
      - 2,710
@@ -120,20 +123,20 @@ Every case configures its outputs with packets and then sends an epoch. Timestam
      - Every ratio and period, flows of 1, 2, 4 and 8 ticks per sample, one flow split to four outputs, two-flow mixes, saturation both ways, a disabled term, burst lengths 2 to 16.
      -
    * - config
-     - 2,136
-     - Every register before the epoch, unknown addresses, refused writes (read-only, period code 3, ratio codes 5 and 7, running output), unused bits, malformed packets of each length, four back-to-back packets while output 0 is inside a burst of 64 (three dropped and counted), answers between bursts of two, a gain change, a stop and restart, a time load.
+     - 3,606
+     - Every register before the epoch, CTRL, DELAY, TERM0 and TERM1 of every output written and read back with two complementary patterns (period codes 1 and 2, unused bits set in the first), unknown addresses, refused writes (read-only, period code 3, ratio codes 5 and 7, running output), unused bits, malformed packets of each length, four back-to-back packets while output 0 is inside a burst of 64 (three dropped and counted), answers between bursts of two, a gain change, a stop and restart, a time load.
      - R7, S5
    * - runs
      - 1,666
-     - A gap of 24, a rewind of 40 and its return, a flow moving from port 3 to port 4, gaps of 1 to 15 samples, each malformed beat, the burst boundary of R10 on port 0, and an epoch after which one flow starts late.
+     - A gap of 24 (flow 9), a rewind of 40 and its return (flow 11), flow 15 moving from port 3 to port 4, gaps of 1 to 15 samples, each malformed beat, the burst boundary of R10 on port 0, and an epoch after which one flow starts late.
      - R4, R10, S2
    * - wrap
-     - 2,707
-     - A time load to 2^28 - 300 with flows crossing the timestamp wrap and repeat-2 and repeat-4 terms crossing 2^28 samples, then a load to 2^28 + 3940 and output 5 started at tick 2^28 + 4000 with a repeat-4 term at timestamp 2^26 + 1000.
+     - 2,903
+     - A time load to 2^28 - 300 with flows 0 to 7 crossing the timestamp wrap on all eight ports and repeat-2 and repeat-4 terms crossing 2^28 samples, then a load to 2^28 + 3940 and output 5 started at tick 2^28 + 4000 with a repeat-4 term at timestamp 2^26 + 1000.
      - R5, R6, S4
    * - stall
-     - 1,577
-     - ``eg_ready`` low on ports 1 to 4 mid-burst and at burst boundaries, short stalls that fit in the framer and long ones that cut bursts and drop whole bursts, then OVERRUN read.
+     - 1,777
+     - ``eg_ready`` low on ports 1 to 7 mid-burst and at burst boundaries, short stalls that fit in the framer and long ones that cut bursts and drop whole bursts, then OVERRUN read.
      -
    * - core_reset
      - 2,223
@@ -148,15 +151,74 @@ Every case configures its outputs with packets and then sends an epoch. Timestam
      - An epoch while flows are in mid-burst, flows following the new station time from their next header, a flow that stops before the epoch and is never played again, an output enabled between the epochs.
      - R4, R8, S3
    * - late
-     - 920
-     - Bursts written 11 to 13 ticks late against a delay of 20, a forward jump, a flow that starts late, and the exact late and expired counts.
+     - 1,065
+     - Bursts written 11 to 13 ticks late against a delay of 20, a forward jump, a flow that starts late, and the exact late and expired counts, on flows 8 to 15 from a time load to 0x0FFFFC00.
      - R11
    * - random
-     - 1,601
-     - A seeded mix of periods, ratios, gains, burst lengths, flow rates and gaps, with gain changes and a stray beat on port 0.
+     - 5,585
+     - Bank contention in six phases separated by core resets. Output o reads flows o and o + 8 at one sample in two ticks (ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4) with delays of 13 + 2o or 12 + 2o, so that the requests of a tick meet on one bank and the odd delays bring last calls among first requests. Writes come in bursts of 2 to 7 with up to 12 ticks of jitter, close enough to their reads that the jitter chooses the requesting terms. The delay parity follows one bit of o, then its complement. In the first phase every flow moves over all eight ports (flow 15 never on port 0), and gains change and a stray beat arrives on port 0. All phases run from a time load to 0x1FFFF800.
      -
 
-The cases are generated at READ_AHEAD_DEPTH 4, the depth that the first synthesis count chose (see the runs record). The clustered case's late samples depend on the depth, so it holds only at that depth. The 12 cases passed on the RTL at depth 4, and the workload also passed with the top rebuilt at depths 8 and 16. Each of those three workload runs printed ``bank_read_busy_pct 100``, ``egress_underruns 0`` and ``due_latency_max_cycles 8``.
+The cases are generated at READ_AHEAD_DEPTH 4, the depth that the first synthesis count chose (see the runs record). The late samples of the clustered and random cases depend on the depth, so those cases hold only at that depth. The 12 cases passed on the RTL at depth 4, and the workload also passed with the top rebuilt at depths 8 and 16. Each of those three workload runs printed ``bank_read_busy_pct 100``, ``egress_underruns 0`` and ``due_latency_max_cycles 8``.
+
+Four-state runs
+---------------
+
+Every run of the bench also runs in the four-state simulator from an unknown start (``make bench-4state``, which calls ``tools/bench_4state.sh``). The SRAM comes from its model in ``tb/models`` and the clock gate from the kit's own cell model, whose latch starts unknown. The bench's checks then also catch unknown values: an unknown ``ig_ready`` or ``eg_valid`` out of reset, and unknown bits in a beat taken at egress, fail the run.
+
+All 12 runs pass. The script was seen to fail on the late case with one bit of one expected sample changed.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. The table compares the cases of commit 5735e84 with the present ones, both on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Draw
+     - All, before
+     - All, now
+     - Control, before
+     - Control, now
+   * - seed 1
+     - 23 of 30
+     - 27 of 30
+     - 16 of 20
+     - 20 of 20
+   * - seed 2
+     - 26 of 30
+     - 30 of 30
+     - 18 of 20
+     - 20 of 20
+   * - seed 3
+     - 23 of 30
+     - 26 of 30
+     - 15 of 20
+     - 18 of 20
+
+Most survivors before were units that no case used: flows 9, 11, 12 and 15, flows above 7 on some ports, the CTRL read-back of outputs other than 3, the framers of outputs 5 to 7 under a stall, a full pending store on some ports, and term pairs that never met on a bank. The changes to the cases answer them:
+
+- Every flow carries continued bursts, new runs and every timestamp bit, and passes every port at high timestamps (workload, runs, wrap, late and random).
+- Every output's registers are read back with both values of every bit (config).
+- Outputs 1 to 7 are all stalled (stall), and outputs 1 to 7 run bursts of over 1,024 samples (workload).
+- The random case puts every request of a tick on one bank and mixes last calls with first requests over every pair of outputs. On the reference model's selection ticks, 89% of the single stuck gates and inputs of the arbiter now give a third grant on a bank or change the grant of a last call, against 50% before.
+
+These survivors remain. No port can show the first five:
+
+- The epoch stretcher's delay register stuck at 0 leaves the epoch level high for one reference cycle instead of two. The core synchroniser samples a level of 100 ns on at least seven core edges, and a core reset that ends in the level's second reference cycle finds no rising edge either way, because the synchroniser flops and their previous value leave reset at 1. Only two epochs two reference cycles apart, which the specification forbids, would restart time twice.
+- The header due register of an output loading whenever a burst has not started (the due condition inverted in its load) loads the same due tick in the cycles before the burst's first sample and keeps it after, since the burst index leaves 0 at that sample. A start can change the due tick at the earliest in the third cycle after the sample, and the framer reads the header in the fourth, when the register still holds the right value.
+- The epoch synchroniser's second flop and the output sequencer's start stage without reset take their reset values from their inputs, which reset holds at 1 and 0, and every reset lasts at least two core edges.
+- An output's read generation bit stuck at 1 never drops an arrival, but the read-ahead buffer takes arrivals only from the fourth tick after a start, by when every read granted before the start has landed.
+- The scheduler's window entry without its guard on ``near_q`` enters again only when the low 17 bits of the entry tick come round to the first due tick, 2^17 ticks (262,144 cycles) after a start, far beyond any run.
+
+Two more are within reach but not reached by the cases:
+
+- The flow table's run of written bits cut at bit 10 of flow 8. High water then advances by nine, and by the rest one cycle later. Advances of ten or more at once occur about 20 times over all cases, and the lag shows only if a read of that flow falls in that one cycle.
+- The colouring link that puts outputs 2 and 5 in the same order, stuck open for one of its two term pairings. It shows only in a frame where output 2 reads in swapped order through a link to output 0 or 1 on another bank, and output 5 has no other link to a lower output.
+
+Coverage is 99.7% of lines (742 of 744) and 99.2% of branches (258 of 260), the same as before. The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
 
 Readings where the specification is open
 ----------------------------------------
@@ -179,8 +241,9 @@ What is not covered
 
 - Egress cycle timing beyond the due tick. The testbench measures latency itself.
 - Stalls on period-1 and period-2 outputs and on port 0, and answers delayed by a stall.
+- Flow 14 on port 7 at high timestamps, since the random case's rotation moves flow 14 to port 0 in the round where flow 15 would land there.
 - Two ports carrying one flow at the same time.
 - The tick count passing 2^32, and epochs closer than four reference cycles.
 - A time load and an epoch taking effect at the same edge.
 - Scan, ``test_mode`` and clock-gate test enables, which the model does not describe.
-- The random case has no epoch or reset.
+- The random case starts time with time loads and reads no LATE or EXPIRED counter, because its drops never pause long enough for a read.
