@@ -10,3 +10,13 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 04b,5735e84,detailed placement,0.872,0.000,0.216,1488,not run,1011880,46.0,density 0.30
 05a,bfb24b1,detailed placement,0.454,0.000,0.216,7447,not run,1005617,45.9,density 0.35
 05b,bfb24b1,detailed placement,0.700,0.000,0.224,4247,not run,1010767,46.0,density 0.30
+06,249d1ff,clock tree,0.657,0.000,0.094,not run,not run,not measured,not measured,tree builder defaults measured first; gates sdlclkp_4; slew aim 0.22 ns; leaf clusters 24
+07a,249d1ff,global route,-0.361,-0.482,0.073,1459,not run,not measured,not measured,shares 0.45/0.3/0.2/0.15; no repair on routes
+07b,249d1ff,global route,0.880,0.000,0.106,360,not run,1014130,46.0,read scheduler padded 1 site; repair on routes
+07c,249d1ff,global route,not measured,not measured,not measured,261,not run,not measured,not measured,read scheduler 2 sites; flow table 1
+07d,249d1ff,global route,0.514,0.000,0.110,113,not run,not measured,not measured,met3 share 0.1
+07e,249d1ff,global route,not measured,not measured,not measured,55,not run,not measured,not measured,met1 share 0.4; met2 0.25
+07f,249d1ff,clock tree,-1.002,-704.054,0.092,61,not run,not measured,not measured,flow table 2 sites; reset paths at 8 ns
+07g,249d1ff,global route,0.760,0.000,0.107,151,not run,not measured,not measured,flow table 1 site; met3 share 0.05; reset paths at the shift bound
+08,249d1ff,detailed route,0.663,0.000,0.103,151,0,1057419,not measured,routed with 0 router violations; hold repair on extracted wires; sign-off in full
+08e,249d1ff,ECO,0.663,0.000,0.103,151,0,1061977,46.65,buffer on every port; sign-off slack +0.798 ns setup and +0.098 ns hold in func
