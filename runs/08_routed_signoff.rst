@@ -30,7 +30,8 @@ These are the flow's own figures, on its extraction rules. The layout picture is
 Sign-off
 --------
 
-``signoff run signoff/dargaville_xc.toml`` started at 19:10 on the routed DEF and its GDS. Every group passed but two::
+``signoff run signoff/dargaville_xc.toml`` ran from 19:10 to 20:47 on the routed DEF and its
+GDS, DRC alone for 66 minutes. Every check passed but three::
 
    FAIL  mutants      1 of 2 items passed, 384 s
            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
@@ -41,6 +42,10 @@ Sign-off
    PASS  clocks       16 of 16 items passed, 2111 s
    PASS  routing      6 of 6 items passed, 2523 s
    PASS  lvs          10 of 10 items passed, 3125 s
+   PASS  drc          3 of 3 items passed, 5630 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dargaville_xc: run once with --record, and commit it
+   SIGNOFF FAIL dargaville_xc (not signed off): 27 passed; failed: mutants, electrical, record
 
 =====================================  ==============  ================
 Figure                                 Sign-off        Limit
@@ -49,6 +54,11 @@ Setup slack, func, slow corner (ns)    0.798           0
 Hold slack, func, fast corner (ns)     0.098           0
 Setup slack, shift, slow corner (ns)   1.507           0
 Static IR drop, vccd1 and vssd1        0.05%, 0.06%    3%
+Clock latency (sign-off's figure, ns)  3.72
+Clock skew (ns)                        0.284           0.6
+Clock pin slew, typical corner (ps)    144.7           150
+Power (mW)                             197.5
+Utilization                            46.59%
 =====================================  ==============  ================
 
 IR drop is taken with the supplies at the block's 52 met5 pin shapes of each net and 6 mW
@@ -80,6 +90,7 @@ in ``build/so-eco``)::
    PASS  electrical   19 of 19 items passed, 1253 s
    PASS  slack        45 of 45 items passed, 1257 s
    PASS  ir           2 of 2 items passed, 1338 s
+   PASS  clocks       16 of 16 items passed, 1851 s
 
 The next full build should buffer the ports in the repair step after placement, where the
 placer and the tree see them, in place of the ECO.
@@ -98,4 +109,5 @@ Not checked
 
 Paths through the SRAMs rest on their typical view with a 10% derate and are estimates, as
 are power and IR drop at 6 mW per SRAM. The mutants miss belongs to the testbench and was
-not worked on here. Decks were not rerun after the ECO.
+not worked on here. After the ECO, DRC was not run again, and LVS was still running
+(``build/so-eco-lvs``) when this record was written.
