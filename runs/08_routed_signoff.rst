@@ -91,6 +91,8 @@ in ``build/so-eco``)::
    PASS  slack        45 of 45 items passed, 1257 s
    PASS  ir           2 of 2 items passed, 1338 s
    PASS  clocks       16 of 16 items passed, 1851 s
+   PASS  routing      6 of 6 items passed, 2410 s
+   SIGNOFF PARTIAL dargaville_xc (not signed off): 12 passed; not run: lock, design, bench, ...
 
 The next full build should buffer the ports in the repair step after placement, where the
 placer and the tree see them, in place of the ECO.
