@@ -33,10 +33,11 @@ if {[llength $srams] != 8} { error "expected 8 instances of $sram_master, found 
 set sram_area [expr {8 * $sram_width * $sram_height}]
 
 # OUTLINE
-# Cells, taps and SRAMs fill the core to the target utilization; taps sit only in the rows
+# The core was sized at RTL freeze so that cells, taps and SRAMs fill it to the target
+# utilization (taps sit only in the rows); the size that this netlist would give is reported beside it
 set core_area [expr {($cell_area + $sram_area * (1.0 - $tap_density)) / ($core_utilization - $tap_density)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
+set derived_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
+set derived_height [expr {$row_height * round($derived_width / $core_aspect / $row_height)}]
 set margin_x [expr {$site_width * ceil($die_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($die_margin / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -134,6 +135,7 @@ set report [open $build/reports/floorplan.txt w]
 puts $report [format "cell area        %.0f um2" $cell_area]
 puts $report [format "sram area        %.0f um2" $sram_area]
 puts $report [format "core             %.2f x %.2f um" $core_width $core_height]
+puts $report [format "core from cells  %.2f x %.2f um" $derived_width $derived_height]
 puts $report [format "die              %.2f x %.2f um" $die_width $die_height]
 puts $report [format "column gap       %.2f um" $column_gap]
 puts $report [format "end gap          %.2f um" $end_gap]

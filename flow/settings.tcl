@@ -6,6 +6,8 @@ set column_gap_weight 90.0   ;# gaps between SRAM columns against the end margin
 set end_gap_weight    85.0
 set edge_channel      50.0   ;# write-register channel between each SRAM row and the core edge
 set die_margin        10.0
+set core_width        3424.24  ;# fixed at RTL freeze: what the measured cells gave at 45% and 1.6:1
+set core_height       2140.64
 set macro_halo        10.0
 set row_site          unithd
 set row_height        2.72
