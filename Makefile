@@ -41,7 +41,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds clean FORCE
+.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds signoff clean FORCE
 FORCE:
 
 all: place
@@ -304,6 +304,16 @@ $(B)/$(DESIGN_TOP).gds: $(B)/6_1_eco.odb flow/gds.py
 	@tail -4 $(B)/logs/gds.log
 
 gds: $(B)/$(DESIGN_TOP).gds
+
+# FULL SIGN-OFF
+# The sign-off command on the routed design after its ECO, then the project's own checks on the
+# same design: the clock and hold figures from the tree and the routed database, the scan and
+# unknown-output runs on its netlist
+FINAL_DB := $(B)/6_1_eco.odb
+
+signoff: gds
+	signoff run signoff/$(DESIGN_TOP).toml
+	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
 
 clean:
 	rm -rf $(B)
