@@ -18,6 +18,7 @@ SOUTH_PORTS = ["clk_core", "clk_ref", "ref_epoch", "rst_core_n", "rst_ref_n", "s
                "scan_in", "scan_out"]
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
 SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 
 
 class Report:
@@ -335,15 +336,18 @@ def check_scan(report, design, macros):
                   if placed and "SCD" in macros.get(placed[0], {}).get("pins", {})}
 
     def from_scan_enable(net):
-        """True when a net is scan_en's, directly or through its buffer tree."""
-        for _ in range(64):
+        """True when a net carries scan_en itself, directly or through buffers and pairs of inverters."""
+        parity = 0
+        for _ in range(256):
             source = driver.get(net)
             if source is None:
                 return False
             if source[0] == "PIN":
-                return source[1] == "scan_en"
-            if not PASS_THROUGH.match(master_of(design, source[0])):
+                return source[1] == "scan_en" and parity == 0
+            master = master_of(design, source[0])
+            if not PASS_THROUGH.match(master):
                 return False
+            parity ^= 1 if INVERTING.match(master) else 0
             net = net_of.get((source[0], "A"))
         return False
 

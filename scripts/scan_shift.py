@@ -7,8 +7,9 @@ import sys
 from gate_netlist import Netlist, NetlistError, plain, simulate
 
 CHAINS = 9
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
 
 
 def fail(message):
@@ -17,6 +18,26 @@ def fail(message):
 
 
 # CHAINS FROM THE NETLIST
+def from_scan_enable(netlist, net):
+    """True when a net carries scan_en itself, directly or through buffers and pairs of inverters."""
+    scan_enable = netlist.net("scan_en")
+    drivers = {}
+    for name, (master, pins) in netlist.cells.items():
+        if PASS_THROUGH.match(master):
+            drivers[pins.get("X", pins.get("Y"))] = name
+    parity = 0
+    for _ in range(256):
+        if net == scan_enable:
+            return parity == 0
+        name = drivers.get(net)
+        if name is None:
+            return False
+        master, pins = netlist.cells[name]
+        parity ^= 1 if INVERTING.match(master) else 0
+        net = pins.get("A")
+    return False
+
+
 def reach(netlist, net, end, seen):
     """Scan inputs and the chain's end behind a net, through buffers and inverters, with
     the number of inversions on the way."""
@@ -27,6 +48,12 @@ def reach(netlist, net, end, seen):
         master, pins = netlist.cells[name]
         if pin == "SCD":
             found.append(("flop", name, 0))
+        elif pin == "A" and SCAN_OUT_GATE.match(master) and from_scan_enable(netlist, pins.get("B")):
+            # the AND with scan_en in front of each scan_out port passes the chain while shifting
+            out = pins.get("X")
+            if out is not None and out not in seen:
+                seen.add(out)
+                found += reach(netlist, out, end, seen)
         elif pin == "A" and PASS_THROUGH.match(master):
             out = pins.get("X", pins.get("Y"))
             if out is None or out in seen:
