@@ -30,7 +30,7 @@ Timing through the SRAMs and the IR figure rest on the SRAM's typical-only view 
 
 The cell count is more than twice the plan's estimate. The read scheduler's per-term flow-table lookups, the flow table's eight-way event and completion handling and the output sequencers (not in the plan's table) account for most of it. READ_AHEAD_DEPTH is therefore 4, the accepted depth nearest the planned count, and the workload runs with every slot busy at depths 4, 8 and 16.
 
-The outline at RTL freeze is a die of 3444.48 x 2162.40 um with a core of 3424.24 x 2140.64 um (1.6:1), from the measured cell area at 45% starting utilization (`doc/floorplan.rst`).
+The outline at RTL freeze is a die of 3444.48 x 2162.40 um with a core of 3424.24 x 2140.64 um (1.6:1), from the measured cell area at 45% starting utilization (Dargaville-XC floorplan and clocking, section Outline).
 
 ## Layout of the repository
 
