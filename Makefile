@@ -308,12 +308,16 @@ gds: $(B)/$(DESIGN_TOP).gds
 # FULL SIGN-OFF
 # The sign-off command on the routed design after its ECO, then the project's own checks on the
 # same design: the clock and hold figures from the tree and the routed database, the scan and
-# unknown-output runs on its netlist
-FINAL_DB := $(B)/6_1_eco.odb
+# unknown-output runs on its netlist. The clock check reads the slow corner's extracted wires
+# from the sign-off run. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+FINAL_DB     := $(B)/6_1_eco.odb
+FINAL_SPEF   := build/signoff/$(DESIGN_TOP)/parasitics/ss_100C_1v60.spef
+SIGNOFF_ARGS ?=
 
 signoff: gds
-	signoff run signoff/$(DESIGN_TOP).toml
-	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS)
+	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
+	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
 
 clean:
 	rm -rf $(B)
