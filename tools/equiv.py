@@ -110,7 +110,10 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
+        # register by register; the clock tree stage copies clock gates, and the copies are
+        # taken to power up as their gate does
+        "registers: paired",
+        "cloned_gates: allow",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
@@ -155,14 +158,16 @@ def main():
     if status != 0:
         fail(f"eqcheck exited {status}: {report.get('why', '')}")
 
-    # Only cells without logic may be dropped from the netlist
+    # Only cells without logic may be dropped from the netlist, or let off as loads alone (diodes)
     dropped = re.search(r"instances dropped: (\d+) in the golden, (\d+) in the candidate", claim)
     if not dropped:
         fail("the claim does not say how many instances were dropped")
-    if int(dropped.group(1)) != 0 or int(dropped.group(2)) != physical:
-        fail(f"{dropped.group(2)} netlist instances dropped, but it holds {physical} cells without logic")
+    let_off = re.search(r"cells of the candidate that only load a net let off: (\d+)", claim)
+    loads = int(let_off.group(1)) if let_off else 0
+    if int(dropped.group(1)) != 0 or int(dropped.group(2)) + loads != physical:
+        fail(f"{dropped.group(2)} netlist instances dropped and {loads} let off, but it holds {physical} cells without logic")
     points = report.get("comparison", {}).get("compare_points_compared", 0)
-    print(f"PASS equivalence: {points} compare points, {physical} tap and filler cells left out")
+    print(f"PASS equivalence: {points} compare points, {physical} cells without logic left out")
 
 
 if __name__ == "__main__":
