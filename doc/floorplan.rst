@@ -188,19 +188,29 @@ Segment (um)   Stage delay (ns)  Output slew     Delay per mm     3.63 mm of tru
 
 With 600 um segments and two leaf levels (about 0.5 ns) the farthest sink would see 2.92 ns.
 
-The tree is built by the tree builder, with these settings:
+The clock gates set the insertion delay. Synthesis gives each enable one gate, but a
+configuration term's 16 registers lie beside the eight mixers that read them, over 1.1 mm,
+and a read-ahead entry's 40 registers over up to 0.9 mm. A tree behind one such gate is two
+or three levels deep, and the tree builder then pads every free branch to match it. Before
+the tree is built, the flow therefore copies each gate once for every group of at most six
+of its registers within 60 um, and places each copy at its group's centre. A sdlclkp_4 drives
+such a group at about the slew aim of the tree, so no buffer is needed behind it. The 65 gates
+become 551.
+
+The tree is then built by the tree builder on the two clock ports' nets alone, with these
+settings:
 
 - a clkbuf_16 at the root, and leaf clusters of at most 24 sinks;
 - a slew aim of 0.22 ns at the slow corner, which gives 0.18 ns at the worst clock pin at
   the typical corner on placement estimates, near the 150 ps that sign-off allows there;
-- every clock gate sized up to sdlclkp_4, since each clocks 16 to 40 registers spread
-  over up to 0.3 pF of wire;
+- the gate copies as sinks of the tree, balanced against the registers;
 - a skew bound of 0.3 ns.
 
-The tree builder balances every sink to the latest one, and its latency moves with the
-placement, from 3.21 to 4.15 ns (raw, slow corner) over the placements of runs 05 to 07.
-The trunk above, which would fix the upper levels, is not built yet, so the insertion delay
-misses the 3.5 ns limit (run 06 and run 08 give the figures).
+The routed tree reaches its latest sink, a register at the west edge behind ten stages, at
+3.47 ns with the late derate, and its skew is 0.33 ns (run 10). That meets the limit with
+31 ps to spare and misses the 3.2 ns aim. A designed trunk was tried on an earlier placement
+(run 06), and the tree builder's levels below its taps made it slower than the tree builder
+alone.
 
 ``clk_ref`` has four registers. The tree builder gives them one buffer, and the flow inserts
 one itself if the tree builder leaves none.
