@@ -41,7 +41,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds signoff clean FORCE
+.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds handoff signoff clean FORCE
 FORCE:
 
 all: place
@@ -321,6 +321,26 @@ signoff: gds
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist and constraints by mode, with a Liberty view and a SPEF for each
+# corner, extracted with the kit's rules for that corner
+H := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RULES_DIR := $(PDK_DIR)/libs.tech/openlane
+RULES_ss_100C_1v60 := $(RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RULES_tt_025C_1v80 := $(RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RULES_ff_n40C_1v95 := $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+$(H)/$(DESIGN_TOP)_%.lib: $(B)/6_1_eco.odb flow/handoff.tcl constraints/func.sdc
+	@mkdir -p $(H) $(B)/logs
+	HANDOFF_DIR=$(H) HANDOFF_CORNER=$* HANDOFF_RULES=$(RULES_$*) \
+	    HANDOFF_LIBS="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
+	    $(PNR_RUN) -threads $(THREADS) flow/handoff.tcl > $(B)/logs/handoff_$*.log 2>&1 || { tail -20 $(B)/logs/handoff_$*.log; exit 1; }
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN_TOP)_$(corner).lib) gds
+	cp $(B)/$(DESIGN_TOP).gds $(MODE_SDCS) $(H)/
+	@ls $(H)
 
 clean:
 	rm -rf $(B)
