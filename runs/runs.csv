@@ -20,3 +20,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 07g,249d1ff,global route,0.760,0.000,0.107,151,not run,not measured,not measured,flow table 1 site; met3 share 0.05; reset paths at the shift bound
 08,249d1ff,detailed route,0.663,0.000,0.103,151,0,1057419,not measured,routed with 0 router violations; hold repair on extracted wires; sign-off in full
 08e,249d1ff,ECO,0.663,0.000,0.103,151,0,1061977,46.65,buffer on every port; sign-off slack +0.798 ns setup and +0.098 ns hold in func
+10,311f1ab,ECO,0.894,0.000,0.106,172,0,1080008,46.90,clock gates copied per six registers within 60 um; trees on the clock ports' nets; insertion 3.469 ns routed
+11,98e7ba9,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; sign-off's own slack and area
