@@ -6,25 +6,29 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
-The design is not signed off yet. The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`). The routed design has been through one full sign-off run, in which every check passed except three: mutants (since answered with better cases, which now catch 27 of 30 and 20 of 20), port buffers (since added by the routing ECO stage, after which the electrical, slack, IR and equivalence checks passed again), and the run record, which needs a recorded run. DRC and LVS passed on the GDS before the ECO and have not been rerun after it. Clock insertion delay misses its limit. The open items stand in `signoff/pending`.
+The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`). The routed design of flow commit 98e7ba9 went through `make signoff` from a clean checkout (`runs/11_full_signoff.rst`): every check of the sign-off command passed except the run record, which failed only because its own pending row had become stale. That row has been removed and the figures are recorded in `runs/signoff.csv`. The project's own checks passed on the same build. The pending list is empty, and the design counts as signed off once one run of `make signoff` gives SIGNOFF PASS against the recorded figures and its own checks pass.
 
-Figures come from the flow at commit 249d1ff (RTL as at 5709c1e): the full sign-off run of the routed design (`runs/08_routed_signoff.rst`), the checks rerun after the ECO, and the project's own checks on the routed netlist. Bench figures come from the cases at commit 45e3aab. The scan shift run passes all nine chains of the routed netlist (15,265 flops), and no control output of it is unknown after reset (`make signoff` runs both).
+Figures come from run 11 (flow and scripts at 98e7ba9, RTL as at 5709c1e): the sign-off command's run and the project's own checks on the same build. Bench figures come from the cases at commit 45e3aab.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner, 5% OCV, 0.4 ns uncertainty | no negative slack | +0.798 ns (func, ss_100C_1v60) | sign-off after the ECO |
-| Hold, every mode and corner, 50 ps uncertainty | no negative slack | +0.098 ns (func, ff_n40C_1v95) | sign-off after the ECO |
+| Setup, every mode and corner, 5% OCV, 0.4 ns uncertainty | no negative slack | +1.006 ns (func, ss_100C_1v60), +1.080 ns (shift) | sign-off |
+| Hold, every mode and corner, 50 ps uncertainty | no negative slack | +0.083 ns (func and shift, ff_n40C_1v95) | sign-off |
 | Ingress input delay 5.3 ns, egress output delay 6.0 ns | in the constraints | held by the sign-off SDC check | sign-off |
-| Clock insertion delay, clk_core | at most 3.5 ns | 4.09 ns at ss with the late derate (own check); mean arrival 3.72 ns (sign-off) | open, `runs/06_clock_tree.rst` |
-| Clock skew, clk_core | at most 0.6 ns | 0.298 ns (own check), 0.284 ns (sign-off) | routed design |
-| Starting utilization | 45% | 44.9% at the floorplan, 46.6% routed | own check, sign-off |
-| Static IR drop per rail | 3% | 0.06% (6 mW per SRAM, an estimate) | sign-off after the ECO |
-| Hold buffers | under 8% of cell area | 0.19% | own check |
+| Clock insertion delay, clk_core | at most 3.5 ns | 3.469 ns to the latest sink at ss with the late derate; mean arrival 3.128 ns | own check, sign-off |
+| Clock skew, clk_core | at most 0.6 ns | 0.326 ns (own check), 0.311 ns (sign-off) | own check, sign-off |
+| Starting utilization | 45% | 44.94% at the floorplan, 46.90% routed | own check, sign-off |
+| Static IR drop per rail | 3% | 0.054% vccd1, 0.055% vssd1 (6 mW per SRAM, an estimate) | sign-off |
+| Hold buffers | under 8% of cell area | 0.14% | own check |
 | Bank read slots busy, sustained workload | 100% | 100% | bench `+test=workload` |
 | Egress underruns, sustained workload | 0 | 0 | bench `+test=workload` |
 | Due-to-egress latency | at most 12 cycles | 8 cycles | bench, all 12 runs |
-| DRC, LVS | clean | clean before the ECO; not rerun after it | sign-off |
+| DRC, LVS | clean | clean | sign-off |
+| Scan shift, every chain | pattern seen at scan_out | 9 chains, 15,265 flops | own check |
+| Control outputs after reset | never unknown | none unknown | own check |
 | Cell count | about 38,000 (plan) | 81,663 synthesized | sign-off, `runs/00_first_synthesis.rst` |
+
+The insertion delay meets its limit by 31 ps and misses the 3.2 ns aim. The clock gates are copied so that each copy clocks six registers or fewer within 60 um, which took the routed insertion delay from 4.09 ns to 3.47 ns (`runs/10_clock_gate_copies.rst`). The kit update's heavier wires will use part of that margin.
 
 Timing through the SRAMs and the IR figure rest on the SRAM's typical-only view and are estimates.
 
@@ -49,6 +53,6 @@ The outline at RTL freeze is a die of 3444.48 x 2162.40 um with a core of 3424.2
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the model's checks, the bench with coverage and mutants through the sign-off command, the flow through placement with the constraint, floorplan and early sign-off checks, the equivalence check of the placed netlist against the RTL, and the project's own checks against their faulty inputs. `make place`, `make cts`, `make route` and `make gds` build the layout stage by stage, `make eco` adds the port buffers on the routed design, `make checks` runs the project's own checks, `make signoff` runs the full sign-off, and `scripts/run_bench.sh --all` runs the testbench alone.
+The test command is `make ci` (what `.ci/run` calls). It runs the model's checks, the bench with coverage and mutants through the sign-off command, the flow through placement with the constraint, floorplan and early sign-off checks, the equivalence check of the placed netlist against the RTL, and the project's own checks against their faulty inputs. `make place`, `make cts`, `make route` and `make gds` build the layout stage by stage, `make eco` adds the port buffers on the routed design, `make checks` runs the project's own checks, `make signoff` runs the full sign-off and then the own checks on the same design (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` writes the hand-off views (GDS, LEF abstract, netlist, SDC by mode, and Liberty and SPEF for each corner) to `build/handoff/`, and `scripts/run_bench.sh --all` runs the testbench alone.
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 with pytest and docutils, and the sky130A kit at `$PDK_ROOT`. Build output goes to `build/`.
