@@ -88,8 +88,8 @@ First review
    * - R15
      - minor
      - Clock insertion to the farthest SRAM is tight.
-     - A designed trunk from the south pin, measured at the first tree.
-     - insertion and skew script on the first tree
+     - A designed trunk from the south pin was measured at the first tree and was slower than the tree builder's. The trees behind the clock gates set the delay, so each gate is copied per group of six registers (run 10).
+     - insertion and skew script on the routed design (3.469 ns)
 
 Second review
 -------------
