@@ -22,3 +22,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 08e,249d1ff,ECO,0.663,0.000,0.103,151,0,1061977,46.65,buffer on every port; sign-off slack +0.798 ns setup and +0.098 ns hold in func
 10,311f1ab,ECO,0.894,0.000,0.106,172,0,1080008,46.90,clock gates copied per six registers within 60 um; trees on the clock ports' nets; insertion 3.469 ns routed
 11,98e7ba9,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; sign-off's own slack and area
+12,298340c,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; SIGNOFF PASS and every own check passed

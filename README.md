@@ -6,9 +6,9 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
-The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`). The routed design of flow commit 98e7ba9 went through `make signoff` from a clean checkout (`runs/11_full_signoff.rst`): every check of the sign-off command passed except the run record, which failed only because its own pending row had become stale. That row has been removed and the figures are recorded in `runs/signoff.csv`. The project's own checks passed on the same build. The pending list is empty, and the design counts as signed off once one run of `make signoff` gives SIGNOFF PASS against the recorded figures and its own checks pass.
+The design is signed off. The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`), and `make signoff` on a clean checkout of commit 298340c gave SIGNOFF PASS, with every one of the project's own checks passing on the same build (`runs/12_signoff_pass.rst`). The pending list is empty. The figures are recorded in `runs/signoff.csv`.
 
-Figures come from run 11 (flow and scripts at 98e7ba9, RTL as at 5709c1e): the sign-off command's run and the project's own checks on the same build. Bench figures come from the cases at commit 45e3aab.
+Figures come from run 12 (flow, scripts and RTL as at 298340c): the sign-off command's run and the project's own checks on the same build. Bench figures come from the cases at commit 45e3aab.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
