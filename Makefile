@@ -41,7 +41,8 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds handoff signoff clean FORCE
+.PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds handoff signoff clean FORCE \
+        kit-update signoff-eco eco-bounds eco-bounds-bad
 FORCE:
 
 all: place
@@ -191,7 +192,7 @@ endef
         scan-shift scan-shift-bad xcheck xcheck-bad
 
 checks: equiv utilization clock hold-buffers scan-shift xcheck
-checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad
+checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad
 
 # Cells, taps and SRAMs over the core, judged at the floorplan and shown after placement
 utilization: $(PLACED_DB)
@@ -234,7 +235,7 @@ xcheck-bad:
 # FUNCTION
 # The reference model's own checks and cases, then the bench, its coverage and its mutants as the sign-off command judges them
 verify:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_derive_kit.py
 	python3 tests/gen_cases.py --check
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
@@ -321,6 +322,50 @@ signoff: gds
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
+
+# KIT UPDATE BY ECO
+# The update is derived from the installed kit into build/kit_update, and the ECO script takes
+# the frozen routed design onto it. Synthesis and the flow above stay on the installed kit
+K := build/kit_update
+E := build/eco
+ECO_SLOW_LIBS := $(K)/sky130_fd_sc_hd__ss_100C_1v60.lib $(B)/kit/$(SRAM_VIEW)
+ECO_FAST_LIBS := $(K)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(B)/kit/$(SRAM_VIEW)
+ECO_LEFS      := $(K)/sky130_fd_sc_hd.tlef $(K)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+ECO_DB        := $(E)/7_1_kit_update.odb
+ECO_SPEF      := build/signoff/$(DESIGN_TOP)_eco/parasitics/ss_100C_1v60.spef
+
+$(SUMS)/kit_update.sum: FORCE
+	$(call content_sum,eco/derive_kit.py,$(PDK_ROOT) $(FLOW_HOME))
+$(K)/derived.txt: $(SUMS)/kit_update.sum
+	python3 eco/derive_kit.py --out $(K)
+
+$(SUMS)/eco_kit_update.sum: FORCE
+	$(call content_sum,eco/kit_update.tcl flow/settings.tcl $(FLOW_SDC) tools/tools.mk,$(THREADS) $(DONT_USE_CELLS))
+$(ECO_DB): $(B)/6_1_eco.odb $(K)/derived.txt $(SUMS)/eco_kit_update.sum
+	@mkdir -p $(E)/logs
+	ECO_BUILD=$(E) ECO_KIT=$(K) ECO_START=$(B)/6_1_eco.odb SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	    $(PNR_RUN) -threads $(THREADS) eco/kit_update.tcl > $(E)/logs/kit_update.log 2>&1 || { tail -30 $(E)/logs/kit_update.log; exit 1; }
+	@cat $(E)/reports/eco_summary.txt $(E)/reports/eco_before.txt $(E)/reports/eco_after.txt
+
+$(E)/$(DESIGN_TOP).gds: $(ECO_DB) flow/gds.py
+	GDS_DEF=$(E)/7_1_kit_update.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(ECO_LEFS)" \
+	    $(PYTHON_EXE) flow/gds.py > $(E)/logs/gds.log 2>&1 || { tail -20 $(E)/logs/gds.log; exit 1; }
+	@tail -4 $(E)/logs/gds.log
+
+kit-update: $(E)/$(DESIGN_TOP).gds
+
+# The sign-off command on the ECO design against the same limits, then the own checks on the
+# updated kit, and the ECO's own bounds against the frozen design
+signoff-eco: kit-update
+	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) checks PLACED_DB=$(ECO_DB) CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_SPEF) HOLD_BEFORE=$(B)/4_1_cts.def \
+	    HOLD_AFTER=$(E)/7_1_kit_update.def SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LAYOUT_LEFS="$(ECO_LEFS)"
+	$(MAKE) eco-bounds
+
+eco-bounds: $(ECO_DB)
+	python3 eco/check_eco.py --start $(B)/6_1_eco.def --eco $(E)/7_1_kit_update.def --kit $(K)
+eco-bounds-bad: $(K)/derived.txt
+	$(call expect_failure,python3 eco/check_eco.py --start tests/cases/eco_start.def --eco tests/cases/bad_eco.def --kit $(K),FAIL srams)
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist and constraints by mode, with a Liberty view and a SPEF for each
