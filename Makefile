@@ -42,7 +42,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
 .PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds handoff signoff clean FORCE \
-        kit-update signoff-eco eco-bounds eco-bounds-bad
+        kit-update signoff-frozen signoff-eco eco-bounds eco-bounds-bad handoff-eco
 FORCE:
 
 all: place
@@ -271,7 +271,7 @@ runs/congestion.png: $(B)/5_1_global_route.odb flow/congestion_picture.py
 	PICTURE_DEF=$(B)/5_1_global_route.def PICTURE_REPORT=$(B)/reports/global_route_congestion.rpt PICTURE_PNG=$@ \
 	    python3 flow/congestion_picture.py
 
-pictures: runs/placement.png runs/routed.png runs/congestion.png
+pictures: runs/placement.png runs/routed.png runs/congestion.png runs/eco_routed.png
 
 # CLOCK TREE
 $(B)/4_1_cts.odb: $(B)/3_4_detail_place.odb $(SUMS)/cts.sum
@@ -310,15 +310,18 @@ $(B)/$(DESIGN_TOP).gds: $(B)/6_1_eco.odb flow/gds.py
 gds: $(B)/$(DESIGN_TOP).gds
 
 # FULL SIGN-OFF
-# The sign-off command on the routed design after its ECO, then the project's own checks on the
-# same design: the clock and hold figures from the tree and the routed database, the scan and
-# unknown-output runs on its netlist. The clock check reads the slow corner's extracted wires
-# from the sign-off run. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+# The frozen design and then the kit update's ECO design. For each, the sign-off command on the
+# routed design, then the project's own checks on the same design: the clock and hold figures
+# from the tree and the routed database, the scan and unknown-output runs on its netlist. The
+# clock check reads the slow corner's extracted wires from the sign-off run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 FINAL_DB     := $(B)/6_1_eco.odb
 FINAL_SPEF   := build/signoff/$(DESIGN_TOP)/parasitics/ss_100C_1v60.spef
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: gds
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
@@ -345,7 +348,7 @@ $(ECO_DB): $(B)/6_1_eco.odb $(K)/derived.txt $(SUMS)/eco_kit_update.sum
 	@mkdir -p $(E)/logs
 	ECO_BUILD=$(E) ECO_KIT=$(K) ECO_START=$(B)/6_1_eco.odb SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
 	    $(PNR_RUN) -threads $(THREADS) eco/kit_update.tcl > $(E)/logs/kit_update.log 2>&1 || { tail -30 $(E)/logs/kit_update.log; exit 1; }
-	@cat $(E)/reports/eco_summary.txt $(E)/reports/eco_before.txt $(E)/reports/eco_after.txt
+	@cat $(E)/reports/eco_summary.txt $(E)/reports/eco_before.txt $(E)/reports/eco_split.txt $(E)/reports/eco_clock.txt $(E)/reports/eco_after.txt
 
 $(E)/$(DESIGN_TOP).gds: $(ECO_DB) flow/gds.py
 	GDS_DEF=$(E)/7_1_kit_update.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(ECO_LEFS)" \
@@ -353,6 +356,13 @@ $(E)/$(DESIGN_TOP).gds: $(ECO_DB) flow/gds.py
 	@tail -4 $(E)/logs/gds.log
 
 kit-update: $(E)/$(DESIGN_TOP).gds
+
+# The routed picture of the ECO design
+$(E)/routed.png: $(ECO_DB) flow/picture.tcl
+	PICTURE_DEF=$(E)/7_1_kit_update.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(ECO_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > $(E)/logs/picture_routed.log 2>&1
+runs/eco_routed.png: $(E)/routed.png
+	convert $< -resize 800x -colors 32 PNG8:$@
 
 # The sign-off command on the ECO design against the same limits, then the own checks on the
 # updated kit, and the ECO's own bounds against the frozen design
@@ -379,13 +389,29 @@ RULES_ff_n40C_1v95 := $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 $(H)/$(DESIGN_TOP)_%.lib: $(B)/6_1_eco.odb flow/handoff.tcl constraints/func.sdc
 	@mkdir -p $(H) $(B)/logs
-	HANDOFF_DIR=$(H) HANDOFF_CORNER=$* HANDOFF_RULES=$(RULES_$*) \
+	HANDOFF_DIR=$(H) HANDOFF_DB=$(B)/6_1_eco.odb HANDOFF_CORNER=$* HANDOFF_RULES=$(RULES_$*) \
 	    HANDOFF_LIBS="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
 	    $(PNR_RUN) -threads $(THREADS) flow/handoff.tcl > $(B)/logs/handoff_$*.log 2>&1 || { tail -20 $(B)/logs/handoff_$*.log; exit 1; }
 
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN_TOP)_$(corner).lib) gds
 	cp $(B)/$(DESIGN_TOP).gds $(MODE_SDCS) $(H)/
 	@ls $(H)
+
+# The same views of the ECO design, on the updated kit's Liberty and extraction rules
+HE := $(H)/eco
+ECO_RULES_ss_100C_1v60 := $(K)/rules.openrcx.sky130A.max.calibre
+ECO_RULES_tt_025C_1v80 := $(K)/rules.openrcx.sky130A.nom.calibre
+ECO_RULES_ff_n40C_1v95 := $(K)/rules.openrcx.sky130A.min.calibre
+
+$(HE)/$(DESIGN_TOP)_%.lib: $(ECO_DB) flow/handoff.tcl constraints/func.sdc
+	@mkdir -p $(HE) $(E)/logs
+	HANDOFF_DIR=$(HE) HANDOFF_DB=$(ECO_DB) HANDOFF_CORNER=$* HANDOFF_RULES=$(ECO_RULES_$*) \
+	    HANDOFF_LIBS="$(K)/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
+	    $(PNR_RUN) -threads $(THREADS) flow/handoff.tcl > $(E)/logs/handoff_$*.log 2>&1 || { tail -20 $(E)/logs/handoff_$*.log; exit 1; }
+
+handoff-eco: $(foreach corner,$(HANDOFF_CORNERS),$(HE)/$(DESIGN_TOP)_$(corner).lib) kit-update
+	cp $(E)/$(DESIGN_TOP).gds $(MODE_SDCS) $(HE)/
+	@ls $(HE)
 
 clean:
 	rm -rf $(B)

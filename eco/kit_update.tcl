@@ -88,10 +88,171 @@ proc report_timing_state {name} {
 }
 report_timing_state before
 
-# REPAIR
-# Repair runs only where the heavier wires broke a slack or a limit, and reroutes what it changed
-set eco_hold_margin 0.05
+# CLOCK TREE
+# The heavier wires make every stage of the tree slower, and the latest sink moves past the
+# specification's 3.5 ns. The tree builder's nets are long for their drivers, so a tree net
+# whose subtree holds late sinks gets a second driver of the same cell at the same place, each
+# driving half of the loads, split along the longer side. The early sinks that this brings
+# forward are then delayed by a buffer ahead of their last driver, which keeps the skew
+set split_slew      0.18   ;# driver output slew at ss above which a net is split, ns
+set split_late      3.40   ;# latest sink below the net in the flow's timing, ns
+set split_min_depth 3      ;# the root and its first stage stay as they are
+set split_rounds    2
+set pad_spread      0.42   ;# sinks drivers earlier than the latest sink by more than this get a buffer
+set pad_rounds      2
+set pad_cell        sky130_fd_sc_hd__clkbuf_4
+
+# Latest sink arrival below each cell of the clk_core tree, and its depth from the port
+proc tree_arrivals {} {
+    global block
+    set latest [dict create]
+    set depth [dict create]
+    set driver_of_sink [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e3} continue
+        set sink [$block findITerm [get_full_name $pin]]
+        if {$sink eq "NULL"} { error "no pin [get_full_name $pin] in the database" }
+        set net [$sink getNet]
+        set chain {}
+        while {$net ne "NULL" && [llength $chain] < 40} {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            lappend chain [$inst getName]
+            set net "NULL"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+            }
+        }
+        dict lappend driver_of_sink [lindex $chain 0] $arrival
+        set levels [llength $chain]
+        foreach name $chain {
+            if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} { dict set latest $name $arrival }
+            dict set depth $name $levels
+            incr levels -1
+        }
+    }
+    return [list $latest $depth $driver_of_sink]
+}
+
+# Moves the loads of a net that lie on the far half of the longer side to a copy of its driver
+proc split_net {inst round} {
+    global block split_nets
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} { set input $iterm }
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$round"]
+    [$copy findITerm A] connect [$input getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$round"]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach load [lrange $sorted $half end] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend split_nets [$input getNet] $net $copy_net
+    return 1
+}
+
+# Puts a buffer between a sink driver and the net that feeds it
+proc pad_driver {inst round} {
+    global block db pad_cell split_nets
+    set pin [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+    set net [$iterm getNet]
+    set pad [odb::dbInst_create $block [$db findMaster $pad_cell] "[$inst getName]_pad$round"]
+    set pad_net [odb::dbNet_create $block "[$inst getName]_pad${round}_net"]
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    $iterm disconnect
+    $iterm connect $pad_net
+    lassign [$inst getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    lappend split_nets $net $pad_net
+}
+
+# Legalises the new cells and routes again every net that they touched
+proc route_changes {} {
+    global split_nets rules
+    global_connect
+    detailed_placement
+    global_route -start_incremental
+    foreach net [lsort -unique $split_nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    extract_parasitics -for_timing -ext_model_file $rules
+    set split_nets {}
+}
+
 remove_fillers
+set split_nets {}
+set splits 0
+
+# The nets to split are chosen on the timing of the round's start, from the root down, and a
+# second round takes the nets that are still late after the first
+for {set round 0} {$round < $split_rounds} {incr round} {
+    lassign [tree_arrivals] latest depth driver_of_sink
+    set chosen {}
+    dict for {name arrival} $latest {
+        if {$arrival < $split_late || [dict get $depth $name] < $split_min_depth} continue
+        set inst [$block findInst $name]
+        if {[string match *dlclkp* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} continue
+        set output ""
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getMTerm] } }
+        if {[get_property [get_pins $name/[$output getName]] slew_max_rise] < $split_slew} continue
+        lappend chosen [list $name [dict get $depth $name]]
+    }
+    foreach entry [lsort -integer -index 1 $chosen] {
+        incr splits [split_net [$block findInst [lindex $entry 0]] $round]
+    }
+    route_changes
+}
+report_timing_state split
+
+set pads 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+    lassign [tree_arrivals] latest depth driver_of_sink
+    set sink_latest [tcl::mathfunc::max {*}[dict values $latest]]
+    dict for {name arrivals} $driver_of_sink {
+        if {[tcl::mathfunc::max {*}$arrivals] >= $sink_latest - $pad_spread} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp)_} [[$inst getMaster] getName]]} continue
+        pad_driver $inst $round
+        incr pads
+    }
+    route_changes
+}
+report_timing_state clock
+
+# REPAIR
+# Repair runs only where the heavier wires or the tree's new skew broke a slack or a limit,
+# and reroutes what it changed
+set eco_hold_margin 0.05
 repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules]
 
 # FILL
@@ -111,6 +272,8 @@ report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast > $bui
 set summary [open $build/reports/eco_summary.txt w]
 puts $summary "layers_updated     $updated_layers"
 puts $summary "banned_replaced    $banned_found"
+puts $summary "tree_nets_split    $splits"
+puts $summary "sink_drivers_pads  $pads"
 puts $summary "drc                $violations"
 close $summary
 

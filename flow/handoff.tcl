@@ -1,6 +1,5 @@
 source flow/settings.tcl
 
-set build   $::env(FLOW_BUILD)
 set out     $::env(HANDOFF_DIR)
 set top     $::env(DESIGN_TOP)
 set corner  $::env(HANDOFF_CORNER)
@@ -10,7 +9,7 @@ set_thread_count $::env(THREADS)
 # Each corner is written in a session of its own: with several corners loaded, a fast view
 # takes the slow corner's clock-to-output and hides hold misses at the top
 foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
-read_db $build/6_1_eco.odb
+read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
