@@ -214,3 +214,24 @@ alone.
 
 ``clk_ref`` has four registers. The tree builder gives them one buffer, and the flow inserts
 one itself if the tree builder leaves none.
+
+Clock tree on the updated kit
+-----------------------------
+
+The kit update makes every stage of the tree slower by about the same share, and the latest
+sink moves to 3.66 ns on the sign-off extraction (run 13). Wire resistance adds little to
+these stages, so each stage's delay follows the capacitance on its driver, and the slowest
+stages drive 0.25 to 0.35 pF with output slews up to 0.47 ns at the slow corner. The tree
+is mended on the routed design, without rebuilding it:
+
+- A tree net whose driver's slew at the slow corner is over 0.18 ns and whose subtree holds
+  a sink later than 3.40 ns gets a second driver of the same cell beside the first. The
+  loads on the far half of the net's longer side move to the copy, so each driver carries
+  half of the wire, and the net above gains one input pin. The root and its first stage
+  stay as they are. Two rounds are made, the second on the timing after the first.
+- The split upper nets bring early sinks forward as well, which widens the skew. Every
+  sink driver whose latest sink is more than 0.42 ns earlier than the latest sink of all
+  then gets a clkbuf_4 ahead of it, in two rounds.
+
+Both steps use only buffers and copies of tree cells, which leave the logic unchanged, and
+they touch about 750 of the 101,879 standard cells.

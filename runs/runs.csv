@@ -23,3 +23,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 10,311f1ab,ECO,0.894,0.000,0.106,172,0,1080008,46.90,clock gates copied per six registers within 60 um; trees on the clock ports' nets; insertion 3.469 ns routed
 11,98e7ba9,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; sign-off's own slack and area
 12,298340c,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; SIGNOFF PASS and every own check passed
+13,298340c + kit update,ECO,0.469,0.000,0.051,not measured,0,1089658,47.03,updated kit; 297 clock nets split in place and 458 buffers ahead of early sink drivers; insertion 3.396 ns; sign-off with --record

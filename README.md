@@ -8,6 +8,8 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 The design is signed off. The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`), and `make signoff` on a clean checkout of commit 298340c gave SIGNOFF PASS, with every one of the project's own checks passing on the same build (`runs/12_signoff_pass.rst`). The pending list is empty. The figures are recorded in `runs/signoff.csv`.
 
+The kit update is taken by ECO on the frozen routed design (`eco/`, run 13). The ECO design passed the sign-off command against the same limits, with its figures recorded, and every own check. It counts as signed off once a run of `make signoff` from a clean checkout compares it with those figures and passes.
+
 Figures come from run 12 (flow, scripts and RTL as at 298340c): the sign-off command's run and the project's own checks on the same build. Bench figures come from the cases at commit 45e3aab.
 
 | Target (specification) | Limit | Measured | Source |
@@ -36,6 +38,25 @@ The cell count is more than twice the plan's estimate. The read scheduler's per-
 
 The outline at RTL freeze is a die of 3444.48 x 2162.40 um with a core of 3424.24 x 2140.64 um (1.6:1), from the measured cell area at 45% starting utilization (Dargaville-XC floorplan and clocking, section Outline).
 
+## Kit update
+
+The update bans five small cells and raises wire capacitance by 12% on met1 to met3 and 8% on met4 and met5. `eco/derive_kit.py` writes the updated kit from the installed one into `build/kit_update`, and `eco/kit_update.tcl` takes the routed design of the frozen flow onto it: banned cells would be replaced in place (the frozen flow never used them), the clock tree nets that came late are split in place, and early sink drivers get a buffer to hold the skew. `signoff/dargaville_xc_eco.toml` signs the result off at the same limits, with a `[frozen]` table against the frozen layout, and `eco/check_eco.py` holds SRAM placement, pins and grid unchanged and the changed cells under 8%.
+
+| Target on the updated kit | Limit | Frozen design, updated kit | ECO design | Source |
+|---|---|---|---|---|
+| Setup, slow corner | no negative slack | +0.530 ns | +0.469 ns (func), +0.852 ns (shift) | sign-off |
+| Hold, fast corner | no negative slack | +0.086 ns | +0.051 ns | sign-off |
+| Clock insertion delay | at most 3.5 ns | 3.661 ns (fails) | 3.396 ns | own check |
+| Clock skew | at most 0.6 ns | 0.381 ns | 0.507 ns | own check |
+| Clock pin slew, typical | at most 150 ps | 148.9 ps | 143.5 ps | sign-off |
+| Static IR drop per rail | 3% | 0.055% | 0.054% vccd1, 0.055% vssd1 | sign-off |
+| Banned cell instances | none | none | none | own check |
+| SRAM placement, pins, grid | unchanged | | unchanged | own check, sign-off `frozen` |
+| Changed standard cells | at most 8% | | 0.75% (755 added, 14 moved) | own check |
+| DRC, LVS | clean | not run | clean | sign-off |
+
+The frozen design's column comes from the sign-off command's run on the unchanged layout with the updated kit, without DRC and LVS, and the ECO column from run 13 (`runs/13_kit_update.rst`).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -53,6 +74,6 @@ The outline at RTL freeze is a die of 3444.48 x 2162.40 um with a core of 3424.2
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the model's checks, the bench with coverage and mutants through the sign-off command, the flow through placement with the constraint, floorplan and early sign-off checks, the equivalence check of the placed netlist against the RTL, and the project's own checks against their faulty inputs. `make place`, `make cts`, `make route` and `make gds` build the layout stage by stage, `make eco` adds the port buffers on the routed design, `make checks` runs the project's own checks, `make signoff` runs the full sign-off and then the own checks on the same design (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` writes the hand-off views (GDS, LEF abstract, netlist, SDC by mode, and Liberty and SPEF for each corner) to `build/handoff/`, and `scripts/run_bench.sh --all` runs the testbench alone.
+The test command is `make ci` (what `.ci/run` calls). It runs the model's checks, the bench with coverage and mutants through the sign-off command, the flow through placement with the constraint, floorplan and early sign-off checks, the equivalence check of the placed netlist against the RTL, and the project's own checks against their faulty inputs. `make place`, `make cts`, `make route` and `make gds` build the layout stage by stage, `make eco` adds the port buffers on the routed design, `make checks` runs the project's own checks, `make kit-update` derives the updated kit and runs the ECO to its GDS, `make signoff` runs the full sign-off and then the own checks, first on the frozen design (`make signoff-frozen`) and then on the ECO design (`make signoff-eco`, with the ECO bounds check) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` and `make handoff-eco` write the hand-off views of each (GDS, LEF abstract, netlist, SDC by mode, and Liberty and SPEF for each corner) to `build/handoff/` and `build/handoff/eco/`, and `scripts/run_bench.sh --all` runs the testbench alone.
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 with pytest and docutils, and the sky130A kit at `$PDK_ROOT`. Build output goes to `build/`.
