@@ -112,7 +112,8 @@ def compare(start_path, eco_path, banned_cells_lef):
             continue
         after = eco_cells[name]
         if entry[0] != after[0]:
-            if BANNED_REPLACEMENTS.get(entry[0]) == after[0] and entry[1:] == after[1:]:
+            # A replacement that the legaliser moved for its new width still counts as one
+            if BANNED_REPLACEMENTS.get(entry[0]) == after[0]:
                 replaced += 1
             else:
                 resized += 1

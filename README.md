@@ -30,7 +30,7 @@ Figures come from run 12 (flow, scripts and RTL as at 298340c): the sign-off com
 | Control outputs after reset | never unknown | none unknown | own check |
 | Cell count | about 38,000 (plan) | 81,663 synthesized | sign-off, `runs/00_first_synthesis.rst` |
 
-The insertion delay meets its limit by 31 ps and misses the 3.2 ns aim. The clock gates are copied so that each copy clocks six registers or fewer within 60 um, which took the routed insertion delay from 4.09 ns to 3.47 ns (`runs/10_clock_gate_copies.rst`). The kit update's heavier wires will use part of that margin.
+The insertion delay meets its limit by 31 ps and misses the 3.2 ns aim. The clock gates are copied so that each copy clocks six registers or fewer within 60 um, which took the routed insertion delay from 4.09 ns to 3.47 ns (`runs/10_clock_gate_copies.rst`). On the updated kit the unchanged tree reaches 3.661 ns, and the ECO brings it to 3.396 ns (section Kit update).
 
 Timing through the SRAMs and the IR figure rest on the SRAM's typical-only view and are estimates.
 
