@@ -135,8 +135,8 @@ Not checked
   the frozen database were swapped to clkinv_1, a2111oi_0, clkbuf_1 and dlygate4sd1_1, and
   the ECO script ran on that copy. It replaced all four (``eco_banned.txt``), and the rest of
   the ECO came out as in this run. The bounds check first counted two of them as resized
-  cells, because their placement status had changed, and now counts every replacement of a
-  banned cell as one. The probe is not part of the flow.
+  cells, because the legaliser had moved them by one site to fit the wider replacement, and
+  now counts every replacement of a banned cell as one. The probe is not part of the flow.
 - Timing through the SRAMs and the IR drop rest on the SRAM's typical-only view and 6 mW
   per SRAM. DRC treats the SRAMs as black boxes and density was not run.
 - The skew aim of 0.45 ns is missed on the updated kit.
