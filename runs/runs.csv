@@ -24,3 +24,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 11,98e7ba9,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; sign-off's own slack and area
 12,298340c,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout through make signoff; SIGNOFF PASS and every own check passed
 13,298340c + kit update,ECO,0.469,0.000,0.051,not measured,0,1089658,47.03,updated kit; 297 clock nets split in place and 458 buffers ahead of early sink drivers; insertion 3.396 ns; sign-off with --record
+14a,5cdf1c3,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout; make signoff-frozen SIGNOFF PASS against the record; every own check passed
+14b,5cdf1c3 + kit update,sign-off,0.469,0.000,0.051,not measured,0,1089658,47.03,clean checkout; make signoff-eco SIGNOFF PASS against the record; every own check and the ECO bounds passed

@@ -6,11 +6,9 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
-The design is signed off. The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`), and `make signoff` on a clean checkout of commit 298340c gave SIGNOFF PASS, with every one of the project's own checks passing on the same build (`runs/12_signoff_pass.rst`). The pending list is empty. The figures are recorded in `runs/signoff.csv`.
+The design and its kit update are signed off. The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`). On clean checkouts of commit 5cdf1c3 the two halves of `make signoff` each gave SIGNOFF PASS, the frozen design's (`make signoff-frozen`) and the ECO design's on the updated kit (`make signoff-eco`), against the figures recorded in `runs/signoff.csv`, and every one of the project's own checks passed on the same builds (`runs/14_release_signoff.rst`). The frozen design had passed the same way at 298340c (`runs/12_signoff_pass.rst`). The pending list is empty.
 
-The kit update is taken by ECO on the frozen routed design (`eco/`, run 13). The ECO design passed the sign-off command against the same limits, with its figures recorded, and every own check. It counts as signed off once a run of `make signoff` from a clean checkout compares it with those figures and passes.
-
-Figures come from run 12 (flow, scripts and RTL as at 298340c): the sign-off command's run and the project's own checks on the same build. Bench figures come from the cases at commit 45e3aab.
+Figures come from run 14 (flow, scripts and RTL as at 5cdf1c3), which repeated those of runs 12 and 13: the sign-off command's runs and the project's own checks on the same builds. Bench figures come from the cases at commit 45e3aab.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,7 +53,7 @@ The update bans five small cells and raises wire capacitance by 12% on met1 to m
 | Changed standard cells | at most 8% | | 0.75% (755 added, 14 moved) | own check |
 | DRC, LVS | clean | not run | clean | sign-off |
 
-The frozen design's column comes from the sign-off command's run on the unchanged layout with the updated kit, without DRC and LVS, and the ECO column from run 13 (`runs/13_kit_update.rst`).
+The frozen design's column comes from the sign-off command's run on the unchanged layout with the updated kit, without DRC and LVS (`runs/13_kit_update.rst`), and the ECO column from runs 13 and 14.
 
 ## Layout of the repository
 
