@@ -7,6 +7,9 @@ EQUIV   ?= eqcheck
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN   = $(PNR) -exit -no_init
+
+# Commands of the layout tool's own that the layout scripts call through procedures
+export PNR_HOOKS := tools/routed_repair.tcl
 SIM_RUN   = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
 
