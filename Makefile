@@ -38,7 +38,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(MODE_SDCS) tools/tools.mk $(PNR_HOOKS)
 PNR_STAGE = $(PNR_RUN) -threads $(THREADS) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 
 .PHONY: all synth floorplan place early picture pictures check-flow check-floorplan check-floorplan-bad verify ci cts route eco gds handoff signoff clean FORCE \
@@ -343,7 +343,7 @@ $(K)/derived.txt: $(SUMS)/kit_update.sum
 	python3 eco/derive_kit.py --out $(K)
 
 $(SUMS)/eco_kit_update.sum: FORCE
-	$(call content_sum,eco/kit_update.tcl flow/settings.tcl $(FLOW_SDC) tools/tools.mk,$(THREADS) $(DONT_USE_CELLS))
+	$(call content_sum,eco/kit_update.tcl flow/settings.tcl $(FLOW_SDC) tools/tools.mk $(PNR_HOOKS),$(THREADS) $(DONT_USE_CELLS))
 $(ECO_DB): $(B)/6_1_eco.odb $(K)/derived.txt $(SUMS)/eco_kit_update.sum
 	@mkdir -p $(E)/logs
 	ECO_BUILD=$(E) ECO_KIT=$(K) ECO_START=$(B)/6_1_eco.odb SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(PNR_HOOKS)
 
 set build $::env(ECO_BUILD)
 set kit   $::env(ECO_KIT)
@@ -253,7 +254,7 @@ report_timing_state clock
 # Repair runs only where the heavier wires or the tree's new skew broke a slack or a limit,
 # and reroutes what it changed
 set eco_hold_margin 0.05
-repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules]
+repair_after_route $eco_hold_margin $rules
 
 # FILL
 filler_placement $fill_cells

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(PNR_HOOKS)
 
 set build    $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)

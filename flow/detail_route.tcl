@@ -12,7 +12,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 # global routes, so the routed design is repaired once more and rerouted where it changed
 set_propagated_clock [all_clocks]
 set routed_hold_margin 0.05
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_after_route $routed_hold_margin $platform/rcx_patterns.rules
 
 detailed_route -check_only -output_drc $build/reports/route_drc_final.rpt
 set drc_file [open $build/reports/route_drc_final.rpt]

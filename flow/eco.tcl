@@ -24,7 +24,7 @@ global_route -end_incremental
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 set routed_hold_margin 0.05
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_after_route $routed_hold_margin $platform/rcx_patterns.rules
 detailed_route -check_only -output_drc $build/reports/eco_drc_final.rpt
 set drc_file [open $build/reports/eco_drc_final.rpt]
 set violations [regexp -all {violation type} [read $drc_file]]
