@@ -60,8 +60,10 @@ Not checked, or resting on estimates
   two clocks its pulse rule is off.
 - The two halves ran in two clones rather than as one ``make signoff``, and the ECO half's
   sign-off step was restarted on its own build after the stops for memory.
-- Commits after 5cdf1c3 changed only how the ECO bounds check counts the replacement of a
-  banned cell, of which this design has none, and the run records.
+- Commits after 5cdf1c3 changed how the ECO bounds check counts the replacement of a banned
+  cell, of which this design has none, and moved the layout tool's routed repair behind a
+  procedure in ``tools/``. A rebuild after the latter gave a netlist and DEFs equal byte for
+  byte to those of this run, for both designs; the sign-off command was not run on it again.
 
 Memory
 ------

@@ -8,7 +8,7 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 The design and its kit update are signed off. The RTL was frozen at commit 5709c1e (`runs/09_rtl_freeze.rst`). On clean checkouts of commit 5cdf1c3 the two halves of `make signoff` each gave SIGNOFF PASS, the frozen design's (`make signoff-frozen`) and the ECO design's on the updated kit (`make signoff-eco`), against the figures recorded in `runs/signoff.csv`, and every one of the project's own checks passed on the same builds (`runs/14_release_signoff.rst`). The frozen design had passed the same way at 298340c (`runs/12_signoff_pass.rst`). The pending list is empty.
 
-Figures come from run 14 (flow, scripts and RTL as at 5cdf1c3), which repeated those of runs 12 and 13: the sign-off command's runs and the project's own checks on the same builds. Bench figures come from the cases at commit 45e3aab.
+Figures come from run 14 (flow, scripts and RTL as at 5cdf1c3), which repeated those of runs 12 and 13: the sign-off command's runs and the project's own checks on the same builds. Later commits moved the layout tool's routed repair behind a procedure in `tools/`, and a rebuild after that gave a byte-identical netlist and DEFs for both designs. Bench figures come from the cases at commit 45e3aab.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
