@@ -85,3 +85,14 @@ max = 0
 [[goal]]
 figure = "bench_due_latency_max_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 45% starting utilization, about 1.6 times as wide as high
+[[goal]]
+figure = "die_area_um2"
+max = 7448400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
