@@ -319,7 +319,13 @@ FINAL_DB     := $(B)/6_1_eco.odb
 FINAL_SPEF   := build/signoff/$(DESIGN_TOP)/parasitics/ss_100C_1v60.spef
 SIGNOFF_ARGS ?=
 
-signoff: signoff-frozen signoff-eco
+# The halves run one after the other even under make -j: one sign-off run of this design takes
+# up to 16 GB with 5 GB more for the layout reader, and two side by side ran out of memory on a
+# 47 GB machine. Each half's wall time and the peak memory of its process tree are written down
+SIGNOFF_MEASURE = python3 scripts/run_measured.py --report build/reports/signoff_$(1).txt --label $(1) --
+signoff:
+	$(call SIGNOFF_MEASURE,frozen) $(MAKE) signoff-frozen
+	$(call SIGNOFF_MEASURE,eco) $(MAKE) signoff-eco
 
 signoff-frozen: gds
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS)
