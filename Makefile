@@ -192,7 +192,7 @@ endef
         scan-shift scan-shift-bad xcheck xcheck-bad
 
 checks: equiv utilization clock hold-buffers scan-shift xcheck
-checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad
+checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad views-bad
 
 # Cells, taps and SRAMs over the core, judged at the floorplan and shown after placement
 utilization: $(PLACED_DB)
@@ -209,6 +209,34 @@ clock: $(CLOCK_DB)
 	    grep -E "^(parasitics|PASS|FAIL|PASSED|FAILED|clock |clk_|latest|earliest|Error)" $(C)/clock.log; exit $$status
 clock-bad: $(PLACED_DB)
 	$(call expect_failure,CLOCK_DB=$(PLACED_DB) $(CLOCK_CHECK),^FAIL tree: no clock tree)
+
+# Earliest, mean and latest arrival and skew of both clocks at each corner, one session per
+# corner, from a routed database and the sign-off run's SPEFs, for balancing the neighbours'
+# trees. The latest sink's clock path at the slow corner is split into port, root, trunk, levels,
+# gate copies and leaf wire. The ECO design gives CLOCK_DESIGN=$(DESIGN_TOP)_eco and the updated
+# kit's Liberty as CLOCK_LIB_DIR
+.PHONY: clock-table
+CLOCK_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_DESIGN   ?= $(DESIGN_TOP)
+CLOCK_SPEF_DIR ?= build/signoff/$(CLOCK_DESIGN)/parasitics
+CLOCK_LIB_DIR  ?= $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_REPORTS  := build/reports
+CLOCK_TABLE     = $(CLOCK_REPORTS)/clock_table_$(CLOCK_DESIGN).txt
+
+clock-table: $(CLOCK_DB) $(B)/kit/$(SRAM_VIEW)
+	@mkdir -p $(C) $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_TABLE).new
+	@for corner in $(CLOCK_CORNERS); do \
+	    log=$(C)/clock_table_$(CLOCK_DESIGN)_$$corner.log; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+	    CLOCK_LIBS="$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(B)/kit/$(SRAM_VIEW)" CLOCK_TABLE=$(CLOCK_TABLE).new \
+	    CLOCK_PATHS=$(CLOCK_REPORTS)/clock_paths_$(CLOCK_DESIGN)_$$corner.txt \
+	    $(PNR_RUN) -threads $(CHECK_THREADS) scripts/clock_table.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	done
+	python3 scripts/clock_split.py $(CLOCK_REPORTS)/clock_paths_$(CLOCK_DESIGN)_ss_100C_1v60.txt \
+	    > $(CLOCK_REPORTS)/clock_split_$(CLOCK_DESIGN).txt
+	@mv $(CLOCK_TABLE).new $(CLOCK_TABLE)
+	@cat $(CLOCK_TABLE)
 
 # Cells that hold repair added, against the standard-cell area
 hold-buffers: $(HOLD_BEFORE) $(HOLD_AFTER)
@@ -302,7 +330,7 @@ eco: $(B)/6_1_eco.odb
 # GDS
 # The SRAMs' own layout is merged in, and pin shapes are copied to the pin datatype
 GDS_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
-$(B)/$(DESIGN_TOP).gds: $(B)/6_1_eco.odb flow/gds.py
+$(B)/$(DESIGN_TOP).gds: $(B)/6_1_eco.odb $(SUMS)/gds.sum
 	GDS_DEF=$(B)/6_1_eco.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(LAYOUT_LEFS)" \
 	    $(PYTHON_EXE) flow/gds.py > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 	@tail -4 $(B)/logs/gds.log
@@ -326,11 +354,14 @@ SIGNOFF_MEASURE = python3 scripts/run_measured.py --report build/reports/signoff
 signoff:
 	$(call SIGNOFF_MEASURE,frozen) $(MAKE) signoff-frozen
 	$(call SIGNOFF_MEASURE,eco) $(MAKE) signoff-eco
+	$(MAKE) handoff-manifest
 
-signoff-frozen: gds
+signoff-frozen: gds handoff
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
+	$(MAKE) handoff-checks
+	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
 
 # KIT UPDATE BY ECO
 # The update is derived from the installed kit into build/kit_update, and the ECO script takes
@@ -356,7 +387,7 @@ $(ECO_DB): $(B)/6_1_eco.odb $(K)/derived.txt $(SUMS)/eco_kit_update.sum
 	    $(PNR_RUN) -threads $(THREADS) eco/kit_update.tcl > $(E)/logs/kit_update.log 2>&1 || { tail -30 $(E)/logs/kit_update.log; exit 1; }
 	@cat $(E)/reports/eco_summary.txt $(E)/reports/eco_before.txt $(E)/reports/eco_split.txt $(E)/reports/eco_clock.txt $(E)/reports/eco_after.txt
 
-$(E)/$(DESIGN_TOP).gds: $(ECO_DB) flow/gds.py
+$(E)/$(DESIGN_TOP).gds: $(ECO_DB) $(SUMS)/gds.sum
 	GDS_DEF=$(E)/7_1_kit_update.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(ECO_LEFS)" \
 	    $(PYTHON_EXE) flow/gds.py > $(E)/logs/gds.log 2>&1 || { tail -20 $(E)/logs/gds.log; exit 1; }
 	@tail -4 $(E)/logs/gds.log
@@ -372,11 +403,13 @@ runs/eco_routed.png: $(E)/routed.png
 
 # The sign-off command on the ECO design against the same limits, then the own checks on the
 # updated kit, and the ECO's own bounds against the frozen design
-signoff-eco: kit-update
+signoff-eco: kit-update handoff-eco
 	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) checks PLACED_DB=$(ECO_DB) CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_SPEF) HOLD_BEFORE=$(B)/4_1_cts.def \
 	    HOLD_AFTER=$(E)/7_1_kit_update.def SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LAYOUT_LEFS="$(ECO_LEFS)"
 	$(MAKE) eco-bounds
+	$(MAKE) handoff-eco-checks
+	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
 
 eco-bounds: $(ECO_DB)
 	python3 eco/check_eco.py --start $(B)/6_1_eco.def --eco $(E)/7_1_kit_update.def --kit $(K)
@@ -385,39 +418,139 @@ eco-bounds-bad: $(K)/derived.txt
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist and constraints by mode, with a Liberty view and a SPEF for each
-# corner, extracted with the kit's rules for that corner
-H := build/handoff
+# corner, extracted with the kit's rules for that corner. Each view hangs on a sum of the
+# scripts that write it, so a fresh checkout over a complete build writes none of them again.
+# The thread count is fixed, so that two builds give the same files
+H  := build/handoff
+HE := $(H)/eco
+HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RULES_DIR := $(PDK_DIR)/libs.tech/openlane
 RULES_ss_100C_1v60 := $(RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RULES_tt_025C_1v80 := $(RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RULES_ff_n40C_1v95 := $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
-
-$(H)/$(DESIGN_TOP)_%.lib: $(B)/6_1_eco.odb flow/handoff.tcl constraints/func.sdc
-	@mkdir -p $(H) $(B)/logs
-	HANDOFF_DIR=$(H) HANDOFF_DB=$(B)/6_1_eco.odb HANDOFF_CORNER=$* HANDOFF_RULES=$(RULES_$*) \
-	    HANDOFF_LIBS="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
-	    $(PNR_RUN) -threads $(THREADS) flow/handoff.tcl > $(B)/logs/handoff_$*.log 2>&1 || { tail -20 $(B)/logs/handoff_$*.log; exit 1; }
-
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN_TOP)_$(corner).lib) gds
-	cp $(B)/$(DESIGN_TOP).gds $(MODE_SDCS) $(H)/
-	@ls $(H)
-
-# The same views of the ECO design, on the updated kit's Liberty and extraction rules
-HE := $(H)/eco
 ECO_RULES_ss_100C_1v60 := $(K)/rules.openrcx.sky130A.max.calibre
 ECO_RULES_tt_025C_1v80 := $(K)/rules.openrcx.sky130A.nom.calibre
 ECO_RULES_ff_n40C_1v95 := $(K)/rules.openrcx.sky130A.min.calibre
 
-$(HE)/$(DESIGN_TOP)_%.lib: $(ECO_DB) flow/handoff.tcl constraints/func.sdc
-	@mkdir -p $(HE) $(E)/logs
-	HANDOFF_DIR=$(HE) HANDOFF_DB=$(ECO_DB) HANDOFF_CORNER=$* HANDOFF_RULES=$(ECO_RULES_$*) \
-	    HANDOFF_LIBS="$(K)/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
-	    $(PNR_RUN) -threads $(THREADS) flow/handoff.tcl > $(E)/logs/handoff_$*.log 2>&1 || { tail -20 $(E)/logs/handoff_$*.log; exit 1; }
+# Views of one design's folder; the repository keeps the abstract, the SDCs and the Liberty views
+COMMITTED_VIEWS = $(1)/$(DESIGN_TOP).lef $(1)/func.sdc $(1)/shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_VIEWS   = $(call COMMITTED_VIEWS,$(1)) $(1)/$(DESIGN_TOP).gds $(1)/$(DESIGN_TOP).v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).spef)
 
-handoff-eco: $(foreach corner,$(HANDOFF_CORNERS),$(HE)/$(DESIGN_TOP)_$(corner).lib) kit-update
-	cp $(E)/$(DESIGN_TOP).gds $(MODE_SDCS) $(HE)/
-	@ls $(HE)
+$(SUMS)/handoff_timing.sum: FORCE
+	$(call content_sum,flow/handoff.tcl constraints/func.sdc tools/tools.mk,$(HANDOFF_THREADS) $(PDK_DIR))
+$(SUMS)/handoff_abstract.sum: FORCE
+	$(call content_sum,flow/handoff_abstract.tcl flow/abstract_lef.py tools/tools.mk,$(HANDOFF_THREADS))
+$(SUMS)/handoff_sdc.sum: FORCE
+	$(call content_sum,$(MODE_SDCS),$(MODE_SDCS))
+$(SUMS)/gds.sum: FORCE
+	$(call content_sum,flow/gds.py,$(GDS_INPUTS))
+
+# Runs one hand-off session of the layout tool: folder, database, target named in the views, script
+HANDOFF_RUN = HANDOFF_DIR=$(1) HANDOFF_DB=$(2) HANDOFF_TARGET=$(3) THREADS=$(HANDOFF_THREADS) \
+    $(PNR_RUN) -threads $(HANDOFF_THREADS) $(4) > $(1)/logs/$(notdir $(basename $(4)))$(5).log 2>&1 \
+    || { tail -20 $(1)/logs/$(notdir $(basename $(4)))$(5).log; exit 1; }
+
+$(H)/$(DESIGN_TOP)_%.lib $(H)/$(DESIGN_TOP)_%.spef: $(B)/6_1_eco.odb $(B)/kit/$(SRAM_VIEW) $(SUMS)/handoff_timing.sum
+	@mkdir -p $(H)/logs
+	HANDOFF_CORNER=$* HANDOFF_RULES=$(RULES_$*) \
+	HANDOFF_LIBS="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
+	    $(call HANDOFF_RUN,$(H),$(B)/6_1_eco.odb,handoff,flow/handoff.tcl,_$*)
+
+$(H)/$(DESIGN_TOP).lef $(H)/$(DESIGN_TOP).v &: $(B)/6_1_eco.odb $(SUMS)/handoff_abstract.sum
+	@mkdir -p $(H)/logs
+	$(call HANDOFF_RUN,$(H),$(B)/6_1_eco.odb,handoff,flow/handoff_abstract.tcl)
+	python3 flow/abstract_lef.py $(H)/work/$(DESIGN_TOP).lef $(H)/$(DESIGN_TOP).lef --comment "Written by make handoff"
+
+$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: $(SUMS)/handoff_sdc.sum
+	@mkdir -p $(@D)
+	{ echo "# Written by make handoff"; cat constraints/$*.sdc; } > $@
+
+$(H)/$(DESIGN_TOP).gds: $(B)/$(DESIGN_TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(call HANDOFF_VIEWS,$(H))
+	@ls -l $^
+
+# The same views of the ECO design, on the updated kit's Liberty and extraction rules
+$(HE)/$(DESIGN_TOP)_%.lib $(HE)/$(DESIGN_TOP)_%.spef: $(ECO_DB) $(K)/derived.txt $(B)/kit/$(SRAM_VIEW) $(SUMS)/handoff_timing.sum
+	@mkdir -p $(HE)/logs
+	HANDOFF_CORNER=$* HANDOFF_RULES=$(ECO_RULES_$*) HANDOFF_LIBS="$(K)/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
+	    $(call HANDOFF_RUN,$(HE),$(ECO_DB),handoff-eco,flow/handoff.tcl,_$*)
+
+$(HE)/$(DESIGN_TOP).lef $(HE)/$(DESIGN_TOP).v &: $(ECO_DB) $(SUMS)/handoff_abstract.sum
+	@mkdir -p $(HE)/logs
+	$(call HANDOFF_RUN,$(HE),$(ECO_DB),handoff-eco,flow/handoff_abstract.tcl)
+	python3 flow/abstract_lef.py $(HE)/work/$(DESIGN_TOP).lef $(HE)/$(DESIGN_TOP).lef --comment "Written by make handoff-eco"
+
+$(HE)/func.sdc $(HE)/shift.sdc: $(HE)/%.sdc: $(SUMS)/handoff_sdc.sum
+	@mkdir -p $(@D)
+	{ echo "# Written by make handoff-eco"; cat constraints/$*.sdc; } > $@
+
+$(HE)/$(DESIGN_TOP).gds: $(E)/$(DESIGN_TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-eco: $(call HANDOFF_VIEWS,$(HE))
+	@ls -l $^
+
+# COMMITTED VIEWS AND MANIFEST
+# views/frozen and views/eco keep the abstracts, SDCs and Liberty views, which the sign-off
+# configurations compare with the built ones; netlists, GDS and SPEF stay out of the repository,
+# and the manifest gives their names, sizes and sums instead
+.PHONY: views handoff-manifest handoff-checks handoff-eco-checks views-bad abstract-pins-bad abstract-grid-bad liberty-view-bad
+
+views: handoff handoff-eco
+	@mkdir -p views/frozen views/eco
+	cp $(call COMMITTED_VIEWS,$(H)) views/frozen/
+	cp $(call COMMITTED_VIEWS,$(HE)) views/eco/
+
+handoff-manifest: handoff handoff-eco
+	python3 scripts/view_manifest.py --root $(H) --out views/manifest.txt $(call HANDOFF_VIEWS,$(H)) $(call HANDOFF_VIEWS,$(HE))
+
+# OWN CHECKS OF THE HAND-OFF VIEWS
+# The abstract against the routed DEF (pins, met5 and obstructions), and each Liberty view
+# against the flat routed design at its corner: the same database, the corner's SPEF and the
+# functional constraints, one corner a session. The view's delay arcs are nominal and take the
+# specification's 5% OCV at the chip like its own cells; its setup and hold arcs already hold it.
+# The tolerance of 15 ps covers the tables' interpolation at the ports' slews and loads, up to
+# 9 ps at the slow corner, and stays below the delay of the clock port's driving cell (66 ps at
+# ss, 38 ps at tt, 27 ps at ff), the smallest fault that the check is there to catch
+VIEW_TOLERANCE_PS := 15
+VIEW_DERATES      := --early-derate 0.95 --late-derate 1.05
+PORT_RUN = THREADS=$(HANDOFF_THREADS) PORT_SDC=constraints/func.sdc $(PNR_RUN) -threads $(HANDOFF_THREADS) scripts/port_timing.tcl
+
+# Design folder, database, DEF, libraries of a corner, label
+define view_checks
+	@mkdir -p $(C)/views
+	python3 scripts/check_abstract.py --lef $(1)/$(DESIGN_TOP).lef --def $(3) --map $(C)/views/$(5)_pin_map.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	    PORT_DB=$(2) PORT_SPEF=$(1)/$(DESIGN_TOP)_$$corner.spef PORT_JSON=$(C)/views/$(5)_$$corner.json \
+	    PORT_LIBS="$(4)$$corner.lib $(B)/kit/$(SRAM_VIEW)" $(PORT_RUN) > $(C)/views/$(5)_$$corner.log 2>&1 \
+	        || { tail -5 $(C)/views/$(5)_$$corner.log; exit 1; }; \
+	    python3 scripts/port_figures.py --json $(C)/views/$(5)_$$corner.json --out $(C)/views/$(5)_$$corner.txt || exit 1; \
+	    echo "$(5) $$corner"; \
+	    python3 scripts/check_liberty_view.py --lib $(1)/$(DESIGN_TOP)_$$corner.lib --flat $(C)/views/$(5)_$$corner.txt \
+	        --tolerance $(VIEW_TOLERANCE_PS) $(VIEW_DERATES) || status=1; \
+	done; exit $${status:-0}
+endef
+
+handoff-checks: handoff
+	$(call view_checks,$(H),$(B)/6_1_eco.odb,$(B)/6_1_eco.def,$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__,frozen)
+handoff-eco-checks: handoff-eco
+	$(call view_checks,$(HE),$(ECO_DB),$(E)/7_1_kit_update.def,$(K)/sky130_fd_sc_hd__,eco)
+
+# Each check against small faulty inputs among the test cases, without a build
+views-bad: abstract-pins-bad abstract-grid-bad liberty-view-bad
+abstract-pins-bad:
+	$(call expect_failure,python3 scripts/check_abstract.py --lef tests/cases/bad_abstract_pins.lef --def tests/cases/abstract.def,^FAIL abstract pins)
+abstract-grid-bad:
+	$(call expect_failure,python3 scripts/check_abstract.py --lef tests/cases/bad_abstract_grid.lef --def tests/cases/abstract.def,^FAIL abstract grid)
+liberty-view-bad:
+	$(call expect_failure,python3 scripts/check_liberty_view.py --lib tests/cases/bad_liberty_view.lib \
+	    --flat tests/cases/liberty_view_flat.txt --tolerance $(VIEW_TOLERANCE_PS) $(VIEW_DERATES),^FAIL liberty view: [0-9]+ of)
 
 clean:
 	rm -rf $(B)

@@ -1,5 +1,3 @@
-source flow/settings.tcl
-
 set out     $::env(HANDOFF_DIR)
 set top     $::env(DESIGN_TOP)
 set corner  $::env(HANDOFF_CORNER)
@@ -10,12 +8,29 @@ set_thread_count $::env(THREADS)
 # takes the slow corner's clock-to-output and hides hold misses at the top
 foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
 read_db $::env(HANDOFF_DB)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 
-# The model would count the driving cell of the clock ports into every arc
-set_input_transition 0.0 [all_inputs]
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# A timing model can count the driving cell of the clock port into every arc, so the functional
+# constraints are read without their set_driving_cell lines. The chip's own drivers take their
+# place
+set sdc [open constraints/func.sdc]
+set text [string map {"\\\n" " "} [read $sdc]]
+close $sdc
+set kept {}
+set dropped 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} { incr dropped; continue }
+    lappend kept $line
+}
+file mkdir $out/work
+set model_sdc $out/work/func_${corner}.sdc
+set sdc [open $model_sdc w]
+puts $sdc [join $kept "\n"]
+close $sdc
+puts "constraints: [llength $kept] lines of constraints/func.sdc, $dropped set_driving_cell lines left out"
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
@@ -23,17 +38,15 @@ write_spef $out/${top}_$corner.spef
 read_spef $out/${top}_$corner.spef
 
 # TIMING VIEW
-write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
-
-# ABSTRACT AND NETLIST
-# Written once, from the typical session
-if {$corner eq "tt_025C_1v80"} {
-    write_abstract_lef $out/$top.lef
-    set physical {}
-    foreach master [[ord::get_db] getLibs] {
-        foreach cell [$master getMasters] {
-            if {[regexp {__(tapvpwrvgnd|fill|decap|diode)_[0-9]+$} [$cell getName]]} { lappend physical [$cell getName] }
-        }
-    }
-    write_verilog -remove_cells $physical $out/$top.v
-}
+# The model's delay arcs leave out the constraints' derates, which the chip applies to them as
+# to its own cells; its setup and hold arcs keep them. The tool's own first line gives way
+# to one that names the make target
+write_timing_model -library_name ${top}_$corner $out/work/${top}_$corner.lib
+set model [open $out/work/${top}_$corner.lib]
+set lines [split [read $model] "\n"]
+close $model
+if {[string match "/\\* generated-by*" [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
+set model [open $out/${top}_$corner.lib w]
+puts $model "/* Written by make $::env(HANDOFF_TARGET) */"
+puts -nonewline $model [join $lines "\n"]
+close $model

@@ -35,3 +35,15 @@ reason = "the kit update is taken on the frozen routed design: its ports, pins, 
 figure = "eco_changed_cells_pct"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / synth_cells"
 max = 8
+
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/handoff/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "build/handoff/eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/handoff/eco/*.lib"
