@@ -20,7 +20,7 @@ stand only in the rows, so their area is a share of the core that the SRAMs leav
 ===================================  ==============  =========================================
 Item                                 Area (um2)      Source
 ===================================  ==============  =========================================
-Standard cells with scan twins       932,183         synthesis of RTL 5735e84, 15,265 flops
+Standard cells with scan twins       936,379         synthesis of RTL 5709c1e, 15,265 flops
 SRAMs                                2,276,308       8 x 683.10 x 416.54 um
 Taps                                 1.68% of rows   sky130_fd_sc_hd__tapvpwrvgnd_1 at 14 um
 ===================================  ==============  =========================================
@@ -28,12 +28,12 @@ Taps                                 1.68% of rows   sky130_fd_sc_hd__tapvpwrvgn
 With cells C, SRAMs S, tap share t and utilization u, the core area A satisfies
 u A = C + S + t (A - S), so
 
-   A = (C + S (1 - t)) / (u - t) = (932,183 + 2,276,308 x 0.9832) / 0.4332 = 7.32 mm2
+   A = (C + S (1 - t)) / (u - t) = (936,379 + 2,276,308 x 0.9832) / 0.4332 = 7.33 mm2
 
 and the core is sqrt(1.6 A) wide. Snapped to the site and row grid this gives a core of
-3421.94 x 2137.92 um. The die adds a margin of 10.12 um at the sides and 10.88 um at the
-top and bottom, one whole number of sites and rows, for a die of 3442.18 x 2159.68 um.
-The core then measures 45.0% at the floorplan, with 64,485 taps in 1.66% of the rows.
+3424.24 x 2140.64 um. The die adds a margin of 10.12 um at the sides and 10.88 um at the
+top and bottom, one whole number of sites and rows, for a die of 3444.48 x 2162.40 um.
+The core then measures 44.94% at the floorplan, with 64,844 taps.
 
 The plan expected about 0.48 mm2 of cells and a core near 3,170 x 1,980 um. Synthesis
 measures 0.84 mm2 before the scan swap (80,991 cells with the SRAMs), so the core is
@@ -49,10 +49,10 @@ shared between three column gaps and two end gaps in the plan's ratio of 90 to 8
 ===========================  ===========  ============================================
 Figure                       Value (um)   Derivation
 ===========================  ===========  ============================================
-Column gap                   141.04       689.54 x 90 / (3 x 90 + 2 x 85)
-End gap (west and east)      133.21       689.54 x 85 / (3 x 90 + 2 x 85)
+Column gap                   141.51       691.84 x 90 / (3 x 90 + 2 x 85)
+End gap (west and east)      133.65       691.84 x 85 / (3 x 90 + 2 x 85)
 Edge channel                 51.68        50 um rounded up to whole rows (19 rows)
-Centre band                  1201.48      2137.92 - 2 x 416.54 - 2 x 51.68
+Centre band                  1204.20      2140.64 - 2 x 416.54 - 2 x 51.68
 ===========================  ===========  ============================================
 
 - Banks 0 to 3 run west to east along the south edge in R0, so that their read ports
@@ -103,11 +103,15 @@ Ports                         Edge                   Placement
                                                      last, ready and data
 ``eg_*`` (288 pins)           east, met3             the same, mirrored
 clocks, resets, test, scan    south, met2            centre of the middle column gap, 2.76 um
-(25 pins)                                            apart, ``clk_core`` in the middle
+(25 pins)                                            apart, ``clk_ref`` in the middle and
+                                                     ``clk_core`` next to it on the east
 ============================  =====================  ===========================================
 
-The edge pins are spread evenly over the band at a pitch of whole met3 tracks (0.68 um).
-With 288 pins over 1121 um that is 3.40 um, five tracks.
+The edge pins stand at a pitch of whole met3 tracks (0.68 um), starting at the south end
+of the band less 40 um. With 288 pins over 1124 um the even pitch would be 3.90 um, which
+rounds down to five tracks (3.40 um), so the pins fill 979 um from the south end and leave
+about 145 um free at the north end. Within a port, the data bits run from the top bit at
+the south to bit 0 at the north.
 
 Routing layers
 --------------
@@ -170,7 +174,7 @@ Clock tree
 
 The specification allows 3.5 ns of insertion delay and 0.6 ns of skew at every flop and SRAM
 clock pin, and we aim at 3.2 ns and 0.45 ns to leave room for the kit update. The ``clk_core``
-pin stands at x = 1721 um on the south edge, and the farthest sink is bank 4's ``clk0`` on
+pin stands at x = 1725 um on the south edge, and the farthest sink is bank 4's ``clk0`` on
 the west side of the north-west SRAM, at (143, 2055) um, 3.63 mm away along x and y.
 
 A trunk of sky130_fd_sc_hd__clkbuf_16 at the slow corner (ss, 1.60 V, 100 C), each driving
@@ -235,3 +239,98 @@ is mended on the routed design, without rebuilding it:
 
 Both steps use only buffers and copies of tree cells, which leave the logic unchanged, and
 they touch about 750 of the 101,879 standard cells.
+
+Where the insertion delay goes
+------------------------------
+
+We split the clock path of the latest ``clk_core`` sink at the slow corner, pin by pin, with
+the constraints' late derate of 5%. The frozen figures come from the sign-off extraction of
+run 14 on a clean checkout of 5cdf1c3, whose build is byte-identical to the current one, and
+the ECO figures from the same run's ECO half. For the frozen layout on the updated kit we
+extracted run 14's frozen layout with the updated kit's rules, the way the sign-off command
+extracts, and read it with the updated Liberty. ``make clock-table`` writes the same split for
+any routed design.
+
+The trunk is counted from the root up to the first stage within 0.5 mm of the sink, which
+is level 6 on both latest paths. Its nets branch, so their lengths below include the
+branches off the path. Every arrival is rounded to 1 ps before the parts are taken, so they
+add up to the total.
+
+======================================  ========  ============  ============
+Part of the latest sink's arrival (ns)  Frozen    Frozen,       ECO,
+                                                  updated kit   updated kit
+======================================  ========  ============  ============
+Clock port, its drive and wire          0.068     0.069         0.069
+Root buffer (clkbuf_16)                 0.354     0.361         0.362
+Trunk wire, pin to the far rows         0.142     0.154         0.203
+Tree levels 1 to 7 and leaf, cells      2.830     2.997         2.725
+Tree levels, wire below the trunk       0.049     0.051         0.016
+Clock gate copies                       0         0             0
+Leaf wire                               0.026     0.029         0.021
+Total                                   3.469     3.661         3.396
+======================================  ========  ============  ============
+
+The frozen design's latest sink is a west ingress register (``g_port[6]``), the same on
+both kits. The ECO's is a write register of bank 4 in the north-west corner. The frozen
+path by stage, with the kit update's change to each stage's cell and wire delay:
+
+=====  =========  ========  =========  =========  =========  ==========  ===========
+Stage  Cell       Net (um)  Load (pF)  Cell (ns)  Wire (ns)  Cell, pin   Kit update
+                                                             loads only  (ns)
+=====  =========  ========  =========  =========  =========  ==========  ===========
+port   buf_2                0.010                 0.068      0.058       +0.001
+root   clkbuf_16  585       0.116      0.354      0.015      0.270       +0.009
+1      clkinv_16  375       0.107      0.203      0.010      0.107       +0.008
+2      clkinv_16  1272      0.314      0.298      0.021      0.115       +0.022
+3      clkinv_16  921       0.213      0.329      0.013      0.109       +0.026
+4      clkinv_16  986       0.287      0.344      0.028      0.117       +0.029
+5      clkinv_16  1417      0.342      0.397      0.055      0.103       +0.036
+6      buf_16     796       0.283      0.536      0.034      0.297       +0.025
+7      clkinv_16  926       0.290      0.343      0.015      0.168       +0.019
+leaf   buf_12     372       0.104      0.380      0.026      0.244       +0.017
+=====  =========  ========  =========  =========  =========  ==========  ===========
+
+The port's buf_2 is the driving cell that the constraints set, and its delay is counted with
+the port's wire. The column for pin loads comes from one run of the same path with no
+parasitics read, in which the sink is reached at 1.589 ns.
+
+- The cells take 3.18 ns and the wires' own RC delay 0.22 ns. The cells are slow because of
+  the wire they drive: on pin loads alone the same path takes 1.59 ns, so the wire's
+  capacitance costs 1.65 ns of cell delay.
+- Levels 2 to 5 drive the upper nets of the tree, 0.9 to 1.4 mm with two or more branches
+  each, and take 0.30 to 0.40 ns each where the same inverter on its pins alone takes 0.11 ns.
+  Together they spend 0.92 ns on wire load.
+- The root, level 6 and the leaf are buffers, which take 0.24 to 0.30 ns even on pin loads.
+- From stage to stage the path covers 3.75 mm to a sink 2.55 mm from the pin. Most of the
+  difference lies between level 5 and the leaf, where the path climbs to y = 1263 um, falls
+  to 798 um and rises again to 984 um, around a sink at 994 um.
+- No gate copy stands on the latest path, because the copies are sinks of the tree at the
+  leaf level. On the latest sink behind a copy (a configuration register at 3.416 ns) the
+  sdlclkp_4 takes 0.455 ns where a leaf buffer would stand.
+
+The kit update's 0.19 ns went into the same ten stages. Of it, 0.174 ns is cell delay and
+0.018 ns wire delay. The wire capacitance on the path's nine drivers rose by 10% (1.44 to
+1.59 pF), and each stage slowed with its own load, so levels 2 to 5 took 0.113 ns of the
+0.192 ns.
+
+The ECO split those upper nets in place, which took the frozen design's latest sink from
+3.661 to 3.022 ns on the updated kit. The latest sink is now the bank 4 write register,
+which the frozen tree reached at 3.452 ns. Its path passes a buf_1 at level 6 and a
+clkinv_8 at level 7, small cells that the frozen tree already had on that branch. Both drive
+little wire, yet they take 0.639 and 0.406 ns, because the buf_1 leaves 0.49 ns of slew.
+
+A next tree would change these first, in this order:
+
+- The load on the upper levels. Each branch of levels 2 to 5 should get its own driver when
+  the tree is built, as the ECO does afterwards, because those four levels spend 0.92 ns on
+  wire load and took most of the kit update.
+- The smallest cells. The tree should be built from cells of size 8 and larger. A buf_1
+  stands on the ECO's latest path and a clkinv_2 on its latest gated path, each taking 0.42
+  to 0.64 ns with 0.49 ns of slew.
+- The lower levels' places. Drivers of levels 6 and 7 placed toward the sinks that they
+  serve would shorten the 0.8 to 0.9 mm nets that they drive, and with them most of the
+  1.2 mm that the path covers beyond the sink's distance.
+
+The wire's RC delay is 0.22 ns of the 3.47, so a wider trunk or another layer would gain
+little, and a wider wire adds the capacitance that the cells pay for. The root and the port
+take 0.42 ns, of which the root's clkbuf_16 needs 0.27 ns on its pin load alone.

@@ -177,3 +177,16 @@ Sizes
 -----
 
 READ_AHEAD_DEPTH is 4 to 16 (8 planned) and is set from the first synthesis count to come nearest 38,000 cells. The measured count and the chosen depth are recorded in the runs record.
+
+The first estimate of about 38,000 cells (37,500 in the unit table of the plan) is corrected to about 82,000 from the first synthesis, run 00 of the runs record. The read scheduler came out at 18,572 cells against 5,000 planned and the flow table at 16,482 against 1,500, and the output sequencers (8,975 cells) had no estimate. The read-ahead depth moves the total by a few percent: 86,694 cells at depth 8 and 83,988 at depth 4. The sign-off size check allows 1.5 times the 76,000 cells of the sign-off limits, so 114,000.
+
+=====================================  ==========  ====================================
+Size                                   Cells       Source
+=====================================  ==========  ====================================
+First estimate                         38,000      unit table of the plan (37,500)
+Corrected plan                         82,000      first synthesis, run 00
+First synthesis, depth 8               86,694      run 00
+First synthesis, depth 4               83,988      run 00, RTL 5735e84
+Frozen RTL, depth 4                    81,663      sign-off size check, runs 12 and 14
+Size check bar                         114,000     1.5 x 76,000 of the sign-off limits
+=====================================  ==========  ====================================

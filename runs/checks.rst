@@ -85,7 +85,7 @@ all 15,277 sinks of ``clk_core`` (15,261 flops and both clock pins of every SRAM
 
 The flow's own latency report of the same database gives the same 3.971 ns. The tree is the
 tree builder's own, without the trunk designed for 2.92 ns in the floorplan and clocking
-notes (section Clock trunk), and it misses the limit by 0.47 ns and the aim by 0.77 ns.
+notes (section Clock tree), and it misses the limit by 0.47 ns and the aim by 0.77 ns.
 Two earlier trees of the same flow measured 3.512 and 3.887 ns. The skew meets the aim
 with room. ``clk_ref`` is printed but not judged.
 
