@@ -192,7 +192,7 @@ endef
         scan-shift scan-shift-bad xcheck xcheck-bad
 
 checks: equiv utilization clock hold-buffers scan-shift xcheck
-checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad views-bad
+checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad ir-edges-config-bad views-bad
 
 # Cells, taps and SRAMs over the core, judged at the floorplan and shown after placement
 utilization: $(PLACED_DB)
@@ -362,6 +362,22 @@ signoff-frozen: gds handoff
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
 	$(MAKE) handoff-checks
 	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
+	$(MAKE) ir-edges
+
+# IR DROP WITH EDGE FEEDS
+# Sign-off feeds every met5 strap over its whole length, because the straps are the block's
+# supply pins. The chip's share of the drop is judged with feed points at the two ends of each
+# strap alone, from configurations that scripts/ir_edge_sources.py writes from the routed DEFs
+.PHONY: ir-edges ir-edges-eco ir-edges-config ir-edges-config-bad
+ir-edges: $(B)/6_1_eco.odb
+	signoff run signoff/$(DESIGN_TOP)_ir_edges.toml --only power,ir --out build/signoff/ir_edges -j 4
+ir-edges-eco: kit-update
+	signoff run signoff/$(DESIGN_TOP)_eco_ir_edges.toml --only power,ir --out build/signoff/ir_edges_eco -j 4
+ir-edges-config: $(B)/6_1_eco.odb kit-update
+	python3 scripts/ir_edge_sources.py signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_ir_edges.toml
+	python3 scripts/ir_edge_sources.py signoff/$(DESIGN_TOP)_eco.toml signoff/$(DESIGN_TOP)_eco_ir_edges.toml
+ir-edges-config-bad:
+	$(call expect_failure,python3 scripts/ir_edge_sources.py tests/cases/ir_edges_base.toml $(C)/ir_edges_bad.toml,^FAIL sources: .*SPECIALNETS)
 
 # KIT UPDATE BY ECO
 # The update is derived from the installed kit into build/kit_update, and the ECO script takes
@@ -410,6 +426,7 @@ signoff-eco: kit-update handoff-eco
 	$(MAKE) eco-bounds
 	$(MAKE) handoff-eco-checks
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
+	$(MAKE) ir-edges-eco
 
 eco-bounds: $(ECO_DB)
 	python3 eco/check_eco.py --start $(B)/6_1_eco.def --eco $(E)/7_1_kit_update.def --kit $(K)
