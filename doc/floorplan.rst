@@ -153,6 +153,38 @@ Power grid
   ten straps of each net over each macro. The met5 straps are also the block's supply pins.
 - The supply nets are ``vccd1`` and ``vssd1``, the SRAMs' own pin names.
 
+Sign-off holds each rail at its supply along the whole of every met5 strap, because the
+straps are the block's supply pins. In the chip, met5 is the top routing layer, so the
+chip's grid reaches a strap at its ends, which lie at the west and east edges of the core
+(x = 10.12 and 3434.36 um). We therefore also run the analysis with one feed point at each
+end of every strap and no other feed, 104 points for each rail (``make ir-edges``, and
+``make ir-edges-eco`` for the kit update). The specification's 3% is shared between the
+block and the chip, because their drops add, and the end-fed figure is the block's share.
+
+==========================  ======  ======  ======  ==========  =============  ======
+Feed                        Design  vccd1   vssd1   Drop (mV)   Worst points   Run
+==========================  ======  ======  ======  ==========  =============  ======
+Whole length of each strap  frozen  0.054%  0.055%  1.0, 1.0    not recorded   12
+Whole length of each strap  ECO     0.054%  0.055%  0.98, 0.99  banks 0 and 4  13
+Both ends of each strap     frozen  0.405%  0.403%  7.28, 7.25  banks 2 and 5  15
+Both ends of each strap     ECO     0.412%  0.410%  7.41, 7.38  banks 2 and 5  15
+==========================  ======  ======  ======  ==========  =============  ======
+
+With end feeds the worst points are the SRAMs of the two middle columns (banks 1 and 2 in
+the south row, 5 and 6 in the north, within 0.02 mV of each other), about 1.3 mm from the
+nearer feed. The worst standard cell sees 6.6 to 6.7 mV, in the middle column gap. A hand
+estimate of the straps alone comes close. Each ``vccd1`` strap carries about 2.1 mA (111 mA
+over 52 straps) along 3424 um of 3.2 um met5 at 0.0285 ohm per square, or 30.5 ohm, and a
+uniform load fed at both ends drops I R / 8 = 8.1 mV at the middle.
+
+The block therefore takes about 7.4 mV of the 54 mV and leaves 2.59% of each rail to the
+chip, and the grid needs no change for this model. A chip that reached the block only along
+its north and south edges would feed only the outermost strap of each rail, and the current
+would then cross each SRAM row on the ten met4 straps of each rail in the gaps, so the chip
+must connect the straps at their west and east ends. The figures rest on the typical corner,
+the workload's activity and the SRAMs' typical view with 6 mW added to each, and are
+estimates.
+
 Scan chains
 -----------
 
