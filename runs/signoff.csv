@@ -8,6 +8,7 @@ dargaville_xc,bench_sustained_start_ns,8805.79
 dargaville_xc,cell_area_um2,1.08001e+06
 dargaville_xc,core_area_um2,7.33007e+06
 dargaville_xc,die_area_um2,7.44834e+06
+dargaville_xc,die_aspect,1.5929
 dargaville_xc,excepted_endpoints,11974
 dargaville_xc,exceptions,13
 dargaville_xc,hold_slack_ns,0.083026
@@ -27,6 +28,7 @@ dargaville_xc_eco,bench_sustained_start_ns,8805.79
 dargaville_xc_eco,cell_area_um2,1.08966e+06
 dargaville_xc_eco,core_area_um2,7.33007e+06
 dargaville_xc_eco,die_area_um2,7.44834e+06
+dargaville_xc_eco,die_aspect,1.5929
 dargaville_xc_eco,eco_changed_cells_pct,0.941675
 dargaville_xc_eco,excepted_endpoints,11974
 dargaville_xc_eco,exceptions,13
