@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and worked from the requirements and the plan alone. Each finding below was shown by a concrete case. The plan was then fixed, and each row names the fix and the test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level testbench, and model checks are in the reference model's own tests.
+The plan was reviewed twice by engineers who had no part in it and worked from the requirements and the plan alone. A third review read what had landed after the first sign-off (the README, runs 10 to 14, the constraints, the flow, the floorplan notes, the sign-off configurations and the pictures) without running anything. Each finding below was shown by a concrete case. The plan was then fixed, and each row names the fix and the test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level testbench, and model checks are in the reference model's own tests.
 
 First review
 ------------
@@ -133,3 +133,36 @@ Second review
      - An epoch during a core reset restarted time late when the reset ended inside the stretched level.
      - Both synchroniser flops reset to 1, like the edge detector's previous value.
      - ``+test=core_reset``
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 36 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - minor
+     - The frozen and the ECO sign-off configurations each held their own copy of the modes, the SRAM macro and its pins, the crossings and the inserted ports, so a later edit to one would judge the two designs differently.
+     - The common part stands in one file that both configurations include with the locked limits. Each configuration keeps only its files and, for the ECO, the updated kit, the ``[frozen]`` table and its goal.
+     - ``signoff run --only lock,design`` on both configurations; release run 16
+   * - T2
+     - minor
+     - The IR figure of 0.054% feeds every met5 strap along its whole length, since the straps are the block's supply pins. The chip feeds the straps from its own grid, so the figure does not tell the chip how much of its drop budget the block leaves.
+     - A second configuration of each design feeds each met5 strap at its two ends alone. The straps run east to west, so the ends lie on the west and east edges, not the north and south. The drop is 0.405% and 0.403% (frozen) and 0.412% and 0.410% (ECO), which leaves 2.59% of each rail to the chip, and the floorplan notes (section Power grid) give it beside the sign-off figure. The grid needs no change.
+     - run 15; ``make ir-edges`` and ``make ir-edges-eco`` in release run 16
+   * - T3
+     - minor
+     - The frozen tree meets the 3.5 ns insertion limit by 31 ps, and the kit update alone moved it by 0.19 ns. The records do not say where the 3.469 ns go, so a next tree has no first step.
+     - The floorplan notes (section Where the insertion delay goes) split the latest sink's path at ss: 0.42 ns in the port and root, 0.14 ns of trunk wire, 2.88 ns in the tree's levels, no gate copy, and 0.03 ns of leaf wire. The cells pay for the wire's capacitance, which the kit update raised, and a next tree would first give each upper branch its own driver. The signed-off tree is unchanged.
+     - run 15; ``make clock-table`` in release run 16
+   * - T4
+     - minor
+     - The README judged the cell count against about 38,000, an estimate that the first synthesis had already replaced (86,694 cells at depth 8).
+     - The plan is corrected to about 82,000 from the first synthesis, and the specification (section Sizes) and the README show the corrected plan beside the first estimate, with the size check's bar of 1.5 times the 76,000 cells of the sign-off limits.
+     - run 00; sign-off size check (81,663 cells) in release run 16
