@@ -26,3 +26,6 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 13,298340c + kit update,ECO,0.469,0.000,0.051,not measured,0,1089658,47.03,updated kit; 297 clock nets split in place and 458 buffers ahead of early sink drivers; insertion 3.396 ns; sign-off with --record
 14a,5cdf1c3,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout; make signoff-frozen SIGNOFF PASS against the record; every own check passed
 14b,5cdf1c3 + kit update,sign-off,0.469,0.000,0.051,not measured,0,1089658,47.03,clean checkout; make signoff-eco SIGNOFF PASS against the record; every own check and the ECO bounds passed
+16a,c0523be,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,clean checkout; make signoff with --release; frozen half failed only record (die_aspect not yet recorded); recorded in 1671961
+16b,c5205f6,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,release 1.0; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 105.9 min 30.9 GiB; every own check and view check passed
+16b,c5205f6 + kit update,sign-off,0.469,0.000,0.051,not measured,0,1089658,47.03,release 1.0; same make call; ECO SIGNOFF PASS 136.5 min 31.3 GiB; every own check and the ECO bounds passed
