@@ -8,10 +8,12 @@ ingress ports on the west edge, and the modem interface, which takes its eight e
 on the east edge. The clocks, resets and test pins enter at the centre of the south edge.
 
 Two databases are handed over. The frozen design is signed off on the installed kit
-(runs 12 and 14) and the ECO design on the kit update (runs 13 and 14). They share the
-outline, the pins, the SRAM places and the power grid. Run 14 signed both off from a clean
-checkout of 5cdf1c3, and the build of the present head is byte-identical to it, so the
-figures below that name run 14 also hold for the head.
+(runs 12, 14 and 16) and the ECO design on the kit update (runs 13, 14 and 16). They share
+the outline, the pins, the SRAM places and the power grid. Run 16, the release run, signed
+both off with the release bars from a clean checkout of release 1.0 (commit c5205f6) in one
+``make signoff``. Its sign-off figures equal the record that runs 12 and 13 made, and its
+clock table, IR figures fed at the strap ends and Liberty view differences equal those of
+run 15, so every figure below that names runs 12 to 15 also holds for the release.
 
 Outline and orientation
 -----------------------
@@ -284,8 +286,8 @@ ECO design, runs 13 and 14). Both figures are estimates for that reason.
 ======  ==============  ==========  =====================================
 Design  Kit             Power (mW)  Run
 ======  ==============  ==========  =====================================
-frozen  installed       199.9       run 12, held by the record in run 14
-ECO     kit update      210.5       run 13, held by the record in run 14
+frozen  installed       199.9       run 12, held by the record in run 16
+ECO     kit update      210.5       run 13, held by the record in run 16
 ======  ==============  ==========  =====================================
 
 The specification's static drop of 3% per rail is shared between the block and the chip,
@@ -331,8 +333,8 @@ moves 14 cells (runs 13 and 14). Its netlist was proved equal to the RTL (run 14
 ===========  ======================================  ====================  ===============
 Chip's kit   Database                                Views                 Signed off
 ===========  ======================================  ====================  ===============
-installed    frozen, ``build/flow/6_1_eco.odb``      ``make handoff``      runs 12 and 14
-kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 13 and 14
+installed    frozen, ``build/flow/6_1_eco.odb``      ``make handoff``      runs 12, 14, 16
+kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 13, 14, 16
 ===========  ======================================  ====================  ===============
 
 - Take the frozen database only with the installed kit. On the kit update its latest
@@ -383,7 +385,7 @@ SPEF         ``dargaville_xc_<corner>.spef``     extracted with the kit's rules 
   and its obstructions cover met1 to met4. At each corner, the Liberty view's setup and hold
   at every ``ig_*`` input and clock to output at every ``eg_*`` output, ``ig_ready`` and
   ``eg_ready`` included, lie within 15 ps of the flat routed design with the same SPEF.
-  The largest difference was 9.1 ps (run 15).
+  The largest difference was 9.1 ps (runs 15 and 16).
 - The Liberty views cover functional mode only. Shift is timed at the chip's level from the
   netlist and SPEF with ``shift.sdc``.
 - The SDC files count the port budgets from the block's mean clock arrival through the
