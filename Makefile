@@ -330,9 +330,12 @@ eco: $(B)/6_1_eco.odb
 # GDS
 # The SRAMs' own layout is merged in, and pin shapes are copied to the pin datatype
 GDS_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+# DEF, GDS, LEFs, log
+GDS_WRITE = GDS_DEF=$(1) GDS_OUT=$(2) GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(3)" \
+    $(PYTHON_EXE) flow/gds.py > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
 $(B)/$(DESIGN_TOP).gds: $(B)/6_1_eco.odb $(SUMS)/gds.sum
-	GDS_DEF=$(B)/6_1_eco.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	    $(PYTHON_EXE) flow/gds.py > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+	$(call GDS_WRITE,$(B)/6_1_eco.def,$@,$(LAYOUT_LEFS),$(B)/logs/gds.log)
 	@tail -4 $(B)/logs/gds.log
 
 gds: $(B)/$(DESIGN_TOP).gds
@@ -361,6 +364,7 @@ signoff-frozen: gds handoff
 	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
 	$(MAKE) handoff-checks
+	$(MAKE) gds-repeat
 	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
 	$(MAKE) ir-edges
 
@@ -404,8 +408,7 @@ $(ECO_DB): $(B)/6_1_eco.odb $(K)/derived.txt $(SUMS)/eco_kit_update.sum
 	@cat $(E)/reports/eco_summary.txt $(E)/reports/eco_before.txt $(E)/reports/eco_split.txt $(E)/reports/eco_clock.txt $(E)/reports/eco_after.txt
 
 $(E)/$(DESIGN_TOP).gds: $(ECO_DB) $(SUMS)/gds.sum
-	GDS_DEF=$(E)/7_1_kit_update.def GDS_OUT=$@ GDS_INPUTS="$(GDS_INPUTS)" GDS_LYT=$(PLATFORM_DIR)/sky130hd.lyt LAYOUT_LEFS="$(ECO_LEFS)" \
-	    $(PYTHON_EXE) flow/gds.py > $(E)/logs/gds.log 2>&1 || { tail -20 $(E)/logs/gds.log; exit 1; }
+	$(call GDS_WRITE,$(E)/7_1_kit_update.def,$@,$(ECO_LEFS),$(E)/logs/gds.log)
 	@tail -4 $(E)/logs/gds.log
 
 kit-update: $(E)/$(DESIGN_TOP).gds
@@ -425,6 +428,7 @@ signoff-eco: kit-update handoff-eco
 	    HOLD_AFTER=$(E)/7_1_kit_update.def SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LAYOUT_LEFS="$(ECO_LEFS)"
 	$(MAKE) eco-bounds
 	$(MAKE) handoff-eco-checks
+	$(MAKE) gds-repeat-eco
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
 	$(MAKE) ir-edges-eco
 
@@ -559,8 +563,33 @@ handoff-checks: handoff
 handoff-eco-checks: handoff-eco
 	$(call view_checks,$(HE),$(ECO_DB),$(E)/7_1_kit_update.def,$(K)/sky130_fd_sc_hd__,eco)
 
-# Each check against small faulty inputs among the test cases, without a build
-views-bad: abstract-pins-bad abstract-grid-bad liberty-view-bad
+# REPEATABLE GDS
+# Each design's GDS is written a second time from the same DEF, and the two must be equal byte
+# for byte. gds-content compares both designs' GDS in cells, layers and shapes with those of
+# another build, whose hand-off folder GDS_REFERENCE names
+.PHONY: gds-repeat gds-repeat-eco gds-content gds-bytes-bad gds-content-bad
+gds-repeat: $(B)/$(DESIGN_TOP).gds
+	@mkdir -p $(C)/gds_repeat
+	$(call GDS_WRITE,$(B)/6_1_eco.def,$(C)/gds_repeat/$(DESIGN_TOP).gds,$(LAYOUT_LEFS),$(C)/gds_repeat/gds.log)
+	python3 scripts/compare_gds.py $(B)/$(DESIGN_TOP).gds $(C)/gds_repeat/$(DESIGN_TOP).gds
+gds-repeat-eco: $(E)/$(DESIGN_TOP).gds
+	@mkdir -p $(C)/gds_repeat_eco
+	$(call GDS_WRITE,$(E)/7_1_kit_update.def,$(C)/gds_repeat_eco/$(DESIGN_TOP).gds,$(ECO_LEFS),$(C)/gds_repeat_eco/gds.log)
+	python3 scripts/compare_gds.py $(E)/$(DESIGN_TOP).gds $(C)/gds_repeat_eco/$(DESIGN_TOP).gds
+gds-content:
+	test -n "$(GDS_REFERENCE)"
+	python3 scripts/compare_gds.py --content $(GDS_REFERENCE)/$(DESIGN_TOP).gds $(H)/$(DESIGN_TOP).gds
+	python3 scripts/compare_gds.py --content $(GDS_REFERENCE)/eco/$(DESIGN_TOP).gds $(HE)/$(DESIGN_TOP).gds
+
+# Each check against small faulty inputs among the test cases, without a build. The GDS
+# comparison takes the flow platform's and the kit's copies of the cell library, which differ
+views-bad: abstract-pins-bad abstract-grid-bad liberty-view-bad gds-bytes-bad gds-content-bad
+gds-bytes-bad:
+	$(call expect_failure,python3 scripts/compare_gds.py $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	    $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds,^FAIL gds bytes)
+gds-content-bad:
+	$(call expect_failure,python3 scripts/compare_gds.py --content $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	    $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds,^FAIL gds content)
 abstract-pins-bad:
 	$(call expect_failure,python3 scripts/check_abstract.py --lef tests/cases/bad_abstract_pins.lef --def tests/cases/abstract.def,^FAIL abstract pins)
 abstract-grid-bad:

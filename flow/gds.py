@@ -58,5 +58,10 @@ if vias == 0:
     sys.exit("no via cells in the streamed layout: the LEF files were not read")
 print(f"{vias} via cells")
 
-layout.write(out_path)
+# WRITE
+# No write time in the library and structure headers, so that the same DEF gives the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out_path, save)
 print(f"wrote {out_path}")
