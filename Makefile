@@ -364,6 +364,8 @@ signoff-frozen: gds handoff
 	$(MAKE) checks PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
 	$(MAKE) handoff-checks
+	$(MAKE) handoff-sdc-check
+	$(MAKE) trial-route
 	$(MAKE) gds-repeat
 	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
 	$(MAKE) ir-edges
@@ -428,6 +430,8 @@ signoff-eco: kit-update handoff-eco
 	    HOLD_AFTER=$(E)/7_1_kit_update.def SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LAYOUT_LEFS="$(ECO_LEFS)"
 	$(MAKE) eco-bounds
 	$(MAKE) handoff-eco-checks
+	$(MAKE) handoff-eco-sdc-check
+	$(MAKE) trial-route-eco
 	$(MAKE) gds-repeat-eco
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
 	$(MAKE) ir-edges-eco
@@ -454,8 +458,12 @@ ECO_RULES_ss_100C_1v60 := $(K)/rules.openrcx.sky130A.max.calibre
 ECO_RULES_tt_025C_1v80 := $(K)/rules.openrcx.sky130A.nom.calibre
 ECO_RULES_ff_n40C_1v95 := $(K)/rules.openrcx.sky130A.min.calibre
 
-# Views of one design's folder; the repository keeps the abstract, the SDCs and the Liberty views
-COMMITTED_VIEWS = $(1)/$(DESIGN_TOP).lef $(1)/func.sdc $(1)/shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).lib)
+# Views of one design's folder; the repository keeps the abstract, the SDCs and the Liberty views.
+# Each mode has an SDC for each corner, since the register that the port budgets count from
+# differs by corner
+HANDOFF_MODES := func shift
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(mode)_$(corner).sdc))
+COMMITTED_VIEWS = $(1)/$(DESIGN_TOP).lef $(call HANDOFF_SDCS,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).lib)
 HANDOFF_VIEWS   = $(call COMMITTED_VIEWS,$(1)) $(1)/$(DESIGN_TOP).gds $(1)/$(DESIGN_TOP).v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).spef)
 
@@ -463,8 +471,10 @@ $(SUMS)/handoff_timing.sum: FORCE
 	$(call content_sum,flow/handoff.tcl constraints/func.sdc tools/tools.mk,$(HANDOFF_THREADS) $(PDK_DIR))
 $(SUMS)/handoff_abstract.sum: FORCE
 	$(call content_sum,flow/handoff_abstract.tcl flow/abstract_lef.py tools/tools.mk,$(HANDOFF_THREADS))
+$(SUMS)/handoff_arrival.sum: FORCE
+	$(call content_sum,flow/handoff_arrival.tcl $(MODE_SDCS) tools/tools.mk,$(HANDOFF_THREADS) $(PDK_DIR))
 $(SUMS)/handoff_sdc.sum: FORCE
-	$(call content_sum,$(MODE_SDCS),$(MODE_SDCS))
+	$(call content_sum,scripts/handoff_sdc.py $(MODE_SDCS),$(MODE_SDCS))
 $(SUMS)/gds.sum: FORCE
 	$(call content_sum,flow/gds.py,$(GDS_INPUTS))
 
@@ -484,9 +494,29 @@ $(H)/$(DESIGN_TOP).lef $(H)/$(DESIGN_TOP).v &: $(B)/6_1_eco.odb $(SUMS)/handoff_
 	$(call HANDOFF_RUN,$(H),$(B)/6_1_eco.odb,handoff,flow/handoff_abstract.tcl)
 	python3 flow/abstract_lef.py $(H)/work/$(DESIGN_TOP).lef $(H)/$(DESIGN_TOP).lef --comment "Written by make handoff"
 
-$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: $(SUMS)/handoff_sdc.sum
-	@mkdir -p $(@D)
-	{ echo "# Written by make handoff"; cat constraints/$*.sdc; } > $@
+# SDC
+# Each mode's constraints are read on the hand-off netlist and SPEF at each corner, one corner a
+# session, and the register that they pick there is written into the SDC of that corner
+HANDOFF_SRAM_LIB := $(PDK_DIR)/libs.ref/sky130_sram_macros/lib/$(SRAM_VIEW)
+# Folder, Liberty of the cells less the corner, target, mode
+define arrival_dump
+	@mkdir -p $(1)/logs
+	HANDOFF_MODE=$(4) HANDOFF_CORNER=$* HANDOFF_NETLIST=$(1)/$(DESIGN_TOP).v HANDOFF_SPEF=$(1)/$(DESIGN_TOP)_$*.spef \
+	HANDOFF_LIBS="$(2)$*.lib $(HANDOFF_SRAM_LIB)" \
+	    $(call HANDOFF_RUN,$(1),,$(3),flow/handoff_arrival.tcl,_$(4)_$*)
+endef
+# Folder, mode, first line
+HANDOFF_SDC_WRITE = python3 scripts/handoff_sdc.py --sdc constraints/$(2).sdc --corner $* --out $@ --comment "$(3)" \
+    --arrivals $(foreach corner,$(HANDOFF_CORNERS),$(1)/arrivals/$(2)_$(corner).txt)
+
+$(H)/arrivals/func_%.txt: $(H)/$(DESIGN_TOP)_%.spef $(H)/$(DESIGN_TOP).v $(SUMS)/handoff_arrival.sum
+	$(call arrival_dump,$(H),$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__,handoff,func)
+$(H)/arrivals/shift_%.txt: $(H)/$(DESIGN_TOP)_%.spef $(H)/$(DESIGN_TOP).v $(SUMS)/handoff_arrival.sum
+	$(call arrival_dump,$(H),$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__,handoff,shift)
+$(H)/func_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(H)/arrivals/func_$(corner).txt) $(SUMS)/handoff_sdc.sum
+	$(call HANDOFF_SDC_WRITE,$(H),func,Written by make handoff)
+$(H)/shift_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(H)/arrivals/shift_$(corner).txt) $(SUMS)/handoff_sdc.sum
+	$(call HANDOFF_SDC_WRITE,$(H),shift,Written by make handoff)
 
 $(H)/$(DESIGN_TOP).gds: $(B)/$(DESIGN_TOP).gds
 	@mkdir -p $(@D)
@@ -506,9 +536,14 @@ $(HE)/$(DESIGN_TOP).lef $(HE)/$(DESIGN_TOP).v &: $(ECO_DB) $(SUMS)/handoff_abstr
 	$(call HANDOFF_RUN,$(HE),$(ECO_DB),handoff-eco,flow/handoff_abstract.tcl)
 	python3 flow/abstract_lef.py $(HE)/work/$(DESIGN_TOP).lef $(HE)/$(DESIGN_TOP).lef --comment "Written by make handoff-eco"
 
-$(HE)/func.sdc $(HE)/shift.sdc: $(HE)/%.sdc: $(SUMS)/handoff_sdc.sum
-	@mkdir -p $(@D)
-	{ echo "# Written by make handoff-eco"; cat constraints/$*.sdc; } > $@
+$(HE)/arrivals/func_%.txt: $(HE)/$(DESIGN_TOP)_%.spef $(HE)/$(DESIGN_TOP).v $(SUMS)/handoff_arrival.sum
+	$(call arrival_dump,$(HE),$(K)/sky130_fd_sc_hd__,handoff-eco,func)
+$(HE)/arrivals/shift_%.txt: $(HE)/$(DESIGN_TOP)_%.spef $(HE)/$(DESIGN_TOP).v $(SUMS)/handoff_arrival.sum
+	$(call arrival_dump,$(HE),$(K)/sky130_fd_sc_hd__,handoff-eco,shift)
+$(HE)/func_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HE)/arrivals/func_$(corner).txt) $(SUMS)/handoff_sdc.sum
+	$(call HANDOFF_SDC_WRITE,$(HE),func,Written by make handoff-eco)
+$(HE)/shift_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HE)/arrivals/shift_$(corner).txt) $(SUMS)/handoff_sdc.sum
+	$(call HANDOFF_SDC_WRITE,$(HE),shift,Written by make handoff-eco)
 
 $(HE)/$(DESIGN_TOP).gds: $(E)/$(DESIGN_TOP).gds
 	@mkdir -p $(@D)
@@ -563,6 +598,49 @@ handoff-checks: handoff
 handoff-eco-checks: handoff-eco
 	$(call view_checks,$(HE),$(ECO_DB),$(E)/7_1_kit_update.def,$(K)/sky130_fd_sc_hd__,eco)
 
+# HAND-OFF SDC IN A PLAIN TIMER SESSION
+# Each hand-off SDC is read with only the hand-off netlist, that corner's SPEF, the kit's Liberty
+# and the SRAM's view, in a session that refuses to read any other file, and its worst setup and
+# hold and its slack at every ig_* and eg_* port must lie within 2 ps of the same session with
+# the project's constraints. The sign-off run's worst slacks are printed beside them
+.PHONY: handoff-sdc-check handoff-eco-sdc-check handoff-sdc-bad
+HANDOFF_SDC_TOLERANCE_PS := 2
+SDC_CHECK = python3 scripts/check_handoff_sdc.py --corners $(HANDOFF_CORNERS) --sram-lib $(HANDOFF_SRAM_LIB) \
+    --timer "$(PNR_RUN)" --jobs 4 --threads 2 --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS)
+
+handoff-sdc-check: handoff
+	$(SDC_CHECK) --sdc 'func=$(H)/func_{corner}.sdc' 'shift=$(H)/shift_{corner}.sdc' --views $(H) --label frozen \
+	    --work $(C)/handoff_sdc/frozen --cell-lib $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ \
+	    --signoff build/signoff/$(DESIGN_TOP)/report.json
+handoff-eco-sdc-check: handoff-eco
+	$(SDC_CHECK) --sdc 'func=$(HE)/func_{corner}.sdc' 'shift=$(HE)/shift_{corner}.sdc' --views $(HE) --label eco \
+	    --work $(C)/handoff_sdc/eco --cell-lib $(K)/sky130_fd_sc_hd__ --signoff build/signoff/$(DESIGN_TOP)_eco/report.json
+
+# The functional SDC of release 1.0, which sourced the sign-off command's library, is refused
+handoff-sdc-bad:
+	$(call expect_failure,python3 scripts/check_handoff_sdc.py --sdc func=tests/cases/handoff_1_0_func.sdc,^FAIL handoff sdc: .*calls source)
+
+# TRIAL ROUTE OF THE ABSTRACT
+# The router on a top 30 um larger than the block on each side, which holds the abstract in R0
+# and one net from each signal pin to a pin facing it on the top's edge, as the chip would
+# connect the block. Abstract, technology LEF, folder under $(C)
+.PHONY: trial-route trial-route-eco trial-route-case trial-route-bad
+TRIAL_MARGIN_UM := 30
+TRIAL_ROUTE = THREADS=$(HANDOFF_THREADS) python3 scripts/trial_route.py --margin $(TRIAL_MARGIN_UM) --lef $(1) --tech $(2) \
+    --out $(C)/$(3) -- $(PNR_RUN) -threads $(HANDOFF_THREADS) scripts/trial_route.tcl
+
+trial-route: $(H)/$(DESIGN_TOP).lef
+	$(call TRIAL_ROUTE,$<,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,trial_route)
+trial-route-eco: $(HE)/$(DESIGN_TOP).lef $(K)/derived.txt
+	$(call TRIAL_ROUTE,$<,$(K)/sky130_fd_sc_hd.tlef,trial_route_eco)
+
+# A small abstract of the same form routes, and the same with one pin set back from the edge
+# is refused for want of pin access
+trial-route-case:
+	$(call TRIAL_ROUTE,tests/cases/trial_block.lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,trial_route_case)
+trial-route-bad:
+	$(call expect_failure,$(call TRIAL_ROUTE,tests/cases/bad_trial_block.lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,trial_route_bad),^FAIL trial route: .*pin access)
+
 # REPEATABLE GDS
 # Each design's GDS is written a second time from the same DEF, and the two must be equal byte
 # for byte. gds-content compares both designs' GDS in cells, layers and shapes with those of
@@ -583,7 +661,8 @@ gds-content:
 
 # Each check against small faulty inputs among the test cases, without a build. The GDS
 # comparison takes the flow platform's and the kit's copies of the cell library, which differ
-views-bad: abstract-pins-bad abstract-grid-bad liberty-view-bad gds-bytes-bad gds-content-bad
+views-bad: abstract-pins-bad abstract-grid-bad liberty-view-bad handoff-sdc-bad trial-route-case trial-route-bad gds-bytes-bad \
+           gds-content-bad
 gds-bytes-bad:
 	$(call expect_failure,python3 scripts/compare_gds.py $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 	    $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds,^FAIL gds bytes)
