@@ -166,3 +166,40 @@ Third review
      - The README judged the cell count against about 38,000, an estimate that the first synthesis had already replaced (86,694 cells at depth 8).
      - The plan is corrected to about 82,000 from the first synthesis, and the specification (section Sizes) and the README show the corrected plan beside the first estimate, with the size check's bar of 1.5 times the 76,000 cells of the sign-off limits.
      - run 00; sign-off size check (81,663 cells) in release run 16
+
+Review of release 1.0
+---------------------
+
+The hand-off views of release 1.0 were read as a chip integration team takes them. The
+frozen and ECO databases, and with them the netlists, SPEF, Liberty views and the GDS
+content, stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 36 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - serious (not reproduced)
+     - The abstract blocks met1 to met4 over the whole outline, so every signal pin lies under an obstruction on its own layer, and a chip router might find no access to it.
+     - None needed. A trial top 30 um larger than the block, with the 1.0 abstract in R0 and one net from each of the 601 signal pins to a facing top pin, routed with no pin access error and no violation on both designs, since the router takes an obstruction over a pin as part of that pin. The obstructions stay as in 1.0. Access is from the block's edge on the pin's own layer only.
+     - ``make trial-route`` and ``trial-route-eco`` on the 1.0 abstracts (run 17) and in release run 18; ``make trial-route-bad`` refuses an abstract whose pin is set back from the edge
+   * - U2
+     - serious
+     - The hand-off SDCs sourced the sign-off command's SDC library by its installed path and propagated no clock, so a chip timer stops at the source line, or without it loses the port budgets' reference and times the block with ideal clocks.
+     - Each SDC names the register that the block's constraints pick on the hand-off netlist and SPEF, with ``-reference_pin``, propagates the clocks and sources nothing, and gives the mean arrival at each corner in a comment. The register differs by corner, and registers equally near the mean give port figures up to 0.19 ns apart because the timer removes the pessimism of the clock path that each shares with a port register, so each mode has one SDC for each corner.
+     - ``make handoff-sdc-check`` and ``handoff-eco-sdc-check`` (run 17, release run 18); ``make handoff-sdc-bad`` refuses the 1.0 SDC
+   * - U3
+     - open
+     - The clock margins are thin. The insertion delay is 3.469 ns against 3.5 ns, the frozen tree reaches 3.661 ns with 148.9 ps of clock pin slew on the updated kit before the ECO, and the ECO design's skew of 0.507 ns misses the 0.45 ns aim.
+     - Not part of this release. A next tree would first give each upper branch its own driver (Dargaville-XC floorplan and clocking, section Where the insertion delay goes).
+     - runs 13, 15 and 16
+   * - U4
+     - minor
+     - The GDS writer stamped the write time into the library and every structure header, so a second build of the same commit gave other GDS sums than the manifest's.
+     - Both GDS files are written without time stamps, and the manifest says so.
+     - ``make gds-repeat`` and ``gds-repeat-eco`` (run 17, release run 18); ``make gds-content`` against release 1.0's GDS

@@ -366,7 +366,9 @@ LEF          ``dargaville_xc.lef``               abstract with the outline, the 
                                                  and met1 to met4
 netlist      ``dargaville_xc.v``                 gate level with scan, without taps, fill,
                                                  decaps and diodes
-SDC          ``func.sdc``, ``shift.sdc``         the block's constraints by mode
+SDC          ``<mode>_<corner>.sdc``             the block's constraints for each mode
+                                                 (``func``, ``shift``) and corner, standing
+                                                 alone
 Liberty      ``dargaville_xc_<corner>.lib``      timing model in functional mode, for
                                                  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 SPEF         ``dargaville_xc_<corner>.spef``     extracted with the kit's rules for the
@@ -385,10 +387,79 @@ SPEF         ``dargaville_xc_<corner>.spef``     extracted with the kit's rules 
   and its obstructions cover met1 to met4. At each corner, the Liberty view's setup and hold
   at every ``ig_*`` input and clock to output at every ``eg_*`` output, ``ig_ready`` and
   ``eg_ready`` included, lie within 15 ps of the flat routed design with the same SPEF.
-  The largest difference was 9.1 ps (runs 15 and 16).
+  The largest difference was 9.1 ps (runs 15 and 16). A trial route connects the abstract
+  as the chip would, and each SDC is timed in a session that reads nothing of the block's
+  but its views (both below).
 - The Liberty views cover functional mode only. Shift is timed at the chip's level from the
-  netlist and SPEF with ``shift.sdc``.
-- The SDC files count the port budgets from the block's mean clock arrival through the
-  ``at_mean_arrival`` procedure of the sign-off command's SDC library, which they source.
-  A chip-level run without that library must set the same reference by other means, for
-  example with ``set_input_delay -reference_pin`` on a sink of the block's tree.
+  netlist and SPEF with the shift SDCs.
+
+Abstract and pin access
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks li1 and met1 to met4 over the whole outline, with one rectangle a layer,
+because the block's own wiring fills those layers up to its edges. The signal pins lie under
+these obstructions on their own layer (``ig_*`` and ``eg_*`` on met3 at the west and east
+edges, the south pins on met2), and each pin reaches the block's edge. The router takes an
+obstruction over a pin as part of that pin, so the pins are reached from outside the block
+on their own layer. They cannot be reached by a via from above, since met4 over them is
+blocked too.
+
+We route the abstract as the chip would. A trial top 30 um larger than the block on each
+side holds it in R0, with one net from each of the 601 signal pins to a top pin facing it
+on the same layer and track, and the router runs global and detailed routing on met1 to
+met5. Both designs' abstracts routed with no pin access error and no violation, every net
+wired, in 1.0 as in 1.0.1 (runs 17 and 18), so the obstructions are not cut back around
+the pins. The same trial refuses an abstract whose pin is set back 1.2 um from the edge
+(``make trial-route-bad``).
+
+The trial has no rows, so the router cannot add antenna diodes there. It reports one net
+that it cannot repair, ``ig_data[176]``, whose pin carries 23.1 um2 of met3 inside the block
+(a partial area ratio of 81.1 in the abstract). The chip must count that area in its own
+antenna check of the net, and may need a diode near the pin.
+
+Constraints for the chip timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints count the port budgets from the mean clock arrival at its
+registers through a procedure of the sign-off command's SDC library, which a chip team does
+not have. The hand-off SDCs carry the result instead. Each names, in every port delay, the
+register that the block's constraints pick on the hand-off netlist and SPEF at that corner
+(``-clock clk_core -reference_pin``, and likewise for ``clk_ref``), propagates both clocks and
+reads no other file. A comment gives the mean arrival at every corner and the named
+register's offset from it.
+
+There is one SDC for each mode and corner. The register nearest the mean differs by corner,
+and registers that lie equally near it do not give the same port figures, because the timer
+removes the pessimism of the clock path that the named register shares with each port
+register. On the frozen design two such registers gave port slacks up to 82 ps apart at tt,
+and on the ECO design up to 191 ps at ss, so each corner takes the register that the block's
+constraints pick there.
+
+==============  ===============================================================================  =========
+Design, corner  ``clk_core`` reference register                                                  Mean (ns)
+==============  ===============================================================================  =========
+frozen, ss      ``u_flow_table/high_water_q[121]$_DFFE_PP_/CLK``                                 3.071
+frozen, tt      ``g_output[3].u_read_ahead_buffer/g_half[1].g_entry[1].data_q[22]$_DFF_P_/CLK``  1.723
+frozen, ff      ``u_flow_table/mask_q[164]$_DFF_P_/CLK``                                         1.172
+ECO, ss         ``g_output[6].u_mixer/saturated_q[2]$_DFF_P_/CLK``                               2.918
+ECO, tt         ``g_output[6].u_mixer/product_q[0][0][20]$_DFF_P_/CLK``                          1.653
+ECO, ff         ``g_port[3].u_aligner/entry_ts_q[55]$_DFFE_PP_/CLK``                             1.130
+==============  ===============================================================================  =========
+
+``clk_ref`` counts from ``u_epoch_stretch/epoch_delay_q$_DFF_PP0_/CLK`` in both designs at every
+corner. The means are those of the hand-off SPEF. The sign-off run extracts its own
+parasitics, and its means lie 25 to 64 ps later.
+
+A chip timer needs only the hand-off netlist, the SPEF and the SDC of one corner, the kit's
+Liberty of that corner (the installed kit for the frozen design, the updated kit for the
+ECO design) and the SRAM's view. With these alone, each SDC gave the same worst setup and
+hold and the same slack at every ``ig_*`` and ``eg_*`` port as the block's own constraints in
+the same session, at every corner and in both modes (``make handoff-sdc-check``, runs 17 and
+18).
+
+Timed so, the worst setup slack in functional mode at ss is 0.775 ns for the frozen design
+and 0.207 ns for the ECO design, 0.231 ns and 0.263 ns below the sign-off run's. The layout
+tool's extraction, which wrote the hand-off SPEF, gives the data wires more capacitance than
+the sign-off command's own (45.9 fF against 42.6 fF on the first net of the worst path, a
+mixer input). Hold at ff is 0.103 ns and 0.053 ns, within 21 ps of sign-off's. These are the
+figures that the chip will see from the views (run 17).

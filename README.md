@@ -6,6 +6,8 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
+Release 1.0.1 mends the hand-off views and leaves the layout as released: the SDCs stand alone (one per mode and corner), the GDS files carry no time stamps, and new checks route the abstract as the chip would and time each SDC in a plain timer session (run 17 on the 1.0 build). Its release run has not been made yet, so the figures below are still those of release 1.0.
+
 Release 1.0 is commit c5205f6. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 16, run record Run 16: release 1.0). The frozen half took 105.9 minutes (peak memory 30.9 GiB) and the ECO half 136.5 minutes (31.3 GiB), 4 h 03 min in all. The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze). Commits after c5205f6 add only the manifest of the views from that run, and change the README, the documents and the run records.
 
 Figures come from run 16 unless a row names another run. Bench figures come from the cases at commit 45e3aab. The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
@@ -29,6 +31,7 @@ Figures come from run 16 unless a row names another run. Bench figures come from
 | Outline, fixed at RTL freeze | die at most 7,448,400 um2, width over height 1.55 to 1.65 | 7,448,343 um2 (3444.48 x 2162.40 um), 1.593 | sign-off goals |
 | Cell count | first estimate about 38,000; plan corrected to about 82,000 by the first synthesis (run 00); size check at most 114,000 (1.5 x the 76,000 of the sign-off limits) | 81,663 synthesized | sign-off size check; run 00 |
 | Hand-off views | abstract, SDCs and Liberty equal to the built ones; abstract true to the DEF; Liberty within 15 ps of the flat design | equal; 601 pins and 104 straps match; worst 9.0 ps frozen, 9.1 ps ECO | sign-off `rebuilt`, own checks |
+| Hand-off views as the chip reads them (1.0.1) | abstract routes with every pin reached; SDCs alone within 2 ps of the block's constraints; GDS rebuilds to the same bytes | 601 nets, 0 violations; 0.000 ps at every corner and mode; equal sums (run 17) | own checks |
 
 The insertion delay meets its limit by 31 ps and misses the 3.2 ns aim. The clock gates are copied so that each copy clocks six registers or fewer within 60 um, which took the routed insertion delay from 4.09 ns to 3.47 ns (run 10). Of the 3.469 ns, the tree's cells take 2.83 ns, mostly paying for the capacitance of the upper levels' wire, and the wire's own delay 0.22 ns (Dargaville-XC floorplan and clocking, section Where the insertion delay goes). On the updated kit the unchanged tree reaches 3.661 ns, and the ECO brings it to 3.396 ns (section Kit update).
 
@@ -63,7 +66,9 @@ The frozen design's column comes from the sign-off command's run on the unchange
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view, and the sign-off command adds the specification's 6 mW to each SRAM's own Liberty power (about 10.2 mW an SRAM in all). DRC treats the SRAMs as black boxes, and the kit's density rules were not run.
 - The equivalence check takes copies of a clock gate to power up as the gate does, and with two clocks its pulse rule is off, so glitches on clocks and resets are not looked for.
 - The Liberty views cover functional mode only, and their check compares the 576 `ig_*` and `eg_*` ports with the flat design on the SPEF that each view was written from. Capture with `test_mode` high and `scan_en` low is not a constrained mode, and no test patterns were generated.
-- The hand-off SDCs source the sign-off command's SDC library for the mean clock arrival that the port budgets count from.
+- Timed on the hand-off views, the worst functional setup slack at ss is 0.775 ns (frozen) and 0.207 ns (ECO), 0.231 ns and 0.263 ns below the sign-off figures, because the layout tool's extraction of the hand-off SPEF gives the wires more capacitance than the sign-off command's (run 17). The cause of the difference between the two extractions was not looked into.
+- The port figures in the hand-off SDCs depend on which register near the mean clock arrival is named, by up to 0.19 ns, through the clock path that it shares with the port registers. Each SDC names the register that the block's constraints pick on the hand-off views at its corner, and sign-off, on its own extraction, picks others.
+- The trial route shows that the chip reaches every pin from the block's edge on the pin's own layer. It has no rows, so the antenna of `ig_data[176]`, whose pin carries 23.1 um2 of met3 inside the block, was not repaired there.
 - The IR figures fed at the strap ends leave out the chip grid's own resistance, and current density was spot-checked, not judged.
 
 ## Layout of the repository
@@ -84,6 +89,6 @@ The frozen design's column comes from the sign-off command's run on the unchange
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the model's checks, the bench with coverage and mutants through the sign-off command, the flow through placement with the constraint, floorplan and early sign-off checks, the equivalence check of the placed netlist against the RTL, and the project's own checks against their faulty inputs. `make place`, `make cts`, `make route` and `make gds` build the layout stage by stage, `make eco` adds the port buffers on the routed design, `make checks` runs the project's own checks, `make kit-update` derives the updated kit and runs the ECO to its GDS, `make signoff` runs the full sign-off and then the own checks, first on the frozen design (`make signoff-frozen`) and then on the ECO design (`make signoff-eco`, with the ECO bounds check) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` and `make handoff-eco` write the hand-off views of each (GDS, LEF abstract, netlist, SDC by mode, and Liberty and SPEF for each corner) to `build/handoff/` and `build/handoff/eco/`, `make views` copies the kept ones to `views/`, `make handoff-checks` and `make handoff-eco-checks` hold the views to the layout, `make clock-table` gives the clock arrivals at every corner, `make ir-edges` and `make ir-edges-eco` run the IR analysis fed at the strap ends, and `scripts/run_bench.sh --all` runs the testbench alone. `make signoff` runs the two halves one after the other even under `make -j`, because two sign-off runs of this design do not fit side by side in 47 GB, and writes each half's wall time and peak memory to `build/reports/`.
+The test command is `make ci` (what `.ci/run` calls). It runs the model's checks, the bench with coverage and mutants through the sign-off command, the flow through placement with the constraint, floorplan and early sign-off checks, the equivalence check of the placed netlist against the RTL, and the project's own checks against their faulty inputs. `make place`, `make cts`, `make route` and `make gds` build the layout stage by stage, `make eco` adds the port buffers on the routed design, `make checks` runs the project's own checks, `make kit-update` derives the updated kit and runs the ECO to its GDS, `make signoff` runs the full sign-off and then the own checks, first on the frozen design (`make signoff-frozen`) and then on the ECO design (`make signoff-eco`, with the ECO bounds check) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` and `make handoff-eco` write the hand-off views of each (GDS, LEF abstract, netlist, and SDC by mode, Liberty and SPEF for each corner) to `build/handoff/` and `build/handoff/eco/`, `make views` copies the kept ones to `views/`, `make handoff-checks` and `make handoff-eco-checks` hold the views to the layout, `make handoff-sdc-check` and `make handoff-eco-sdc-check` time the SDCs with nothing but the views, `make trial-route` and `make trial-route-eco` route the abstracts in a trial top, `make gds-repeat` and `make gds-repeat-eco` write each GDS again and compare the bytes, `make clock-table` gives the clock arrivals at every corner, `make ir-edges` and `make ir-edges-eco` run the IR analysis fed at the strap ends, and `scripts/run_bench.sh --all` runs the testbench alone. `make signoff` runs the two halves one after the other even under `make -j`, because two sign-off runs of this design do not fit side by side in 47 GB, and writes each half's wall time and peak memory to `build/reports/`.
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, KLayout, Python 3 with pytest and docutils, and the sky130A kit at `$PDK_ROOT`. Build output goes to `build/`.
