@@ -1,6 +1,66 @@
 Dargaville-XC release notes
 ===========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ca23fac. It mends the hand-off views of release 1.0 and leaves the
+layout as released. The frozen and ECO databases, their netlists, SPEF and Liberty views and
+the GDS content are those of release 1.0.
+
+One ``make -j4 signoff SIGNOFF_ARGS=--release`` on a clean checkout of ca23fac, with an empty
+build folder, rebuilt both designs from the RTL and gave SIGNOFF PASS for ``dargaville_xc``
+and ``dargaville_xc_eco`` with the release bars and an empty pending list. Every own check
+passed on the same builds, the three new ones included (run 18). The whole make call took
+3 h 52 min on 15 cores and 47 GB. In a fresh clone checked out at ca23fac, with an empty
+``build/``, the same command repeats it.
+
+================  ==========  ===========  ===========================================
+Half              Wall time   Peak memory  Verdict
+================  ==========  ===========  ===========================================
+frozen            120.0 min   29.1 GiB     SIGNOFF PASS dargaville_xc, 31 passed
+ECO               112.1 min   30.9 GiB     SIGNOFF PASS dargaville_xc_eco, 32 passed
+================  ==========  ===========  ===========================================
+
+What changed
+~~~~~~~~~~~~
+
+- The hand-off SDCs stand alone. Each mode has one SDC for each corner, which names the
+  register that the block's constraints pick on the hand-off netlist and SPEF at that
+  corner, propagates the clocks and sources no file. The 1.0 SDCs sourced the sign-off
+  command's SDC library and left the clocks ideal.
+- Both GDS files are written without time stamps, so a rebuild gives the same bytes.
+- New own checks: each SDC timed with nothing but the views, against the block's own
+  constraints in the same session (2 ps); a trial route of each abstract in a top 30 um
+  larger than the block; each GDS written a second time and compared byte for byte.
+- The abstracts are unchanged. Their obstructions cover the pins, and the trial route
+  showed that the router reaches every pin from the block's edge all the same.
+
+Manifest against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the SDCs and the GDS files differ from release 1.0's manifest. The abstracts,
+netlists, Liberty views and SPEF of both designs have the sizes and SHA-256 sums of release
+1.0, and KLayout's comparison found both GDS files equal to 1.0's in cells, layers and
+shapes (run 18). A second write of each GDS gives the same sums.
+
+Open items
+~~~~~~~~~~
+
+- Timed on the hand-off views, the worst functional setup slack at ss is 0.775 ns (frozen)
+  and 0.207 ns (ECO), 0.231 ns and 0.263 ns below the sign-off figures. The hand-off SPEF
+  gives the wires more capacitance than the sign-off command's extraction, and the cause
+  was not looked into.
+- Sign-off, on its own extraction, picks other reference registers than the hand-off SDCs
+  name, so its port figures and those of the views differ by the register's clock path.
+- The trial route reaches every pin straight from the block's edge. It has no rows, so the
+  antenna of ``ig_data[176]`` was not repaired in it.
+- The thin clock margins of release 1.0 stay: insertion 3.469 ns against 3.5 ns, the frozen
+  tree at 3.661 ns and 148.9 ps of clock pin slew on the updated kit, and the ECO design's
+  skew of 0.507 ns against the 0.45 ns aim.
+- The other open items of release 1.0 stand, except the SDCs' dependence on the sign-off
+  command's library, which this release removes.
+
 Release 1.0
 -----------
 

@@ -30,3 +30,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 16b,c5205f6,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,release 1.0; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 105.9 min 30.9 GiB; every own check and view check passed
 16b,c5205f6 + kit update,sign-off,0.469,0.000,0.051,not measured,0,1089658,47.03,release 1.0; same make call; ECO SIGNOFF PASS 136.5 min 31.3 GiB; every own check and the ECO bounds passed
 17,c5205f6 (build of 16b),hand-off views,1.006,0.000,0.083,not measured,not run,1080008,46.90,views of release 1.0 read as the chip reads them; trial route clean; 1.0 SDCs refused; SDCs per mode and corner equal to the block constraints; GDS repeatable
+18,ca23fac,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,release 1.0.1; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 120.0 min 29.1 GiB; every own check and view check passed
+18,ca23fac + kit update,sign-off,0.469,0.000,0.051,not measured,0,1089658,47.03,release 1.0.1; same make call; ECO SIGNOFF PASS 112.1 min 30.9 GiB; every own check and the ECO bounds passed

@@ -6,11 +6,11 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
-Release 1.0.1 mends the hand-off views and leaves the layout as released: the SDCs stand alone (one per mode and corner), the GDS files carry no time stamps, and new checks route the abstract as the chip would and time each SDC in a plain timer session (run 17 on the 1.0 build). Its release run has not been made yet, so the figures below are still those of release 1.0.
+Release 1.0.1 is commit ca23fac. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 18, run record Run 18: release 1.0.1). The frozen half took 120.0 minutes (peak memory 29.1 GiB) and the ECO half 112.1 minutes (30.9 GiB), 3 h 52 min in all. The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze). Commits after ca23fac add only the manifest of the views from that run, and change the README, the release notes and the run records.
 
-Release 1.0 is commit c5205f6. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 16, run record Run 16: release 1.0). The frozen half took 105.9 minutes (peak memory 30.9 GiB) and the ECO half 136.5 minutes (31.3 GiB), 4 h 03 min in all. The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze). Commits after c5205f6 add only the manifest of the views from that run, and change the README, the documents and the run records.
+Release 1.0.1 mends the hand-off views of release 1.0 (commit c5205f6, run 16) and leaves the layout as released. The SDCs stand alone, one per mode and corner, the GDS files carry no time stamps, and new checks time each SDC with nothing but the views, route each abstract in a trial top, and write each GDS twice. The abstracts, netlists, Liberty views and SPEF have release 1.0's sums, and the GDS files equal 1.0's in content (run 18).
 
-Figures come from run 16 unless a row names another run. Bench figures come from the cases at commit 45e3aab. The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
+Figures come from run 18, which repeated run 16's, unless a row names another run. Bench figures come from the cases at commit 45e3aab. The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Figures come from run 16 unless a row names another run. Bench figures come from
 | Outline, fixed at RTL freeze | die at most 7,448,400 um2, width over height 1.55 to 1.65 | 7,448,343 um2 (3444.48 x 2162.40 um), 1.593 | sign-off goals |
 | Cell count | first estimate about 38,000; plan corrected to about 82,000 by the first synthesis (run 00); size check at most 114,000 (1.5 x the 76,000 of the sign-off limits) | 81,663 synthesized | sign-off size check; run 00 |
 | Hand-off views | abstract, SDCs and Liberty equal to the built ones; abstract true to the DEF; Liberty within 15 ps of the flat design | equal; 601 pins and 104 straps match; worst 9.0 ps frozen, 9.1 ps ECO | sign-off `rebuilt`, own checks |
-| Hand-off views as the chip reads them (1.0.1) | abstract routes with every pin reached; SDCs alone within 2 ps of the block's constraints; GDS rebuilds to the same bytes | 601 nets, 0 violations; 0.000 ps at every corner and mode; equal sums (run 17) | own checks |
+| Hand-off views as the chip reads them (1.0.1) | abstract routes with every pin reached; SDCs alone within 2 ps of the block's constraints; GDS rebuilds to the same bytes | 601 nets, 0 violations; 0.000 ps at every corner and mode; equal sums (runs 17 and 18) | own checks |
 
 The insertion delay meets its limit by 31 ps and misses the 3.2 ns aim. The clock gates are copied so that each copy clocks six registers or fewer within 60 um, which took the routed insertion delay from 4.09 ns to 3.47 ns (run 10). Of the 3.469 ns, the tree's cells take 2.83 ns, mostly paying for the capacitance of the upper levels' wire, and the wire's own delay 0.22 ns (Dargaville-XC floorplan and clocking, section Where the insertion delay goes). On the updated kit the unchanged tree reaches 3.661 ns, and the ECO brings it to 3.396 ns (section Kit update).
 
@@ -58,7 +58,7 @@ The update bans five small cells and raises wire capacitance by 12% on met1 to m
 | Changed standard cells | at most 8% | | 0.75% (755 added, 14 moved) | own check |
 | DRC, LVS | clean | not run | clean | sign-off |
 
-The frozen design's column comes from the sign-off command's run on the unchanged layout with the updated kit, without DRC and LVS (run 13), and the ECO column from run 16, which repeated runs 13 and 14.
+The frozen design's column comes from the sign-off command's run on the unchanged layout with the updated kit, without DRC and LVS (run 13), and the ECO column from run 18, which repeated runs 13, 14 and 16.
 
 ## Open and weak items
 
