@@ -94,7 +94,8 @@ report_timing_state before
 # specification's 3.5 ns. The tree builder's nets are long for their drivers, so a tree net
 # whose subtree holds late sinks gets a second driver of the same cell at the same place, each
 # driving half of the loads, split along the longer side. The early sinks that this brings
-# forward are then delayed by a buffer ahead of their last driver, which keeps the skew
+# forward are then delayed by a buffer ahead of their last driver, which keeps the skew. The
+# trunk above the taps has one load pair a net and is left as built
 set split_slew      0.18   ;# driver output slew at ss above which a net is split, ns
 set split_late      3.40   ;# latest sink below the net in the flow's timing, ns
 set split_min_depth 3      ;# the root and its first stage stay as they are
@@ -223,6 +224,7 @@ for {set round 0} {$round < $split_rounds} {incr round} {
         if {$arrival < $split_late || [dict get $depth $name] < $split_min_depth} continue
         set inst [$block findInst $name]
         if {[string match *dlclkp* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} continue
+        if {[$inst isDoNotTouch]} continue
         set output ""
         foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getMTerm] } }
         if {[get_property [get_pins $name/[$output getName]] slew_max_rise] < $split_slew} continue
@@ -243,6 +245,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
         if {[tcl::mathfunc::max {*}$arrivals] >= $sink_latest - $pad_spread} continue
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp)_} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         pad_driver $inst $round
         incr pads
     }

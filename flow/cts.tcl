@@ -74,11 +74,113 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 
+# CLOCK TRUNK
+# The upper tree is an H drawn from the clock pin on the south edge to the centre of the core,
+# then out to sixteen taps in two rows across the centre band. Every branch has its own
+# inverter at its start and no net is longer than about half a millimetre, so that no cell
+# drives a long branched net. The sinks go to the tap of their column and half of the core,
+# and the tree builder then builds one tree below each tap
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set column_width [expr {($core_x1 - $core_x0) / $trunk_columns}]
+set trunk_master [$db findMaster $trunk_cell]
+set trunk_nets {}
+set trunk_insts {}
+
+proc trunk_driver {name x y input {master ""}} {
+    global block dbu trunk_master trunk_nets trunk_insts
+    if {$master eq ""} { set master $trunk_master }
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm [expr {[$inst findITerm Y] eq "NULL" ? "X" : "Y"}]] connect $net
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_insts $inst
+    lappend trunk_nets $net
+    return $net
+}
+
+# Straight run from one point to another in segments of at most the trunk reach
+proc trunk_run {name from to input {first ""}} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set segments [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::trunk_reach)))}]
+    set net $input
+    for {set i 0} {$i < $segments} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($segments)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($segments)}]
+        set net [trunk_driver ${name}_$i $x $y $net [expr {$i == 0 ? $first : ""}]]
+    }
+    return $net
+}
+
+# Root run from the pin with a buffer at its start, then the branches: each step splits every
+# end in two along one axis. The root buffer and the seven inverters down to a tap keep the
+# clock's sense
+set port_net [[$block findBTerm clk_core] getNet]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set sinks {}
+foreach iterm [$port_net getITerms] { lappend sinks $iterm }
+set root_net [trunk_run clock_trunk [list $pin_x [expr {$core_y0 + 10}]] [list $centre_x $centre_y] $port_net \
+    [$db findMaster $clock_root_cell]]
+set ends [list [list trunk [list $centre_x $centre_y] $root_net]]
+set steps [list [list x [expr {2 * $column_width}]] [list x $column_width] [list y $trunk_row_offset] \
+    [list x [expr {$column_width / 2}]]]
+foreach step $steps {
+    lassign $step axis offset
+    set next {}
+    foreach end $ends {
+        lassign $end name point net
+        lassign $point x y
+        foreach side {0 1} sign {-1 1} {
+            set to [expr {$axis eq "x" ? [list [expr {$x + $sign * $offset}] $y] : [list $x [expr {$y + $sign * $offset}]]}]
+            lappend next [list ${name}$side $to [trunk_run ${name}$side $point $to $net]]
+        }
+    }
+    set ends $next
+}
+
+# Taps, and the sinks moved onto them: each sink goes to the tap of its column and half
+set tap_nets {}
+foreach end $ends {
+    lassign $end name point net
+    lassign $point x y
+    dict set taps [expr {int(($x - $core_x0) / $column_width)}],[expr {$y > $centre_y}] $net
+    lappend tap_nets [$net getName]
+}
+set moved 0
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set column [expr {min($trunk_columns - 1, max(0, int(($x / double($dbu) - $core_x0) / $column_width)))}]
+    $iterm disconnect
+    $iterm connect [dict get $taps $column,[expr {$y / double($dbu) > $centre_y}]]
+    incr moved
+}
+puts "clock trunk: [llength $trunk_insts] cells, [llength $tap_nets] taps, $moved sinks moved"
+detailed_placement
+foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
+
+# Wide, widely spaced wires on the trunk's own layers
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $clock_layers [get_nets [$net getName]]
+}
+set_dont_touch [get_cells [lmap inst $trunk_insts {$inst getName}]]
+
 # TREES
-# Trees are built on the clock ports' nets alone. The gate copies are then sinks of the tree,
-# which balances them against the registers, and each drives its own group without more cells
-set clock_nets [lmap port {clk_core clk_ref} {[[$block findBTerm $port] getNet] getName}]
-clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_cell \
+# One tree below each tap. The gate copies are sinks of these trees, and each drives its own
+# group without more cells
+set clock_nets [concat $tap_nets [list [[[$block findBTerm clk_ref] getNet] getName]]]
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_tree_cells -sink_clustering_buffer $clock_leaf_cell \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size
 
 # The tree builder leaves a clock of a few registers without a tree; clk_ref has four
@@ -106,6 +208,7 @@ close $report
 set summary [open $build/reports/cts_gates.txt w]
 puts $summary "clock_gates     $gates"
 puts $summary "gate_copies     $copies"
+puts $summary "trunk_cells     [llength $trunk_insts]"
 close $summary
 
 save_stage 4_1_cts

@@ -14,6 +14,115 @@ if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $route_log 
     error "no congestion total in the global route's report"
 }
 
+# TAP BALANCE
+# The trees below the taps are built one at a time, and the sparse middle columns come out up
+# to 0.5 ns earlier than the dense east. Their long nets are short in the placement's estimate,
+# so the taps are judged on the routed wires. Each tap then takes whichever of four delays brings
+# its latest sink nearest to the latest tap's without passing it: its driver at full or half
+# size, each with or without a buffer behind it. What each delay adds is measured on the
+# placement's estimate, which places the new buffer's own nets well enough
+proc tap_latest {net} {
+    set latest 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clkinv|clkbuf|sdlclkp)_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+                continue
+            }
+            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+        }
+    }
+    return $latest
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    error "net [$net getName] has no driver"
+}
+
+proc tap_pad {name} {
+    global block db clock_root_cell
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    set pad [odb::dbInst_create $block [$db findMaster $clock_root_cell] ${name}_pad]
+    set pad_net [odb::dbNet_create $block ${name}_pad]
+    $pad_net setSigType CLOCK
+    $driver disconnect
+    $driver connect $pad_net
+    [$pad findITerm A] connect $pad_net
+    [$pad findITerm X] connect $net
+    $pad setLocation {*}[[$driver getInst] getLocation]
+    $pad setPlacementStatus PLACED
+    return $pad
+}
+
+proc tap_unpad {pad name} {
+    global block
+    set pad_net [[$pad findITerm A] getNet]
+    set driver [net_driver $pad_net]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $driver connect [$block findNet $name]
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tap_nets {}
+foreach net [$block getNets] {
+    if {![string match trunk* [$net getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength [lsearch -all -inline -glob $loads trunk*]] == 0} { lappend tap_nets [$net getName] }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set routed [dict create]
+foreach name $tap_nets { dict set routed $name [tap_latest [$block findNet $name]] }
+set target [tcl::mathfunc::max {*}[dict values $routed]]
+
+set trunk_cells [get_cells -quiet {clock_trunk_* trunk*}]
+unset_dont_touch $trunk_cells
+global_route -start_incremental
+set pads {}
+set halved 0
+foreach name $tap_nets {
+    set driver [[net_driver [$block findNet $name]] getInst]
+    estimate_parasitics -placement
+    set start [tap_latest [$block findNet $name]]
+    set best [list [dict get $routed $name] $trunk_cell 0]
+    foreach size [list $trunk_cell $trunk_half_cell] {
+        foreach padded {0 1} {
+            if {$size eq $trunk_cell && !$padded} continue
+            $driver swapMaster [$db findMaster $size]
+            if {$padded} { set pad [tap_pad $name] }
+            estimate_parasitics -placement
+            set arrival [expr {[dict get $routed $name] + [tap_latest [$block findNet $name]] - $start}]
+            if {$arrival <= $target - $tap_margin && $arrival > [lindex $best 0]} { set best [list $arrival $size $padded] }
+            if {$padded} { tap_unpad $pad $name }
+        }
+    }
+    lassign $best arrival size padded
+    $driver swapMaster [$db findMaster $size]
+    if {$padded} { lappend pads [tap_pad $name] }
+    if {$size ne $trunk_cell} { incr halved }
+    puts [format "tap %s: %.3f to %.3f ns, %s%s" $name [dict get $routed $name] $arrival $size [expr {$padded ? " and a buffer" : ""}]]
+}
+detailed_placement
+global_route -end_incremental
+set_dont_touch [get_cells -quiet {clock_trunk_* trunk*}]
+set summary [open $build/reports/tap_balance.txt w]
+puts $summary [format "tap_target_ns   %.3f" $target]
+puts $summary "tap_pads        [llength $pads]"
+puts $summary "taps_halved     $halved"
+close $summary
+
 # REPAIR ON ROUTED WIRES
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -70,7 +70,14 @@ set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
 set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew    0.3
 set clock_max_slew    0.22   ;# at the slow corner, for 150 ps at the typical one
-set clock_leaf_size   24
+set clock_leaf_size   32
+set clock_tree_cells  {sky130_fd_sc_hd__clkinv_16}
+set clock_leaf_cell   sky130_fd_sc_hd__clkinv_16
+set trunk_cell        sky130_fd_sc_hd__clkinv_16
+set trunk_half_cell   sky130_fd_sc_hd__clkinv_8   ;# tap drivers that balance early taps
+set trunk_reach       540.0   ;# longest trunk net, um
+set trunk_columns     8
+set trunk_row_offset  270.0   ;# tap rows above and below the centre, um
 
 # REPAIR AFTER THE TREE
 set cts_setup_margin  0.3    ;# kept for the kit update's heavier wires
@@ -81,6 +88,7 @@ set hold_margin       0.1
 # own detours; met5 carries only the grid
 set route_adjustments {met1 0.45 met2 0.3 met3 0.05 met4 0.15}
 set route_setup_margin 0.2
+set tap_margin        0.03   ;# a balanced tap ends this far ahead of the latest, ns
 set diode_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin    30
 
