@@ -365,6 +365,7 @@ signoff-frozen: gds handoff
 	    HOLD_BEFORE=$(B)/4_1_cts.def HOLD_AFTER=$(B)/6_1_eco.def
 	$(MAKE) handoff-checks
 	$(MAKE) handoff-sdc-check
+	$(MAKE) handoff-spef-check
 	$(MAKE) trial-route
 	$(MAKE) gds-repeat
 	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
@@ -431,6 +432,7 @@ signoff-eco: kit-update handoff-eco
 	$(MAKE) eco-bounds
 	$(MAKE) handoff-eco-checks
 	$(MAKE) handoff-eco-sdc-check
+	$(MAKE) handoff-eco-spef-check
 	$(MAKE) trial-route-eco
 	$(MAKE) gds-repeat-eco
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
@@ -468,7 +470,7 @@ HANDOFF_VIEWS   = $(call COMMITTED_VIEWS,$(1)) $(1)/$(DESIGN_TOP).gds $(1)/$(DES
                   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN_TOP)_$(corner).spef)
 
 $(SUMS)/handoff_timing.sum: FORCE
-	$(call content_sum,flow/handoff.tcl constraints/func.sdc tools/tools.mk,$(HANDOFF_THREADS) $(PDK_DIR))
+	$(call content_sum,flow/handoff.tcl flow/handoff_extract.tcl constraints/func.sdc tools/tools.mk,$(HANDOFF_THREADS) $(PDK_DIR))
 $(SUMS)/handoff_abstract.sum: FORCE
 	$(call content_sum,flow/handoff_abstract.tcl flow/abstract_lef.py tools/tools.mk,$(HANDOFF_THREADS))
 $(SUMS)/handoff_arrival.sum: FORCE
@@ -478,6 +480,11 @@ $(SUMS)/handoff_sdc.sum: FORCE
 $(SUMS)/gds.sum: FORCE
 	$(call content_sum,flow/gds.py,$(GDS_INPUTS))
 
+# Extracts one design at one corner with OpenRCX: folder, DEF, LEF files, rules
+HANDOFF_EXTRACT = HANDOFF_DEF=$(2) HANDOFF_LEFS="$(3)" HANDOFF_RULES=$(4) HANDOFF_CORNER=$* \
+    HANDOFF_SPEF=$(1)/$(DESIGN_TOP)_$*.spef openroad -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_extract.tcl \
+    > $(1)/logs/handoff_extract_$*.log 2>&1 || { tail -20 $(1)/logs/handoff_extract_$*.log; exit 1; }
+
 # Runs one hand-off session of the layout tool: folder, database, target named in the views, script
 HANDOFF_RUN = HANDOFF_DIR=$(1) HANDOFF_DB=$(2) HANDOFF_TARGET=$(3) THREADS=$(HANDOFF_THREADS) \
     $(PNR_RUN) -threads $(HANDOFF_THREADS) $(4) > $(1)/logs/$(notdir $(basename $(4)))$(5).log 2>&1 \
@@ -485,6 +492,7 @@ HANDOFF_RUN = HANDOFF_DIR=$(1) HANDOFF_DB=$(2) HANDOFF_TARGET=$(3) THREADS=$(HAN
 
 $(H)/$(DESIGN_TOP)_%.lib $(H)/$(DESIGN_TOP)_%.spef: $(B)/6_1_eco.odb $(B)/kit/$(SRAM_VIEW) $(SUMS)/handoff_timing.sum
 	@mkdir -p $(H)/logs
+	$(call HANDOFF_EXTRACT,$(H),$(B)/6_1_eco.def,$(LAYOUT_LEFS),$(RULES_$*))
 	HANDOFF_CORNER=$* HANDOFF_RULES=$(RULES_$*) \
 	HANDOFF_LIBS="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
 	    $(call HANDOFF_RUN,$(H),$(B)/6_1_eco.odb,handoff,flow/handoff.tcl,_$*)
@@ -528,6 +536,7 @@ handoff: $(call HANDOFF_VIEWS,$(H))
 # The same views of the ECO design, on the updated kit's Liberty and extraction rules
 $(HE)/$(DESIGN_TOP)_%.lib $(HE)/$(DESIGN_TOP)_%.spef: $(ECO_DB) $(K)/derived.txt $(B)/kit/$(SRAM_VIEW) $(SUMS)/handoff_timing.sum
 	@mkdir -p $(HE)/logs
+	$(call HANDOFF_EXTRACT,$(HE),$(E)/7_1_kit_update.def,$(ECO_LEFS),$(ECO_RULES_$*))
 	HANDOFF_CORNER=$* HANDOFF_RULES=$(ECO_RULES_$*) HANDOFF_LIBS="$(K)/sky130_fd_sc_hd__$*.lib $(B)/kit/$(SRAM_VIEW)" \
 	    $(call HANDOFF_RUN,$(HE),$(ECO_DB),handoff-eco,flow/handoff.tcl,_$*)
 
@@ -620,6 +629,30 @@ handoff-eco-sdc-check: handoff-eco
 handoff-sdc-bad:
 	$(call expect_failure,python3 scripts/check_handoff_sdc.py --sdc func=tests/cases/handoff_1_0_func.sdc,^FAIL handoff sdc: .*calls source)
 
+# HAND-OFF SPEF AGAINST SIGN-OFF
+# Every net of the hand-off SPEF at each corner must lie within 2% of the sign-off run's own
+# extraction in total capacitance and resistance, so that a chip team timing the block with
+# the delivered SPEF sees the slacks that were signed off
+.PHONY: handoff-spef-check handoff-eco-spef-check spef-compare-bad
+HANDOFF_SPEF_TOLERANCE := 0.02
+define spef_check
+	@mkdir -p $(C)/views
+	@for corner in $(HANDOFF_CORNERS); do \
+	    python3 scripts/compare_spef.py build/signoff/$(2)/parasitics/$$corner.spef $(1)/$(DESIGN_TOP)_$$corner.spef \
+	        --all --quiet --tolerance $(HANDOFF_SPEF_TOLERANCE) > $(C)/views/spef_$(2)_$$corner.txt 2>&1; rc=$$?; \
+	    echo "$(2) $$corner"; grep -E "^(total|res|PASS|FAIL)" $(C)/views/spef_$(2)_$$corner.txt; \
+	    [ $$rc -eq 0 ] || status=1; \
+	done; exit $${status:-0}
+endef
+handoff-spef-check: handoff
+	$(call spef_check,$(H),$(DESIGN_TOP))
+handoff-eco-spef-check: handoff-eco
+	$(call spef_check,$(HE),$(DESIGN_TOP)_eco)
+spef-compare-bad:
+	$(call expect_failure,python3 scripts/compare_spef.py tests/cases/spef_reference.spef tests/cases/spef_heavier.spef \
+	    --all --quiet --tolerance $(HANDOFF_SPEF_TOLERANCE),^FAIL spef: 1 of 2 nets differ)
+	$(call expect_failure,python3 scripts/compare_spef.py tests/cases/spef_reference.spef tests/cases/truncated.spef --all,^FAIL spef: .*cut short)
+
 # TRIAL ROUTE OF THE ABSTRACT
 # The router on a top 30 um larger than the block on each side, which holds the abstract in R0
 # and one net from each signal pin to a pin facing it on the top's edge, as the chip would
@@ -662,7 +695,7 @@ gds-content:
 # Each check against small faulty inputs among the test cases, without a build. The GDS
 # comparison takes the flow platform's and the kit's copies of the cell library, which differ
 views-bad: abstract-pins-bad abstract-grid-bad liberty-view-bad handoff-sdc-bad trial-route-case trial-route-bad gds-bytes-bad \
-           gds-content-bad
+           gds-content-bad spef-compare-bad
 gds-bytes-bad:
 	$(call expect_failure,python3 scripts/compare_gds.py $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 	    $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds,^FAIL gds bytes)
