@@ -53,7 +53,7 @@ proc tap_pad {name} {
     set net [$block findNet $name]
     set driver [net_driver $net]
     set pad [odb::dbInst_create $block [$db findMaster $clock_root_cell] ${name}_pad]
-    set pad_net [odb::dbNet_create $block ${name}_pad]
+    set pad_net [odb::dbNet_create $block ${name}_pad_net]
     $pad_net setSigType CLOCK
     $driver disconnect
     $driver connect $pad_net
