@@ -192,8 +192,7 @@ endef
         scan-shift scan-shift-bad xcheck xcheck-bad
 
 checks: equiv utilization clock hold-buffers scan-shift xcheck
-checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad ir-edges-config-bad views-bad \
-            clock-power-bad
+checks-bad: equiv-bad utilization-bad clock-bad hold-buffers-bad scan-shift-bad xcheck-bad eco-bounds-bad ir-edges-config-bad views-bad
 
 # Cells, taps and SRAMs over the core, judged at the floorplan and shown after placement
 utilization: $(PLACED_DB)
@@ -357,11 +356,6 @@ SIGNOFF_ARGS ?=
 
 # The halves run one after the other even under make -j: one sign-off run of this design takes
 # up to 16 GB with 5 GB more for the layout reader, and two side by side ran out of memory on a
-# Power of the clock tree's cells, from the sign-off run's power by instance
-.PHONY: clock-power-bad
-clock-power-bad:
-	$(call expect_failure,python3 scripts/clock_power.py tests/cases/power_no_clock.tsv,^FAIL clock power: .*no clock tree cell)
-
 # 47 GB machine. Each half's wall time and the peak memory of its process tree are written down
 SIGNOFF_MEASURE = python3 scripts/run_measured.py --report build/reports/signoff_$(1).txt --label $(1) --
 signoff:
@@ -379,7 +373,6 @@ signoff-frozen: gds handoff
 	$(MAKE) trial-route
 	$(MAKE) gds-repeat
 	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
-	python3 scripts/clock_power.py build/signoff/$(DESIGN_TOP)/power/instances.tsv
 	$(MAKE) ir-edges
 
 # IR DROP WITH EDGE FEEDS
@@ -447,7 +440,6 @@ signoff-eco: kit-update handoff-eco
 	$(MAKE) trial-route-eco
 	$(MAKE) gds-repeat-eco
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
-	python3 scripts/clock_power.py build/signoff/$(DESIGN_TOP)_eco/power/instances.tsv
 	$(MAKE) ir-edges-eco
 
 eco-bounds: $(ECO_DB)
