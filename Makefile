@@ -434,6 +434,7 @@ signoff-eco: kit-update handoff-eco
 	$(MAKE) checks PLACED_DB=$(ECO_DB) CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_SPEF) HOLD_BEFORE=$(B)/4_1_cts.def \
 	    HOLD_AFTER=$(E)/7_1_kit_update.def SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" LAYOUT_LEFS="$(ECO_LEFS)"
 	$(MAKE) eco-bounds
+	$(MAKE) kit-frozen-clock
 	$(MAKE) handoff-eco-checks
 	$(MAKE) handoff-eco-sdc-check
 	$(MAKE) handoff-eco-spef-check
@@ -441,6 +442,26 @@ signoff-eco: kit-update handoff-eco
 	$(MAKE) gds-repeat-eco
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
 	$(MAKE) ir-edges-eco
+
+# The frozen layout, unchanged, extracted with the updated kit's rules as sign-off extracts and
+# timed with the updated Liberty: latest clock sink and skew at ss, largest clock pin slew at tt
+.PHONY: kit-frozen-clock
+KF := $(C)/kit_frozen
+kit-frozen-clock: $(B)/6_1_eco.odb $(K)/derived.txt
+	@mkdir -p $(KF)
+	@for corner in ss_100C_1v60:max tt_025C_1v80:nom; do \
+	    HANDOFF_DEF=$(B)/6_1_eco.def HANDOFF_LEFS="$(ECO_LEFS)" HANDOFF_RULES=$(K)/rules.openrcx.sky130A.$${corner#*:}.calibre \
+	    HANDOFF_CORNER=$${corner%:*} HANDOFF_SPEF=$(KF)/$${corner%:*}.spef \
+	    openroad -no_init -exit -threads $(CHECK_THREADS) flow/handoff_extract.tcl > $(KF)/extract_$${corner%:*}.log 2>&1 \
+	        || { tail -5 $(KF)/extract_$${corner%:*}.log; exit 1; }; \
+	done
+	CLOCK_DB=$(B)/6_1_eco.odb CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(KF)/ss_100C_1v60.spef SLOW_LIBS="$(ECO_SLOW_LIBS)" \
+	    $(PNR_RUN) -threads $(CHECK_THREADS) scripts/clock_insertion.tcl > $(KF)/clock.log 2>&1; \
+	    status=$$?; grep -E "^(parasitics|PASS|FAIL|PASSED|FAILED|clk_core|latest)" $(KF)/clock.log; [ $$status -eq 0 ]
+	CLOCK_DB=$(B)/6_1_eco.odb CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(KF)/tt_025C_1v80.spef \
+	    CLOCK_LIBS="$(K)/sky130_fd_sc_hd__tt_025C_1v80.lib $(B)/kit/$(SRAM_VIEW)" \
+	    $(PNR_RUN) -threads $(CHECK_THREADS) scripts/clock_slew.tcl > $(KF)/slew.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|Error)" $(KF)/slew.log; [ $$status -eq 0 ]
 
 eco-bounds: $(ECO_DB)
 	python3 eco/check_eco.py --start $(B)/6_1_eco.def --eco $(E)/7_1_kit_update.def --kit $(K)
