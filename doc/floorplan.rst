@@ -233,32 +233,76 @@ of its registers within 60 um, and places each copy at its group's centre. A sdl
 such a group at about the slew aim of the tree, so no buffer is needed behind it. The 65 gates
 become 551.
 
-The tree is then built by the tree builder on the two clock ports' nets alone, with these
-settings:
+Release 1.0 left the tree to the tree builder on the two clock ports' nets. Its upper nets
+were 0.9 to 1.4 mm long with several branches on one inverter, and the latest sink arrived at
+3.47 ns with the late derate (run 10), 31 ps inside the limit. Since release 1.1 the upper
+tree is drawn by the flow, and the tree builder builds only the trees below it.
 
-- a clkbuf_16 at the root, and leaf clusters of at most 24 sinks;
-- a slew aim of 0.22 ns at the slow corner, which gives 0.18 ns at the worst clock pin at
-  the typical corner on placement estimates, near the 150 ps that sign-off allows there;
-- the gate copies as sinks of the tree, balanced against the registers;
-- a skew bound of 0.3 ns.
+The trunk is an H. A clkbuf_16 stands at the clock pin, where its small input keeps the port's
+own delay at 0.08 ns, and a run of two stages takes the clock 1.06 mm north through the gap
+between banks 1 and 2 to the centre of the core. From there the H splits four times, each
+time in two:
 
-The routed tree reaches its latest sink, a register at the west edge behind ten stages, at
-3.47 ns with the late derate, and its skew is 0.33 ns (run 10). That meets the limit with
-31 ps to spare and misses the 3.2 ns aim. A designed trunk was tried on an earlier placement
-(run 06), and the tree builder's levels below its taps made it slower than the tree builder
-alone.
+======  =========  ========  =====================================================
+Level   Direction  Offset    Ends
+======  =========  ========  =====================================================
+1       x          856 um    two, a quarter of the core from each side, in two segments
+2       x          428 um    four, at the centres of the core's quarters
+3       y          270 um    eight, in the middle of each half of the centre band
+4       x          214 um    sixteen taps, at the centres of the core's eighths
+======  =========  ========  =====================================================
 
-``clk_ref`` has four registers. The tree builder gives them one buffer, and the flow inserts
-one itself if the tree builder leaves none.
+Every branch starts with its own clkinv_16, so a driver carries one branch and the two
+inputs at its end, and no trunk net is longer than 0.54 mm. The root buffer and six
+inverters to every tap keep the clock's sense. The 34 cells are placed by the script at the
+points of the H, legalised, then fixed and kept from repair.
+
+The trunk's 36 nets, each tap's net included, are routed on met3 and met4 with a non-default
+rule of twice the width and twice the spacing (0.6 um each). The kit update raises
+coupling capacitance by 12% on met3 and 8% on met4, and the wider spacing cuts the share of
+coupling on these nets. A trunk wire takes three tracks in place of one. At most two trunk
+wires run side by side (between levels 1 and 2), which costs 6 of the 1,770 met3 tracks
+across the centre band, and the root run takes 3 of the 153 met4 tracks in the gap between
+banks 1 and 2. Global route overflow into the held-back share was 183 gcell edges against
+172 for release 1.0, in the same places around the read scheduler, and none reached the full
+capacity (``runs/congestion.png``).
+
+Each sink goes to the tap of its column of the core (428 um wide) and its half (north or
+south). The tree builder then builds one tree on each tap's net with clkinv_16 alone,
+leaf clusters of up to 32 sinks, a slew aim of 0.22 ns and a skew bound of 0.3 ns. The gate
+copies stay as the flow places them and are sinks of these trees. The builder's trees are
+built one at a time, so the sparse middle columns (270 to 390 sinks a tap) came out up to
+0.5 ns earlier than the dense east (up to 1,440). The flow balances them at global route,
+where the long nets of the sparse taps are seen: each tap takes whichever of four delays
+brings its latest sink closest to 30 ps before the latest tap's, from its driver at full
+(clkinv_16) or half size (clkinv_8), each with or without a clkbuf_16 behind it. The
+placement's estimate was tried for this first, and the sparse taps came out up to 0.29 ns
+later than that estimate once routed (run 19). In release 1.1, nine taps take the half-size driver and two the
+buffer.
+
+The routed tree reaches its latest sink at 3.198 ns with the late derate, with 0.365 ns of
+skew (run 19, extracted as sign-off extracts). ``runs/clock.png`` shows the clock's routed
+wires. The designed trunk of run 06 was slower than the tree builder alone. It used clkbuf_16 in
+every stage, about 0.4 ns each, and ended at eight taps with about 1,700 sinks each, whose
+trees took 1.3 to 1.5 ns more. Release 1.1's inverters reach the taps' nets at 1.81 ns, and
+its sixteen taps' trees of clkinv_16 take 1.39 ns below them, the gate copy included.
+
+``clk_ref`` has four registers. The tree builder leaves a clock that small without a tree,
+so the flow puts one clkbuf_4 beside the pin to drive them.
 
 Clock tree on the updated kit
 -----------------------------
 
-The kit update makes every stage of the tree slower by about the same share, and the latest
-sink moves to 3.66 ns on the sign-off extraction (run 13). Wire resistance adds little to
-these stages, so each stage's delay follows the capacitance on its driver, and the slowest
-stages drive 0.25 to 0.35 pF with output slews up to 0.47 ns at the slow corner. The tree
-is mended on the routed design, without rebuilding it:
+The kit update makes every stage of the tree slower by about the same share. Release 1.0's
+tree reached 3.66 ns on the sign-off extraction (run 13), over the limit, because its
+slowest stages drove 0.25 to 0.35 pF with output slews up to 0.47 ns. Release 1.1's tree
+reaches 3.312 ns on the updated kit before any ECO, with 0.368 ns of skew and at most
+136.3 ps of clock pin slew at the typical corner (run 19). Its trunk nets carry one branch
+each, so the heavier wires add 0.11 ns to the latest sink where release 1.0's tree took
+0.19 ns.
+
+The ECO keeps two steps for a tree that the update would push past the limit. Both are
+judged on the ECO's own extraction and leave the trunk, whose cells are fixed, as built:
 
 - A tree net whose driver's slew at the slow corner is over 0.18 ns and whose subtree holds
   a sink later than 3.40 ns gets a second driver of the same cell beside the first. The
@@ -269,100 +313,75 @@ is mended on the routed design, without rebuilding it:
   sink driver whose latest sink is more than 0.42 ns earlier than the latest sink of all
   then gets a clkbuf_4 ahead of it, in two rounds.
 
-Both steps use only buffers and copies of tree cells, which leave the logic unchanged, and
-they touch about 750 of the 101,879 standard cells.
+On release 1.0 these steps touched about 750 of the 101,879 standard cells. On release 1.1
+they find nothing to do, and the ECO adds no clock cell.
 
 Where the insertion delay goes
 ------------------------------
 
 We split the clock path of the latest ``clk_core`` sink at the slow corner, pin by pin, with
-the constraints' late derate of 5%. The frozen figures come from the sign-off extraction of
-run 14 on a clean checkout of 5cdf1c3, whose build is byte-identical to the current one, and
-the ECO figures from the same run's ECO half. For the frozen layout on the updated kit we
-extracted run 14's frozen layout with the updated kit's rules, the way the sign-off command
-extracts, and read it with the updated Liberty. ``make clock-table`` writes the same split for
-any routed design.
+the constraints' late derate of 5%. Release 1.1's figures come from run 19, extracted with
+OpenRCX and the kit's cut resistances as the sign-off command extracts, and for the updated
+kit with the updated kit's rules and Liberty. Release 1.0's come from the sign-off extraction
+of run 14. ``make clock-table`` writes the path stage by stage for any routed design.
 
-The trunk is counted from the root up to the first stage within 0.5 mm of the sink, which
-is level 6 on both latest paths. Its nets branch, so their lengths below include the
-branches off the path. Every arrival is rounded to 1 ps before the parts are taken, so they
-add up to the total.
+======================================  =========  =========  ============  =========
+Part of the latest sink's arrival (ns)  1.0        1.1        1.1 frozen,   1.1 ECO,
+                                        frozen     frozen     updated kit   updated kit
+======================================  =========  =========  ============  =========
+Clock port, its drive and wire          0.068      0.074      0.076         0.076
+Root buffer (clkbuf_16) and its wire    0.369      0.373      0.382         0.382
+Upper tree, cells                       1.571      1.247      1.301         1.301
+Upper tree, wires                       0.127      0.119      0.126         0.126
+Lower tree, cells                       1.259      0.914      0.946         0.946
+Lower tree, wires                       0.075      0.039      0.039         0.039
+Clock gate copy                         0          0.432      0.442         0.442
+Total                                   3.469      3.198      3.312         3.312
+======================================  =========  =========  ============  =========
 
-======================================  ========  ============  ============
-Part of the latest sink's arrival (ns)  Frozen    Frozen,       ECO,
-                                                  updated kit   updated kit
-======================================  ========  ============  ============
-Clock port, its drive and wire          0.068     0.069         0.069
-Root buffer (clkbuf_16)                 0.354     0.361         0.362
-Trunk wire, pin to the far rows         0.142     0.154         0.203
-Tree levels 1 to 7 and leaf, cells      2.830     2.997         2.725
-Tree levels, wire below the trunk       0.049     0.051         0.016
-Clock gate copies                       0         0             0
-Leaf wire                               0.026     0.029         0.021
-Total                                   3.469     3.661         3.396
-======================================  ========  ============  ============
+The upper tree is release 1.0's levels 1 to 5 and release 1.1's trunk below the root (six
+clkinv_16, to the driver of the tap's net). The lower tree is release 1.0's levels 6 and 7
+and its leaf, and release 1.1's four levels of the tap's tree. The leaf wire is counted with
+the lower tree, and 1.1's gate copy with the wire to its registers.
 
-The frozen design's latest sink is a west ingress register (``g_port[6]``), the same on
-both kits. The ECO's is a write register of bank 4 in the north-west corner. The frozen
-path by stage, with the kit update's change to each stage's cell and wire delay:
+Release 1.1's latest sink is a read-ahead tag register of output 3, behind a gate copy, on
+the north tap of column 5. The ECO changes nothing on its path. The path by stage, with the
+kit update's change to each stage's cell and wire delay:
 
-=====  =========  ========  =========  =========  =========  ==========  ===========
-Stage  Cell       Net (um)  Load (pF)  Cell (ns)  Wire (ns)  Cell, pin   Kit update
-                                                             loads only  (ns)
-=====  =========  ========  =========  =========  =========  ==========  ===========
-port   buf_2                0.010                 0.068      0.058       +0.001
-root   clkbuf_16  585       0.116      0.354      0.015      0.270       +0.009
-1      clkinv_16  375       0.107      0.203      0.010      0.107       +0.008
-2      clkinv_16  1272      0.314      0.298      0.021      0.115       +0.022
-3      clkinv_16  921       0.213      0.329      0.013      0.109       +0.026
-4      clkinv_16  986       0.287      0.344      0.028      0.117       +0.029
-5      clkinv_16  1417      0.342      0.397      0.055      0.103       +0.036
-6      buf_16     796       0.283      0.536      0.034      0.297       +0.025
-7      clkinv_16  926       0.290      0.343      0.015      0.168       +0.019
-leaf   buf_12     372       0.104      0.380      0.026      0.244       +0.017
-=====  =========  ========  =========  =========  =========  ==========  ===========
+=====  =========  ========  =========  =========  =========  ===========
+Stage  Cell       Net (um)  Load (pF)  Cell (ns)  Wire (ns)  Kit update
+                                                             (ns)
+=====  =========  ========  =========  =========  =========  ===========
+port   buf_2      23        0.011                 0.074      +0.002
+root   clkbuf_16  532       0.117      0.360      0.013      +0.009
+1      clkinv_16  535       0.171      0.244      0.020      +0.010
+2      clkinv_16  446       0.123      0.201      0.020      +0.012
+3      clkinv_16  447       0.166      0.210      0.027      +0.013
+4      clkinv_16  455       0.167      0.224      0.030      +0.013
+5      clkinv_16  281       0.127      0.208      0.010      +0.007
+6      clkinv_16  295       0.093      0.160      0.012      +0.006
+7      clkinv_16  119       0.103      0.158      0.004      +0.005
+8      clkinv_16  431       0.235      0.246      0.012      +0.006
+9      clkinv_16  193       0.118      0.223      0.004      +0.006
+10     clkinv_16  977       0.288      0.287      0.019      +0.015
+gate   sdlclkp_4  41        0.015      0.431      0.001      +0.010
+=====  =========  ========  =========  =========  =========  ===========
 
-The port's buf_2 is the driving cell that the constraints set, and its delay is counted with
-the port's wire. The column for pin loads comes from one run of the same path with no
-parasitics read, in which the sink is reached at 1.589 ns.
+- Each trunk inverter drives one branch of at most 0.54 mm and the two inputs at its end,
+  0.09 to 0.17 pF, and takes 0.16 to 0.24 ns. Release 1.0's levels 2 to 5 drove 0.21 to
+  0.34 pF and took 0.30 to 0.40 ns each.
+- The kit update adds 0.114 ns to the path, 0.061 ns of it in the trunk, where release 1.0's
+  levels 2 to 5 alone took 0.113 ns of 0.192 ns.
+- The H makes every tap equally far from the pin. The path covers 3.52 mm to a sink 1.79 mm
+  from the pin, because a tap of an inner column is reached by way of the outer column's
+  branch point (stages 2 to 5 run east 0.86 mm and back 0.43 mm).
+- The latest sink is now behind a gate copy, whose sdlclkp_4 takes 0.43 ns. The tree
+  builder starts gated branches earlier within each tap's tree, and the latest flop without
+  a gate arrives 25 ps earlier (3.173 ns).
+- The leaf inverter at stage 10 drives 32 sinks spread over a net of 0.98 mm (0.29 pF) and
+  takes 0.29 ns. Leaf clusters of 24 gave 31 ps more on the placement's estimate.
 
-- The cells take 3.18 ns and the wires' own RC delay 0.22 ns. The cells are slow because of
-  the wire they drive: on pin loads alone the same path takes 1.59 ns, so the wire's
-  capacitance costs 1.65 ns of cell delay.
-- Levels 2 to 5 drive the upper nets of the tree, 0.9 to 1.4 mm with two or more branches
-  each, and take 0.30 to 0.40 ns each where the same inverter on its pins alone takes 0.11 ns.
-  Together they spend 0.92 ns on wire load.
-- The root, level 6 and the leaf are buffers, which take 0.24 to 0.30 ns even on pin loads.
-- From stage to stage the path covers 3.75 mm to a sink 2.55 mm from the pin. Most of the
-  difference lies between level 5 and the leaf, where the path climbs to y = 1263 um, falls
-  to 798 um and rises again to 984 um, around a sink at 994 um.
-- No gate copy stands on the latest path, because the copies are sinks of the tree at the
-  leaf level. On the latest sink behind a copy (a configuration register at 3.416 ns) the
-  sdlclkp_4 takes 0.455 ns where a leaf buffer would stand.
-
-The kit update's 0.19 ns went into the same ten stages. Of it, 0.174 ns is cell delay and
-0.018 ns wire delay. The wire capacitance on the path's nine drivers rose by 10% (1.44 to
-1.59 pF), and each stage slowed with its own load, so levels 2 to 5 took 0.113 ns of the
-0.192 ns.
-
-The ECO split those upper nets in place, which took the frozen design's latest sink from
-3.661 to 3.022 ns on the updated kit. The latest sink is now the bank 4 write register,
-which the frozen tree reached at 3.452 ns. Its path passes a buf_1 at level 6 and a
-clkinv_8 at level 7, small cells that the frozen tree already had on that branch. Both drive
-little wire, yet they take 0.639 and 0.406 ns, because the buf_1 leaves 0.49 ns of slew.
-
-A next tree would change these first, in this order:
-
-- The load on the upper levels. Each branch of levels 2 to 5 should get its own driver when
-  the tree is built, as the ECO does afterwards, because those four levels spend 0.92 ns on
-  wire load and took most of the kit update.
-- The smallest cells. The tree should be built from cells of size 8 and larger. A buf_1
-  stands on the ECO's latest path and a clkinv_2 on its latest gated path, each taking 0.42
-  to 0.64 ns with 0.49 ns of slew.
-- The lower levels' places. Drivers of levels 6 and 7 placed toward the sinks that they
-  serve would shorten the 0.8 to 0.9 mm nets that they drive, and with them most of the
-  1.2 mm that the path covers beyond the sink's distance.
-
-The wire's RC delay is 0.22 ns of the 3.47, so a wider trunk or another layer would gain
-little, and a wider wire adds the capacitance that the cells pay for. The root and the port
-take 0.42 ns, of which the root's clkbuf_16 needs 0.27 ns on its pin load alone.
+The 3.2 ns aim is met by 2 ps on the installed kit and missed by 112 ps on the updated kit.
+The next gains would come from leaf clusters over a shorter span, from a trunk that reaches
+the inner columns' taps directly with the outer columns' extra length made up by wire, and
+from the root buffer, which takes 0.36 ns for 0.12 pF.

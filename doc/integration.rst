@@ -113,12 +113,13 @@ over the block can only run east to west, and north-south signals of the chip go
 Clocks
 ------
 
-``clk_core`` has 15,277 sinks, its 15,261 registers and both clock pins of every SRAM
-(run 14). The tree holds 551 clock gates, copies of the design's 65, each of which clocks
-at most six registers within 60 um. The specification allows 3.5 ns of insertion delay and
-0.6 ns of skew to every flop and SRAM clock pin, and the tree is described in the
-Dargaville-XC floorplan and clocking notes, sections Clock tree and Clock tree on the
-updated kit.
+``clk_core`` has 15,277 sinks, its 15,261 registers and both clock pins of every SRAM.
+A trunk drawn as an H takes the clock from the pin to sixteen taps in the centre band, and
+the tree builder's trees below the taps hold 551 clock gates, copies of the design's 65,
+each of which clocks at most six registers within 60 um. The specification allows 3.5 ns of
+insertion delay and 0.6 ns of skew to every flop and SRAM clock pin, and the tree is
+described in the Dargaville-XC floorplan and clocking notes, sections Clock tree and Clock
+tree on the updated kit.
 
 The port budgets below are counted from a register clocked at the block's mean arrival.
 To use them as stated, balance the channelizer's and the modem interface's trees so that
@@ -130,21 +131,26 @@ latest sinks bound the block's registers.
 The table gives the arrival of the rising edge at the 15,277 sinks from the ``clk_core``
 pin, without derates, as the chip's timer sees the block before its own OCV. The last column
 is the latest arrival with the constraints' 5% late derate, which the specification's 3.5 ns
-limit is judged on. The figures come from the sign-off extraction of each design at each
-corner (``make clock-table``, run 15). The SRAM clock pins take the typical view's
-capacitance at every corner, so their arrivals at ss and ff are estimates.
+limit is judged on. The figures come from the extraction of each design at each corner that
+the hand-off SPEF holds, which equals the sign-off run's (``make clock-table``, run 19). The
+SRAM clock pins take the typical view's capacitance at every corner, so their arrivals at ss
+and ff are estimates.
 
 ======  ======  ========  =======  =======  =======  ================
 Design  Corner  Earliest  Mean     Latest   Skew     Latest, derated
         (ns)    (ns)      (ns)     (ns)     (ns)     (ns)
 ======  ======  ========  =======  =======  =======  ================
-frozen  ss      2.994     3.128    3.304    0.310    3.469
-frozen  tt      1.700     1.786    1.903    0.203    1.998
-frozen  ff      1.160     1.220    1.298    0.137    1.363
-ECO     ss      2.752     2.948    3.235    0.483    3.396
-ECO     tt      1.583     1.696    1.830    0.247    1.921
-ECO     ff      1.079     1.165    1.246    0.166    1.308
+frozen  ss      2.698     2.875    3.045    0.347    3.198
+frozen  tt      1.561     1.672    1.774    0.213    1.863
+frozen  ff      1.073     1.171    1.248    0.175    1.310
+ECO     ss      2.804     2.981    3.154    0.351    3.312
+ECO     tt      1.617     1.732    1.843    0.226    1.935
+ECO     ff      1.110     1.212    1.294    0.184    1.359
 ======  ======  ========  =======  =======  =======  ================
+
+The mean arrival is 0.25 ns (ss) earlier than release 1.0.1's on the frozen design and
+0.11 ns (tt) earlier, so a chip that balanced its neighbours' trees against release 1.0.1
+must take these figures again.
 
 Note that the SRAM read data appears after the falling edge of ``clk_core`` and is captured
 at the next rising edge, so the constraints assume a 50% duty cycle. Distortion of the duty
@@ -152,9 +158,10 @@ cycle at the pin comes straight out of that half-cycle path.
 
 ``clk_ref`` is the 10 MHz station reference (100 ns in functional mode, 50 ns in shift). It
 clocks four registers, the two of the epoch stretcher and the two of the reference reset
-synchroniser, behind one clkbuf_16 beside the pin. The pin's load is about 12 fF at ss, and
-the four registers see the edge 0.310 ns (ss), 0.174 ns (tt) and 0.118 ns (ff) after the pin
-without derates, within 1 ps of each other (run 15). It is asynchronous to
+synchroniser, behind one clkbuf_4 beside the pin. The pin's load is about 12 fF at ss, and
+the four registers see the edge 0.273 ns (ss), 0.151 ns (tt) and 0.101 ns (ff) after the pin
+without derates on the frozen design, and 0.277, 0.153 and 0.102 ns on the ECO design,
+within 1 ps of each other (run 19). It is asynchronous to
 ``clk_core`` and needs no balance with it or with the neighbours. The only crossing is the epoch level, which enters ``clk_core`` through a two-flop
 synchroniser. ``ref_epoch`` is timed against ``clk_ref``, so the chip launches it from a
 register on the same reference clock.
@@ -438,28 +445,27 @@ constraints pick there.
 ==============  ===============================================================================  =========
 Design, corner  ``clk_core`` reference register                                                  Mean (ns)
 ==============  ===============================================================================  =========
-frozen, ss      ``u_flow_table/high_water_q[121]$_DFFE_PP_/CLK``                                 3.071
-frozen, tt      ``g_output[3].u_read_ahead_buffer/g_half[1].g_entry[1].data_q[22]$_DFF_P_/CLK``  1.723
-frozen, ff      ``u_flow_table/mask_q[164]$_DFF_P_/CLK``                                         1.172
-ECO, ss         ``g_output[6].u_mixer/saturated_q[2]$_DFF_P_/CLK``                               2.918
-ECO, tt         ``g_output[6].u_mixer/product_q[0][0][20]$_DFF_P_/CLK``                          1.653
-ECO, ff         ``g_port[3].u_aligner/entry_ts_q[55]$_DFFE_PP_/CLK``                             1.130
+frozen, ss      ``g_output[6].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[25]$_DFF_P_/CLK``  2.875
+frozen, tt      ``g_output[2].u_egress_framer/out_q[0]$_DFFE_PP0P_/CLK``                         1.672
+frozen, ff      ``g_port[2].u_aligner/entry_ts_q[30]$_DFFE_PP_/CLK``                             1.171
+ECO, ss         ``g_port[7].u_aligner/entry_ts_q[66]$_DFFE_PP_/CLK``                             2.981
+ECO, tt         ``u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK``     1.732
+ECO, ff         ``g_port[4].u_aligner/entry_flow_q[8]$_DFFE_PP_/CLK``                            1.212
 ==============  ===============================================================================  =========
 
 ``clk_ref`` counts from ``u_epoch_stretch/epoch_delay_q$_DFF_PP0_/CLK`` in both designs at every
-corner. The means are those of the hand-off SPEF. The sign-off run extracts its own
-parasitics, and its means lie 25 to 64 ps later.
+corner. The means are those of the hand-off SPEF, which equals the sign-off run's extraction
+on every net (run 20).
 
 A chip timer needs only the hand-off netlist, the SPEF and the SDC of one corner, the kit's
 Liberty of that corner (the installed kit for the frozen design, the updated kit for the
 ECO design) and the SRAM's view. With these alone, each SDC gave the same worst setup and
 hold and the same slack at every ``ig_*`` and ``eg_*`` port as the block's own constraints in
-the same session, at every corner and in both modes (``make handoff-sdc-check``, runs 17 and
-18).
+the same session, at every corner and in both modes (``make handoff-sdc-check``, runs 17 to
+19).
 
-Timed so, the worst setup slack in functional mode at ss is 0.775 ns for the frozen design
-and 0.207 ns for the ECO design, 0.231 ns and 0.263 ns below the sign-off run's. The layout
-tool's extraction, which wrote the hand-off SPEF, gives the data wires more capacitance than
-the sign-off command's own (45.9 fF against 42.6 fF on the first net of the worst path, a
-mixer input). Hold at ff is 0.103 ns and 0.053 ns, within 21 ps of sign-off's. These are the
-figures that the chip will see from the views (run 17).
+Timed so, the worst setup slack in functional mode at ss is 1.189 ns for the frozen design
+and 0.699 ns for the ECO design, and the worst hold slack at ff is 0.067 ns and 0.071 ns,
+each within 1 ps of the sign-off run's own timing (run 19). Release 1.0.1's views gave setup
+0.23 to 0.26 ns worse than sign-off because the layout tool's own extractor wrote their SPEF
+(run 20). The Liberty views come from the same SPEF.

@@ -1,6 +1,64 @@
 Dargaville-XC release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 redesigns the upper clock tree for margin on both kits and takes the hand-off
+SPEF from the extraction that the block was signed off with. The RTL, the synthesized
+netlist, the outline, the pins, the SRAM places and the power grid are those of release
+1.0.1. The netlists, SPEF, Liberty views, SDCs and GDS of both designs change with the tree.
+
+What changed
+~~~~~~~~~~~~
+
+- The upper clock tree is an H drawn by the flow from the clock pin to sixteen taps in the
+  centre band. Each branch has its own clkinv_16 and at most 0.54 mm of met3 or met4, with
+  twice the width and spacing. The tree builder builds one tree of clkinv_16 below each tap,
+  and the taps are balanced at global route by their driver's size and a buffer behind it.
+- The kit-update ECO no longer touches the clock. Its steps that split late tree nets and
+  pad early sink drivers remain, leave the trunk alone, and find nothing on this tree.
+- The hand-off SPEF is extracted by OpenRCX with the kit's cut resistances. The layout
+  tool's own extractor, which wrote the earlier releases' SPEF, gave 5.4% more wire
+  capacitance and 0.23 to 0.26 ns less setup slack than the sign-off run. The Liberty
+  views and the SDCs' reference registers are written from the new SPEF.
+- New own checks: every net of the hand-off SPEF against the sign-off run's extraction at
+  every corner (2%), and the frozen tree on the updated kit (latest sink, skew and clock pin
+  slew). ``runs/clock.png`` shows the clock's routed wires.
+
+Figures beside release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ============  ============
+Figure                                            1.0.1         1.1
+================================================  ============  ============
+Latest clock sink, frozen, ss (ns)                3.469         3.198
+Skew, frozen (ns)                                 0.326         0.365
+Latest clock sink, frozen tree, updated kit (ns)  3.661         3.312
+Clock pin slew, same, tt (ps)                     153.8         136.3
+Latest clock sink, ECO design (ns)                3.396         3.312
+Skew, ECO design (ns)                             0.507         0.368
+Worst setup, func, ss, frozen and ECO (ns)        1.006, 0.469  1.190, 0.699
+Worst hold, ff, frozen and ECO (ns)               0.083, 0.051  0.067, 0.072
+Power, frozen and ECO (mW)                        199.9, 210.5  209.3, 213.3
+Clock power, frozen and ECO (mW)                  27.7, 35.4    36.7, 38.0
+ECO's changed cells besides banned ones           0.75%         0.01%
+Hold buffers, share of cell area                  0.14%         0.09%
+================================================  ============  ============
+
+The 1.1 figures come from run 19. The release run on a clean checkout is run 21.
+
+Open items
+~~~~~~~~~~
+
+- The ECO design's latest clock sink misses the 3.2 ns aim by 112 ps.
+- The frozen design's power is 4.7% above release 1.0's, against an aim of 2%, because the
+  trees below the taps are built from clkinv_16, whose inputs add about 46 pF to the clock
+  nets. A next tree would end in cells with smaller inputs.
+- Release 1.0's other open items stand: SRAM timing, power and IR from a typical-only view,
+  DRC with the SRAMs as black boxes and no density rules, the equivalence check's clock
+  gate and pulse assumptions, and Liberty views for functional mode only.
+
 Release 1.0.1
 -------------
 

@@ -32,3 +32,6 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 17,c5205f6 (build of 16b),hand-off views,1.006,0.000,0.083,not measured,not run,1080008,46.90,views of release 1.0 read as the chip reads them; trial route clean; 1.0 SDCs refused; SDCs per mode and corner equal to the block constraints; GDS repeatable
 18,ca23fac,sign-off,1.006,0.000,0.083,172,0,1080008,46.90,release 1.0.1; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 120.0 min 29.1 GiB; every own check and view check passed
 18,ca23fac + kit update,sign-off,0.469,0.000,0.051,not measured,0,1089658,47.03,release 1.0.1; same make call; ECO SIGNOFF PASS 112.1 min 30.9 GiB; every own check and the ECO bounds passed
+19,1e3ee22,sign-off parts,1.190,0.000,0.067,183,not run,1105983,47.25,designed H trunk to 16 taps with tree-builder trees below and taps balanced at global route; latest clock sink 3.198 ns (ss) and 3.312 ns on the updated kit; sign-off placement routing power slack clocks electrical constrained passed; power 209.3 mW
+19,1e3ee22 + kit update,sign-off parts,0.699,0.000,0.072,not measured,not run,1106028,47.25,ECO on the new tree adds no clock cell (0.01% changed); latest sink 3.312 ns skew 0.368 ns; power 213.3 mW
+20,ca23fac (build of 18),extraction comparison,1.006,0.000,0.083,not measured,not run,1080008,46.90,hand-off SPEF of 1.0.1 against sign-off's: layout tool's extractor 5.4% heavier; OpenRCX with the kit's cut resistances equals sign-off; every net equal on the 1.1 build of run 19
