@@ -35,7 +35,8 @@ def main():
     with open(args.out, "w") as out:
         out.write("# Written by make handoff-manifest: view, bytes, sha256\n")
         out.write("# The GDS files carry no write time in their library and structure headers, so a rebuild\n")
-        out.write("# of the same layout gives the same sums\n")
+        out.write("# of the same layout gives the same sums. Since release 1.1 the netlists, SPEF, Liberty\n")
+        out.write("# views, SDCs and GDS follow the designed clock trunk, and the SPEF comes from OpenRCX\n")
         for name, size, digest in sorted(rows):
             out.write(f"{name} {size} {digest}\n")
     print(f"wrote {args.out}: {len(rows)} views, {sum(size for _, size, _ in rows) / 1e6:.0f} MB")
