@@ -224,9 +224,9 @@ than sign-off. The RTL, outline, pins, SRAM places and power grid stay as in rel
      - serious
      - The latest ``clk_core`` sink arrives at 3.469 ns against the 3.5 ns limit at ss. On the updated kit the same tree reaches 3.661 ns, so the ECO has to rebuild part of it, and the ECO design's skew of 0.507 ns misses the 0.45 ns aim. The tree builder's upper nets are 0.9 to 1.4 mm long with two or more branches on one inverter.
      - A trunk drawn as an H from the clock pin to sixteen taps, each branch with its own clkinv_16 and no net over 0.54 mm, routed with twice the width and spacing on met3 and met4. The tree builder builds one inverter tree below each tap, and the taps are balanced at global route. The latest sink arrives at 3.198 ns with 0.365 ns of skew, and at 3.312 ns on the updated kit before any ECO, which then adds no clock cell. The ECO design misses the 3.2 ns aim at 3.312 ns, and the frozen design's power rises 4.7% over release 1.0's against a 2% aim, from the inputs of the trees' 1,143 clkinv_16.
-     - ``make clock``, ``make clock-table`` and ``make kit-frozen-clock`` (run 19); Dargaville-XC floorplan and clocking, sections Clock tree and Where the insertion delay goes
+     - ``make clock``, ``make clock-table`` and ``make kit-frozen-clock`` (run 19, release run 21); Dargaville-XC floorplan and clocking, sections Clock tree and Where the insertion delay goes
    * - V1
      - serious
      - Timed on the hand-off SPEF, worst functional setup at ss is 0.775 ns on the frozen design and 0.207 ns on the ECO design, 0.231 and 0.263 ns below sign-off, and a chip team cannot tell which figure holds.
      - The layout tool's own extractor gives 5.4% more wire capacitance than OpenRCX from the same layout and rules, about 0.2 fF more for each met1 to met2 via and less on met3 and met4, and no option of its own removed the difference. The hand-off SPEF is now written by OpenRCX with the kit's cut resistances, and equals the sign-off run's extraction on every net. The Liberty views are written from it, so their setup and hold arcs at the inputs move by about 0.1 ns against release 1.0.1's.
-     - run 20; ``make handoff-spef-check`` and ``handoff-eco-spef-check`` on every net at every corner; ``make spef-compare-bad`` refuses a SPEF 5% heavier on one net
+     - run 20; release run 21; ``make handoff-spef-check`` and ``handoff-eco-spef-check`` on every net at every corner; ``make spef-compare-bad`` refuses a SPEF 5% heavier on one net

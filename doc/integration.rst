@@ -7,13 +7,12 @@ that runs at 75 MHz on ``clk_core``. It sits between the channelizer, which driv
 ingress ports on the west edge, and the modem interface, which takes its eight egress ports
 on the east edge. The clocks, resets and test pins enter at the centre of the south edge.
 
-Two databases are handed over. The frozen design is signed off on the installed kit
-(runs 12, 14 and 16) and the ECO design on the kit update (runs 13, 14 and 16). They share
-the outline, the pins, the SRAM places and the power grid. Run 16, the release run, signed
-both off with the release bars from a clean checkout of release 1.0 (commit c5205f6) in one
-``make signoff``. Its sign-off figures equal the record that runs 12 and 13 made, and its
-clock table, IR figures fed at the strap ends and Liberty view differences equal those of
-run 15, so every figure below that names runs 12 to 15 also holds for the release.
+Two databases are handed over. The frozen design is signed off on the installed kit and the
+ECO design on the kit update. They share the outline, the pins, the SRAM places and the power
+grid. Run 21, the release run, signed both off with the release bars from a clean checkout
+of release 1.1 (commit 97ae869) in one ``make signoff``. Figures that name runs 12 to 16 rest
+on release 1.0's layout and hold where release 1.1 left that part unchanged (pins, outline,
+scan chains, port budgets).
 
 Outline and orientation
 -----------------------
@@ -290,12 +289,17 @@ of the testbench's sustained workload and extracted wires. The SRAMs count at th
 view's power with 6 mW added to each, about 10.2 mW an SRAM (81.4 mW for the eight in the
 ECO design, runs 13 and 14). Both figures are estimates for that reason.
 
-======  ==============  ==========  =====================================
-Design  Kit             Power (mW)  Run
-======  ==============  ==========  =====================================
-frozen  installed       199.9       run 12, held by the record in run 16
-ECO     kit update      210.5       run 13, held by the record in run 16
-======  ==============  ==========  =====================================
+======  ==============  ==========  ===========  ===========================
+Design  Kit             Power (mW)  Clock (mW)   Run
+======  ==============  ==========  ===========  ===========================
+frozen  installed       209.3       36.7         run 19, release 1.1
+ECO     kit update      213.3       38.0         run 19, release 1.1
+frozen  installed       199.9       27.7         run 12, releases 1.0, 1.0.1
+ECO     kit update      210.5       35.4         run 13, releases 1.0, 1.0.1
+======  ==============  ==========  ===========  ===========================
+
+Release 1.1's clock tree ends in 1,143 clkinv_16, whose inputs add about 9 mW of clock power
+on the frozen design.
 
 The specification's static drop of 3% per rail is shared between the block and the chip,
 because their drops add, so the chip's grid gets what the block leaves. Sign-off feeds
@@ -334,8 +338,9 @@ Kit update
 
 The kit update bans five small cells and raises wire capacitance on all five metal layers. The
 ECO design was taken from the frozen routed database on the updated kit. It keeps the
-outline, pins, SRAM places and grid, adds 755 buffers and copies to the clock tree and
-moves 14 cells (runs 13 and 14). Its netlist was proved equal to the RTL (run 14).
+outline, pins, SRAM places and grid. Release 1.1's clock tree needs no change on the update,
+and the ECO adds six cells and resizes one in timing repair (run 19). Its netlist was proved
+equal to the RTL (run 21).
 
 ===========  ======================================  ====================  ===============
 Chip's kit   Database                                Views                 Signed off
@@ -345,7 +350,8 @@ kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 
 ===========  ======================================  ====================  ===============
 
 - Take the frozen database only with the installed kit. On the kit update its latest
-  ``clk_core`` sink moves to 3.661 ns, beyond the 3.5 ns limit (run 13).
+  ``clk_core`` sink moves to 3.312 ns (release 1.0.1's tree: 3.661 ns), within the limit,
+  but it was not signed off there (run 19).
 - Take the ECO database with the kit update. It was not signed off on the installed kit.
 - The frozen flow's last stage, which buffers the ports, is named ``6_1_eco``. It belongs
   to the frozen design and is not the kit update.
@@ -378,8 +384,9 @@ SDC          ``<mode>_<corner>.sdc``             the block's constraints for eac
                                                  alone
 Liberty      ``dargaville_xc_<corner>.lib``      timing model in functional mode, for
                                                  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-SPEF         ``dargaville_xc_<corner>.spef``     extracted with the kit's rules for the
-                                                 same three corners
+SPEF         ``dargaville_xc_<corner>.spef``     extracted by OpenRCX with the kit's rules
+                                                 and cut resistances for the same three
+                                                 corners, equal to the sign-off run's
 ===========  ==================================  ============================================
 
 - Each Liberty view is written in a separate session with one corner loaded. With several
@@ -394,7 +401,7 @@ SPEF         ``dargaville_xc_<corner>.spef``     extracted with the kit's rules 
   and its obstructions cover met1 to met4. At each corner, the Liberty view's setup and hold
   at every ``ig_*`` input and clock to output at every ``eg_*`` output, ``ig_ready`` and
   ``eg_ready`` included, lie within 15 ps of the flat routed design with the same SPEF.
-  The largest difference was 9.1 ps (runs 15 and 16). A trial route connects the abstract
+  The largest difference was 8.9 ps (run 19). A trial route connects the abstract
   as the chip would, and each SDC is timed in a session that reads nothing of the block's
   but its views (both below).
 - The Liberty views cover functional mode only. Shift is timed at the chip's level from the

@@ -4,6 +4,11 @@ Dargaville-XC release notes
 Release 1.1
 -----------
 
+Release 1.1 is commit 97ae869. One ``make -j4 signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of it gave SIGNOFF PASS for ``dargaville_xc`` (31 passed, 106.6 min, 29.6 GiB) and
+``dargaville_xc_eco`` (32 passed, 126.0 min, 32.2 GiB), and every own check passed, in
+3 h 53 min (run 21).
+
 Release 1.1 redesigns the upper clock tree for margin on both kits and takes the hand-off
 SPEF from the extraction that the block was signed off with. The RTL, the synthesized
 netlist, the outline, the pins, the SRAM places and the power grid are those of release
@@ -46,7 +51,7 @@ ECO's changed cells besides banned ones           0.75%         0.01%
 Hold buffers, share of cell area                  0.14%         0.09%
 ================================================  ============  ============
 
-The 1.1 figures come from run 19. The release run on a clean checkout is run 21.
+The 1.1 figures come from run 19, and run 21 repeated them.
 
 Open items
 ~~~~~~~~~~

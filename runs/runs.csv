@@ -35,3 +35,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 19,1e3ee22,sign-off parts,1.190,0.000,0.067,183,not run,1105983,47.25,designed H trunk to 16 taps with tree-builder trees below and taps balanced at global route; latest clock sink 3.198 ns (ss) and 3.312 ns on the updated kit; sign-off placement routing power slack clocks electrical constrained passed; power 209.3 mW
 19,1e3ee22 + kit update,sign-off parts,0.699,0.000,0.072,not measured,not run,1106028,47.25,ECO on the new tree adds no clock cell (0.01% changed); latest sink 3.312 ns skew 0.368 ns; power 213.3 mW
 20,ca23fac (build of 18),extraction comparison,1.006,0.000,0.083,not measured,not run,1080008,46.90,hand-off SPEF of 1.0.1 against sign-off's: layout tool's extractor 5.4% heavier; OpenRCX with the kit's cut resistances equals sign-off; every net equal on the 1.1 build of run 19
+21,97ae869,sign-off,1.190,0.000,0.067,183,0,1105983,47.25,release 1.1; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 106.6 min 29.6 GiB; every own check and view check passed
+21,97ae869 + kit update,sign-off,0.699,0.000,0.072,not measured,0,1106028,47.25,release 1.1; same make call; ECO SIGNOFF PASS 126.0 min 32.2 GiB; every own check and the ECO bounds passed

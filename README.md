@@ -6,12 +6,14 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
-Release 1.1 redesigns the clock tree for margin on both kits and mends the hand-off SPEF. Its candidate is the commit that brings these notes; its figures come from run 19, a build of that layout with every own check and the sign-off command's placement, routing, power, timing and clock checks, and the release run on a clean checkout of it is run 21. Release 1.0.1 is commit ca23fac (run 18), and release 1.0 commit c5205f6 (run 16). The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze) and is unchanged since.
+Release 1.1 is commit 97ae869. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 21, run record Run 21: release 1.1). The frozen half took 106.6 minutes (peak memory 29.6 GiB) and the ECO half 126.0 minutes (32.2 GiB), 3 h 53 min in all. Commits after 97ae869 add only the manifest of the views from that run, and change the README, the release notes, the integration notes and the run records. Release 1.0.1 is commit ca23fac (run 18). The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze) and is unchanged since.
+
+Release 1.1 redesigns the clock tree for margin on both kits and mends the hand-off SPEF:
 
 - The upper clock tree is an H drawn by the flow from the clock pin to sixteen taps, each branch with its own clkinv_16 on at most 0.54 mm of wide, widely spaced met3 or met4, with the tree builder's inverter trees below the taps, balanced at global route. The latest `clk_core` sink arrives at 3.198 ns (1.0.1: 3.469 ns), and at 3.312 ns on the updated kit (1.0.1: 3.661 ns), so the kit-update ECO no longer touches the tree (Dargaville-XC floorplan and clocking, sections Clock tree and Where the insertion delay goes; run 19).
 - The hand-off SPEF is extracted by OpenRCX with the kit's cut resistances. The layout tool's own extractor, which wrote release 1.0.1's, gave 5.4% more wire capacitance and 0.23 to 0.26 ns less setup slack than sign-off. The hand-off SPEF now equals the sign-off run's extraction on every net at every corner, and the Liberty views and SDC reference registers come from it (run 20).
 
-Figures come from run 19 unless a row names another run. Bench figures come from the cases at commit 45e3aab. The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
+Figures come from run 21, which repeated run 19's, unless a row names another run. Bench figures come from the cases at commit 45e3aab. The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,13 +23,13 @@ Figures come from run 19 unless a row names another run. Bench figures come from
 | Clock insertion delay, clk_core | at most 3.5 ns; aim 3.2 ns | 3.198 ns to the latest sink at ss with the late derate (1.0.1: 3.469 ns); mean arrival 2.875 ns | own check, sign-off |
 | Clock skew, clk_core | at most 0.6 ns; aim 0.45 ns | 0.365 ns (own check), 0.347 ns (sign-off) | own check, sign-off |
 | Starting utilization | 45% | 44.94% at the floorplan, 47.25% routed | own check, sign-off |
-| Static IR drop per rail | 3% | 0.054% vccd1, 0.055% vssd1 (6 mW per SRAM, an estimate); fed at the strap ends alone 0.405%, 0.403% (release 1.0.1, run 18; not rerun in run 19) | sign-off; `make ir-edges` |
+| Static IR drop per rail | 3% | 0.054% vccd1, 0.055% vssd1 (6 mW per SRAM, an estimate); fed at the strap ends alone 0.411%, 0.410% | sign-off; `make ir-edges` |
 | Hold buffers | under 8% of cell area | 0.09% | own check |
 | Power on the sustained workload | none in the specification; aim at most 2% over release 1.0 | 209.3 mW, of which clock 36.7 mW (1.0: 199.9 and 27.7 mW), 4.7% over | sign-off |
 | Bank read slots busy, sustained workload | 100% | 100% | bench `+test=workload` |
 | Egress underruns, sustained workload | 0 | 0 | bench `+test=workload` |
 | Due-to-egress latency | at most 12 cycles | 8 cycles | bench, all 12 runs |
-| DRC, LVS | clean | clean in release 1.0.1 (run 18); not run in run 19 | sign-off |
+| DRC, LVS | clean | clean | sign-off |
 | Scan shift, every chain | pattern seen at scan_out | 9 chains, 15,265 flops | own check |
 | Control outputs after reset | never unknown | none unknown | own check |
 | Outline, fixed at RTL freeze | die at most 7,448,400 um2, width over height 1.55 to 1.65 | 7,448,343 um2 (3444.48 x 2162.40 um), 1.593 | sign-off goals |
@@ -37,7 +39,7 @@ Figures come from run 19 unless a row names another run. Bench figures come from
 
 The insertion delay meets the 3.2 ns aim by 2 ps on the installed kit. Of the 3.198 ns, the clock port, the root and the trunk's six inverters take 1.81 ns and the tree builder's four levels and the gate copy 1.39 ns (Dargaville-XC floorplan and clocking, section Where the insertion delay goes). On the updated kit the tree reaches 3.312 ns without change (section Kit update). The trees below the taps are built from clkinv_16, whose inputs cost 9 mW of clock power over release 1.0's tree.
 
-Timing through the SRAMs and the IR figures rest on the SRAM's typical-only view and are estimates. Sign-off feeds every met5 strap along its whole length, since the straps are the supply pins. Fed at the straps' west and east ends alone, the block drops 0.405% and 0.403% (0.412% and 0.410% for the ECO design), which leaves 2.59% of each rail to the chip.
+Timing through the SRAMs and the IR figures rest on the SRAM's typical-only view and are estimates. Sign-off feeds every met5 strap along its whole length, since the straps are the supply pins. Fed at the straps' west and east ends alone, the block drops 0.411% and 0.410% (0.414% and 0.413% for the ECO design), which leaves 2.59% of each rail to the chip.
 
 The first estimate of about 38,000 cells was corrected to about 82,000 by the first synthesis (86,694 cells at depth 8, 83,988 at depth 4). The read scheduler (18,572 cells against 5,000 planned), the flow table (16,482 against 1,500) and the output sequencers (8,975, not in the first estimate) account for most of it, and the read-ahead depth moves the count by a few percent over 4 to 16. READ_AHEAD_DEPTH is 4, the accepted depth nearest the planned count, and the workload runs with every slot busy at depths 4, 8 and 16 (Dargaville-XC specification, section Sizes).
 
@@ -55,19 +57,18 @@ The update bans five small cells and raises wire capacitance by 12% on met1 to m
 | Clock skew | at most 0.6 ns; aim 0.45 ns | 0.368 ns | 0.368 ns (1.0.1: 0.507 ns) | own check |
 | Clock pin slew, typical | at most 150 ps; aim 145 ps | 136.3 ps, SRAM pins included (1.0.1: 153.8 ps at bank 0's `clk0`) | 136.6 ps | `make kit-frozen-clock`; sign-off |
 | Power on the sustained workload | aim at most 2% over release 1.0 | | 213.3 mW, of which clock 38.0 mW (1.0: 210.5 and 35.4 mW), 1.3% over | sign-off |
-| Static IR drop per rail | 3% | | 0.054% vccd1, 0.055% vssd1 (release 1.0.1, run 18; not rerun in run 19) | sign-off |
+| Static IR drop per rail | 3% | | 0.054% vccd1, 0.055% vssd1 | sign-off |
 | Banned cell instances | none | none | none | own check |
 | SRAM placement, pins, grid | unchanged | | unchanged | own check, sign-off `frozen` |
 | Changed standard cells | at most 8% | | 0.01% (1.0.1: 0.75%) | own check |
-| DRC, LVS | clean | not run | clean in release 1.0.1; not run in run 19 | sign-off |
+| DRC, LVS | clean | not run | clean | sign-off |
 
-The frozen design's column comes from its layout extracted with the updated kit's rules and timed with the updated Liberty, as the sign-off command extracts (run 19). The ECO column comes from run 19's own checks and the sign-off command's placement, routing, power, timing and clock checks.
+The frozen design's column comes from its layout extracted with the updated kit's rules and timed with the updated Liberty, as the sign-off command extracts (`make kit-frozen-clock`), and the ECO column from the sign-off command and the own checks, both in run 21.
 
 ## Open and weak items
 
 - The ECO design's latest clock sink, 3.312 ns, misses the 3.2 ns aim. The frozen design's 3.198 ns meets it by 2 ps. Three attempts were made (run 19).
 - The frozen design's power is 4.7% above release 1.0's, against an aim of 2%, because the trees below the taps are built from clkinv_16, whose inputs add about 46 pF to the clock nets. The ECO design is 1.3% above.
-- Run 19 did not run the sign-off command's DRC, LVS, antenna, IR, equivalence, crossings and function checks on the new layouts; the release run does.
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view, and the sign-off command adds the specification's 6 mW to each SRAM's own Liberty power (about 10.2 mW an SRAM in all). DRC treats the SRAMs as black boxes, and the kit's density rules were not run.
 - The equivalence check takes copies of a clock gate to power up as the gate does, and with two clocks its pulse rule is off, so glitches on clocks and resets are not looked for.
 - The Liberty views cover functional mode only, and their check compares the 576 `ig_*` and `eg_*` ports with the flat design on the SPEF that each view was written from. Capture with `test_mode` high and `scan_en` low is not a constrained mode, and no test patterns were generated.
