@@ -180,6 +180,7 @@ module dargaville_xc #(
   xc_flow_table u_flow_table (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .time_restart    (time_restart),
     .write_gen       (write_gen),
     .evt_valid       (evt_valid),
@@ -381,6 +382,7 @@ module dargaville_xc #(
     ) u_output_sequencer (
       .clk              (clk_core),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .phase            (phase),
       .tick_count       (tick_count),
       .time_valid       (time_valid),
@@ -430,6 +432,7 @@ module dargaville_xc #(
     ) u_egress_framer (
       .clk           (clk_core),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .sample_valid  (sample_valid),
       .sample_data   (sample_data),
       .sample_first  (sample_first),

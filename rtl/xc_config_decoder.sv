@@ -341,16 +341,30 @@ module xc_config_decoder (
     end
   end
 
+  // One gate per counter, opened by a clear or by an event below saturation.
+  // It also opens while reset is asserted, as the register gates do.
   for (genvar n = 0; n < NUM_COUNTERS; n++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        count_clk;
+    logic [15:0] count_reg_q;
+
+    xc_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (clear[n] | (event_pulse[n] & (count_reg_q != 16'hffff)) | reset_open),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        count_q[n] <= 16'd0;
+        count_reg_q <= 16'd0;
       end else if (clear[n]) begin
-        count_q[n] <= 16'd0;
-      end else if (event_pulse[n] && count_q[n] != 16'hffff) begin
-        count_q[n] <= count_q[n] + 16'd1;
+        count_reg_q <= 16'd0;
+      end else begin
+        count_reg_q <= count_reg_q + 16'd1;
       end
     end
+
+    assign count_q[n] = count_reg_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module xc_egress_framer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // From the mixer and the sequencer
   input  logic        sample_valid,
@@ -102,15 +103,28 @@ module xc_egress_framer #(
     end
   end
 
-  // Entries are read only below the count and need no reset
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < FIFO_DEPTH; e++) begin
-      if (write_count != 2'd0 && write_index_q == 2'(e)) begin
-        entry_q[e] <= beat_0;
-      end else if (write_count == 2'd2 && write_index_q + 2'd1 == 2'(e)) begin
-        entry_q[e] <= beat_1;
-      end
+  // One gate per entry. Entries are read only below the count and need no reset.
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic  write_first;
+    logic  write_second;
+    logic  entry_clk;
+    beat_t entry_reg_q;
+
+    assign write_first = (write_count != 2'd0) & (write_index_q == 2'(e));
+    assign write_second = (write_count == 2'd2) & (write_index_q + 2'd1 == 2'(e));
+
+    xc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write_first | write_second),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_reg_q <= write_first ? beat_0 : beat_1;
     end
+
+    assign entry_q[e] = entry_reg_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

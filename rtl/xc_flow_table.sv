@@ -4,6 +4,7 @@ module xc_flow_table
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // TIME BASE
   input  logic                                 time_restart,
@@ -170,17 +171,43 @@ module xc_flow_table
       end
     end
 
+    // High water moves only when the timestamp above it is written, which
+    // is bit 0 of the written mask.
+    logic               next_ts_clk;
+    logic               high_water_clk;
+    logic [TS_BITS-1:0] next_ts_reg_q;
+    logic [TS_BITS-1:0] high_water_reg_q;
+
+    xc_clock_gate u_next_ts_gate (
+      .clk       (clk),
+      .enable    (new_run | (event_any & ~event_header)),
+      .scan_en   (scan_en),
+      .gated_clk (next_ts_clk)
+    );
+
+    xc_clock_gate u_high_water_gate (
+      .clk       (clk),
+      .enable    (new_run | written[0]),
+      .scan_en   (scan_en),
+      .gated_clk (high_water_clk)
+    );
+
+    always_ff @(posedge next_ts_clk) begin
+      next_ts_reg_q <= event_ts;
+    end
+
+    always_ff @(posedge high_water_clk) begin
+      high_water_reg_q <= new_run ? event_ts - 1'b1 : high_water_next;
+    end
+
+    assign next_ts_q[f] = next_ts_reg_q;
+    assign high_water_q[f] = high_water_reg_q;
+
     always_ff @(posedge clk) begin
       if (new_run) begin
-        next_ts_q[f] <= event_ts;
-        high_water_q[f] <= event_ts - 1'b1;
         run_length_q[f] <= '0;
         mask_q[f] <= '0;
       end else begin
-        if (event_any && !event_header) begin
-          next_ts_q[f] <= event_ts;
-        end
-        high_water_q[f] <= high_water_next;
         run_length_q[f] <= run_length_next;
         mask_q[f] <= mask_next;
       end

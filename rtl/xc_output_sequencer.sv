@@ -6,6 +6,7 @@ module xc_output_sequencer
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Time base
   input  logic                      phase,
@@ -220,11 +221,32 @@ module xc_output_sequencer
     end
   end
 
+  // TERM TIMESTAMP GATES
+  // The low byte counts at every due tick, the rest is loaded only at the start.
+  logic ts_low_clk;
+  logic ts_high_clk;
+
+  xc_clock_gate u_ts_low_gate (
+    .clk       (clk),
+    .enable    (start_stage_q | due_now),
+    .scan_en   (scan_en),
+    .gated_clk (ts_low_clk)
+  );
+
+  xc_clock_gate u_ts_high_gate (
+    .clk       (clk),
+    .enable    (start_stage_q),
+    .scan_en   (scan_en),
+    .gated_clk (ts_high_clk)
+  );
+
   // TERMS
   for (genvar i = 0; i < 2; i++) begin : g_term
     logic                last_use;
     logic [2:0]          step;
     logic [1:0]          repeat_next;
+    logic [7:0]          ts_low_reg_q;
+    logic [TS_BITS-9:0]  ts_high_reg_q;
 
     assign match[i] = front_valid[i] & (front_tag[i] == ts_q[i][7:0]);
 
@@ -251,13 +273,19 @@ module xc_output_sequencer
 
     assign pop[i] = due_now & match[i] & last_use;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ts_low_clk) begin
       if (start_stage_q) begin
-        ts_q[i] <= first_ts[i];
-      end else if (due_now) begin
-        ts_q[i][7:0] <= ts_q[i][7:0] + {5'd0, step};
+        ts_low_reg_q <= first_ts[i][7:0];
+      end else begin
+        ts_low_reg_q <= ts_low_reg_q + {5'd0, step};
       end
     end
+
+    always_ff @(posedge ts_high_clk) begin
+      ts_high_reg_q <= first_ts[i][TS_BITS-1:8];
+    end
+
+    assign ts_q[i] = {ts_high_reg_q, ts_low_reg_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -309,10 +337,17 @@ module xc_output_sequencer
 
   // The framer writes the header four cycles later, when the next burst
   // cannot have started yet.
-  always_ff @(posedge clk) begin
-    if (due_now && burst_first) begin
-      hdr_due_q <= due_q[TS_BITS-1:0];
-    end
+  logic hdr_clk;
+
+  xc_clock_gate u_hdr_gate (
+    .clk       (clk),
+    .enable    (due_now & burst_first),
+    .scan_en   (scan_en),
+    .gated_clk (hdr_clk)
+  );
+
+  always_ff @(posedge hdr_clk) begin
+    hdr_due_q <= due_q[TS_BITS-1:0];
   end
 
   // OUTPUTS
