@@ -7,8 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
 # CLOCK GATES
-# Every gate gets the largest size, since each of its copies below drives its registers
-# without a buffer
+# Gates start at the size that drives a copy's small group; copies that come out slow are sized
+# up once the tree is built
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
@@ -178,7 +178,8 @@ set_dont_touch [get_cells [lmap inst $trunk_insts {$inst getName}]]
 
 # TREES
 # One tree below each tap. The gate copies are sinks of these trees, and each drives its own
-# group without more cells
+# group without more cells. The tree builder sizes gates too, and the kit update bans size 1
+set_dont_use sky130_fd_sc_hd__sdlclkp_1
 set clock_nets [concat $tap_nets [list [[[$block findBTerm clk_ref] getNet] getName]]]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_tree_cells -sink_clustering_buffer $clock_leaf_cell \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size
@@ -191,8 +192,144 @@ if {$ref_loads} {
     insert_buffer -net [$ref_net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name clk_ref_root -net_name clk_ref_root
 }
 
-# CLOCK PIN SLEWS
+# SIZES BY LOAD
+# The tree builder drives every net below the taps with its largest inverter, whose input
+# doubles the load of the level above. From the registers up, each tree cell takes the
+# smallest size that keeps the slew at its loads within the sizing aim and its tap's registers
+# within the window of arrivals that the builder gave them, so that early branches slow down
+# towards the tap's latest and a level sized down also lightens the one above it
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_of {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+proc load_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [pin_of $iterm] slew_max_rise]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc earliest {pins} {
+    set first 1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < $first} { set first $arrival }
+    }
+    return $first
+}
+
+proc latest {pins} {
+    set worst 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $worst} { set worst $arrival }
+    }
+    return $worst
+}
+
+# Height above the registers, and the register clock pins below each tree cell; a gate copy
+# stands for the registers behind it
+proc tree_sinks {inst} {
+    global heights sinks tree_cells
+    if {[dict exists $sinks $inst]} { return [dict get $sinks $inst] }
+    set height 0
+    set below {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $tree_cells $load]} {
+            lappend below {*}[tree_sinks $load]
+            set height [expr {max($height, [dict get $heights $load] + 1)}]
+        } elseif {[$load findITerm GCLK] ne "NULL"} {
+            foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+                if {[$gated isInputSignal]} { lappend below [pin_of $gated] }
+            }
+        } else {
+            lappend below [pin_of $iterm]
+        }
+    }
+    dict set heights $inst $height
+    dict set sinks $inst $below
+    return $below
+}
+
+set tree_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match *clkinv_* [[$inst getMaster] getName]]} {
+        dict set tree_cells $inst 1
+    }
+}
+set heights [dict create]
+set sinks [dict create]
+set levels [dict create]
+set all_sinks {}
+foreach inst [dict keys $tree_cells] {
+    lappend all_sinks {*}[tree_sinks $inst]
+    dict lappend levels [dict get $heights $inst] $inst
+}
+set target [latest $all_sinks]
+
+# The window's lower edge holds too, since a lighter cell also speeds up the other branches of
+# its driver
+set tap_of [dict create]
+set tap_sinks [dict create]
+foreach net $tap_nets {
+    foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $tree_cells $inst]} { dict lappend tap_sinks $net {*}[dict get $sinks $inst] }
+    }
+}
+proc mark_tap {inst net} {
+    global tap_of tree_cells
+    dict set tap_of $inst $net
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $tree_cells $load]} { mark_tap $load $net }
+    }
+}
+set tap_earliest [dict create]
+set tap_latest [dict create]
+dict for {net pins} $tap_sinks {
+    foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $tree_cells $inst]} { mark_tap $inst $net }
+    }
+    dict set tap_earliest $net [earliest $pins]
+    dict set tap_latest $net [latest $pins]
+}
+
+set sized 0
+foreach height [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $height] {
+        set net [[$inst findITerm Y] getNet]
+        set below [dict get $sinks $inst]
+        set tap [dict get $tap_of $inst]
+        foreach size $clock_cell_sizes {
+            $inst swapMaster [$db findMaster $size]
+            if {[load_slew $net] <= $clock_size_slew && [latest $below] <= [dict get $tap_latest $tap]
+                && [earliest [dict get $tap_sinks $tap]] >= [dict get $tap_earliest $tap]} break
+        }
+        if {$size ne [lindex $clock_cell_sizes end]} { incr sized }
+    }
+}
+puts [format "tree sizing: %d of %d cells sized down, latest register %.3f ns" $sized [dict size $tree_cells] $target]
+
+# Gate copies likewise, from the size that drives a small group to the next
+set strong_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    if {[load_slew [[$inst findITerm GCLK] getNet]] > $clock_size_slew} {
+        $inst swapMaster [$db findMaster $clock_gate_strong]
+        incr strong_gates
+    }
+}
+detailed_placement
+
+# CLOCK PIN SLEWS
 estimate_parasitics -placement
 set slow_pins {}
 foreach clock {clk_core clk_ref} {
@@ -208,6 +345,9 @@ close $report
 set summary [open $build/reports/cts_gates.txt w]
 puts $summary "clock_gates     $gates"
 puts $summary "gate_copies     $copies"
+puts $summary "strong_gates    $strong_gates"
+puts $summary "tree_cells      [dict size $tree_cells]"
+puts $summary "sized_down      $sized"
 puts $summary "trunk_cells     [llength $trunk_insts]"
 close $summary
 

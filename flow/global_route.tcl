@@ -17,10 +17,11 @@ if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $route_log 
 # TAP BALANCE
 # The trees below the taps are built one at a time, and the sparse middle columns come out up
 # to 0.5 ns earlier than the dense east. Their long nets are short in the placement's estimate,
-# so the taps are judged on the routed wires. Each tap then takes whichever of four delays brings
+# so the taps are judged on the routed wires. Each tap then takes whichever of eight delays brings
 # its latest sink nearest to the latest tap's without passing it: its driver at full or half
-# size, each with or without a buffer behind it. What each delay adds is measured on the
-# placement's estimate, which places the new buffer's own nets well enough
+# size, each with or without a buffer behind it, and with or without the first cells of its tree
+# a size down, the finest of the steps. What each delay adds is measured on the placement's
+# estimate, which places the new buffer's own nets well enough
 proc tap_latest {net} {
     set latest 0
     set nets [list $net]
@@ -64,6 +65,13 @@ proc tap_pad {name} {
     return $pad
 }
 
+# The next smaller clock inverter, for the tree's first cells below a tap
+proc size_below {master} {
+    set sizes $::clock_cell_sizes
+    set index [lsearch $sizes $master]
+    return [lindex $sizes [expr {max(0, $index - 1)}]]
+}
+
 proc tap_unpad {pad name} {
     global block
     set pad_net [[$pad findITerm A] getNet]
@@ -92,27 +100,36 @@ unset_dont_touch $trunk_cells
 global_route -start_incremental
 set pads {}
 set halved 0
+set roots_down 0
 foreach name $tap_nets {
     set driver [[net_driver [$block findNet $name]] getInst]
+    set roots [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set root_masters [lmap root $roots {[$root getMaster] getName}]
     estimate_parasitics -placement
     set start [tap_latest [$block findNet $name]]
-    set best [list [dict get $routed $name] $trunk_cell 0]
+    set best [list [dict get $routed $name] $trunk_cell 0 0]
     foreach size [list $trunk_cell $trunk_half_cell] {
         foreach padded {0 1} {
-            if {$size eq $trunk_cell && !$padded} continue
-            $driver swapMaster [$db findMaster $size]
-            if {$padded} { set pad [tap_pad $name] }
-            estimate_parasitics -placement
-            set arrival [expr {[dict get $routed $name] + [tap_latest [$block findNet $name]] - $start}]
-            if {$arrival <= $target - $tap_margin && $arrival > [lindex $best 0]} { set best [list $arrival $size $padded] }
-            if {$padded} { tap_unpad $pad $name }
+            foreach lighter {0 1} {
+                if {$size eq $trunk_cell && !$padded && !$lighter} continue
+                $driver swapMaster [$db findMaster $size]
+                if {$padded} { set pad [tap_pad $name] }
+                if {$lighter} { foreach root $roots master $root_masters { $root swapMaster [$db findMaster [size_below $master]] } }
+                estimate_parasitics -placement
+                set arrival [expr {[dict get $routed $name] + [tap_latest [$block findNet $name]] - $start}]
+                if {$arrival <= $target - $tap_margin && $arrival > [lindex $best 0]} { set best [list $arrival $size $padded $lighter] }
+                if {$padded} { tap_unpad $pad $name }
+                foreach root $roots master $root_masters { $root swapMaster [$db findMaster $master] }
+            }
         }
     }
-    lassign $best arrival size padded
+    lassign $best arrival size padded lighter
     $driver swapMaster [$db findMaster $size]
     if {$padded} { lappend pads [tap_pad $name] }
+    if {$lighter} { foreach root $roots master $root_masters { $root swapMaster [$db findMaster [size_below $master]] }; incr roots_down }
     if {$size ne $trunk_cell} { incr halved }
-    puts [format "tap %s: %.3f to %.3f ns, %s%s" $name [dict get $routed $name] $arrival $size [expr {$padded ? " and a buffer" : ""}]]
+    puts [format "tap %s: %.3f to %.3f ns, %s%s%s" $name [dict get $routed $name] $arrival $size \
+        [expr {$padded ? " and a buffer" : ""}] [expr {$lighter ? ", tree root a size down" : ""}]]
 }
 detailed_placement
 global_route -end_incremental
@@ -121,13 +138,14 @@ set summary [open $build/reports/tap_balance.txt w]
 puts $summary [format "tap_target_ns   %.3f" $target]
 puts $summary "tap_pads        [llength $pads]"
 puts $summary "taps_halved     $halved"
+puts $summary "roots_down      $roots_down"
 close $summary
 
 # REPAIR ON ROUTED WIRES
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

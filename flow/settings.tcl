@@ -66,13 +66,17 @@ set max_fanout          24
 set tie_padding 1
 
 # CLOCK TREE
-set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_2   ;# a copy drives at most six registers
+set clock_gate_strong sky130_fd_sc_hd__sdlclkp_4   ;# for a copy whose clock pins come out slow
 set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew    0.3
 set clock_max_slew    0.22   ;# at the slow corner, for 150 ps at the typical one
 set clock_leaf_size   32
 set clock_tree_cells  {sky130_fd_sc_hd__clkinv_16}
 set clock_leaf_cell   sky130_fd_sc_hd__clkinv_16
+set clock_cell_sizes  {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_size_slew   0.18   ;# slew at the slow corner up to which tree cells are sized down, for
+                             ;# 145 ps at the typical corner on the updated kit
 set trunk_cell        sky130_fd_sc_hd__clkinv_16
 set trunk_half_cell   sky130_fd_sc_hd__clkinv_8   ;# tap drivers that balance early taps
 set trunk_reach       540.0   ;# longest trunk net, um
@@ -87,7 +91,7 @@ set hold_margin       0.1
 # Share of each layer's tracks held back from the global router for the detailed router's
 # own detours; met5 carries only the grid
 set route_adjustments {met1 0.45 met2 0.3 met3 0.05 met4 0.15}
-set route_setup_margin 0.2
+set route_setup_margin 1.1   ;# read 0.05 to 0.2 ns below sign-off on global routes; the kit update takes 0.5 ns
 set tap_margin        0.03   ;# a balanced tap ends this far ahead of the latest, ns
 set diode_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin    30
