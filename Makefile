@@ -374,6 +374,17 @@ signoff-frozen: gds handoff
 	$(MAKE) gds-repeat
 	$(MAKE) clock-table CLOCK_DB=$(FINAL_DB)
 	$(MAKE) ir-edges
+	$(MAKE) power-table POWER_RUN=build/signoff/$(DESIGN_TOP)
+
+# POWER BY UNIT AND KIND
+# From a sign-off run's power by instance and the activity of its workload, with the clock
+# gates' enable rates; the sums must equal the run's own figures
+.PHONY: power-table
+POWER_RUN ?= build/signoff/$(DESIGN_TOP)
+power-table:
+	@mkdir -p build/reports
+	python3 scripts/power_table.py $(POWER_RUN) > build/reports/power_table_$(notdir $(POWER_RUN)).rst
+	@head -3 build/reports/power_table_$(notdir $(POWER_RUN)).rst
 
 # IR DROP WITH EDGE FEEDS
 # Sign-off feeds every met5 strap over its whole length, because the straps are the block's
@@ -442,6 +453,7 @@ signoff-eco: kit-update handoff-eco
 	$(MAKE) gds-repeat-eco
 	$(MAKE) clock-table CLOCK_DB=$(ECO_DB) CLOCK_DESIGN=$(DESIGN_TOP)_eco CLOCK_LIB_DIR=$(K)
 	$(MAKE) ir-edges-eco
+	$(MAKE) power-table POWER_RUN=build/signoff/$(DESIGN_TOP)_eco
 
 # The frozen layout, unchanged, extracted with the updated kit's rules as sign-off extracts and
 # timed with the updated Liberty: latest clock sink and skew at ss, largest clock pin slew at tt
