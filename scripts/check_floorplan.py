@@ -18,7 +18,7 @@ SOUTH_PORTS = ["clk_core", "clk_ref", "ref_epoch", "rst_core_n", "rst_ref_n", "s
                "scan_in", "scan_out"]
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
 SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
-INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv)_\d+$")
 
 
 class Report:

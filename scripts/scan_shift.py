@@ -7,8 +7,8 @@ import sys
 from gate_netlist import Netlist, NetlistError, plain, simulate
 
 CHAINS = 9
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv)_\d+$")
 SCAN_OUT_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
 
 
