@@ -1,5 +1,5 @@
 Run 24: trees below the taps sized to their loads (W1) and the new clock gates (W3)
-==================================================================================
+===================================================================================
 
 Run 22's table put the trees below the 16 taps at 33.2 mW of release 1.1's 209.3 mW: 1,119
 clkinv_16 and nothing smaller, whose inputs weigh more than all register clock pins together.
@@ -20,20 +20,20 @@ the figures of the attempt itself are in the attempt's section below.
 On release 1.1's placement (W1 alone)
 -------------------------------------
 
-=========================================================  =========  =========  ======  =======
-Variant                                                    Clock mW   Latest ns  Skew    Setup
-=========================================================  =========  =========  ======  =======
-Release 1.1 as built                                       36.9       3.198      0.365   1.189
-Smaller inverters offered to the tree builder              no change: it used clkinv_16 only
-Every tree cell sized down to its load (slew 0.18 ns)      29.5       3.229      0.497   0.613
-Leaves alone sized down                                    31.5       3.236      0.450   1.122
-Sized to one target arrival, no cell below its tap's       31.1       3.202      0.455   1.147
-  earliest
-Each tap's cells kept inside the tap's own arrival         31.9       3.230      0.521   not read
-  window
-The same with a finer tap balance                          31.1       3.245      0.481   not read
-Sizing at global route in place of after the tree          30.3       3.254      0.488   not read
-=========================================================  =========  =========  ======  =======
+=================================================  ========  =========  ======  ========
+Variant                                            Clock mW  Latest ns  Skew    Setup ns
+=================================================  ========  =========  ======  ========
+Release 1.1 as built                               36.9      3.198      0.365   1.189
+Every tree cell sized down to its load (0.18 ns)   29.5      3.229      0.497   0.613
+Leaves alone sized down                            31.5      3.236      0.450   1.122
+Sized to one target, none before its tap's first   31.1      3.202      0.455   1.147
+Each tap's cells kept inside its own window        31.9      3.230      0.521   not read
+The same with a finer tap balance                  31.1      3.245      0.481   not read
+Sizing at global route in place of after the tree  30.3      3.254      0.488   not read
+=================================================  ========  =========  ======  ========
+
+Offered smaller inverters beside clkinv_16, the tree builder still built its trees of
+clkinv_16 alone.
 
 Mixed lists of inverters given to the tree builder gave slower trees with higher slews; it
 sizes to its largest cell regardless. Full sizing broke skew and cost 0.6 ns of setup, since
@@ -50,14 +50,14 @@ sdlclkp_1 and gave a latest sink of 3.699 ns and 0.950 ns of skew. Size 1 is the
 from the tree (the kit update bans it too), gate copies start at sdlclkp_2 and move to
 sdlclkp_4 where their output slew exceeds 0.18 ns:
 
-=========================================================  =========  ======  =======  =========
-Variant on the attempt's placement                         Latest ns  Skew    Setup    Slew tt
-=========================================================  =========  ======  =======  =========
-Release 1.1 flow                                           3.699      0.950   not read not read
-Size 1 barred                                              3.183      0.458   not read not read
-Per-tap window sizing, finer tap balance, slew 0.2 ns      3.187      0.422   1.114    140.9 ps
-The same at slew 0.18 ns (the attempt)                     3.202      0.441   not read 113.9 ps
-=========================================================  =========  ======  =======  =========
+=================================================  =========  ======  ========  ========
+Variant on the attempt's placement                 Latest ns  Skew    Setup ns  Slew tt
+=================================================  =========  ======  ========  ========
+Release 1.1 flow                                   3.699      0.950   not read  not read
+Size 1 barred                                      3.183      0.458   not read  not read
+Per-tap window, finer tap balance, slew 0.2 ns     3.187      0.422   1.114     140.9 ps
+The same at slew 0.18 ns (the attempt)             3.202      0.441   not read  113.9 ps
+=================================================  =========  ======  ========  ========
 
 The slew of 0.2 ns left 4 ps below the 145 ps limit at tt on the installed kit, too little for
 the kit update, which adds 8 to 12% of wire capacitance; 0.18 ns leaves 31 ps. Two ways of

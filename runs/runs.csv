@@ -37,3 +37,8 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 20,ca23fac (build of 18),extraction comparison,1.006,0.000,0.083,not measured,not run,1080008,46.90,hand-off SPEF of 1.0.1 against sign-off's: layout tool's extractor 5.4% heavier; OpenRCX with the kit's cut resistances equals sign-off; every net equal on the 1.1 build of run 19
 21,97ae869,sign-off,1.190,0.000,0.067,183,0,1105983,47.25,release 1.1; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 106.6 min 29.6 GiB; every own check and view check passed
 21,97ae869 + kit update,sign-off,0.699,0.000,0.072,not measured,0,1106028,47.25,release 1.1; same make call; ECO SIGNOFF PASS 126.0 min 32.2 GiB; every own check and the ECO bounds passed
+22,97ae869 (build of 21),power table,1.190,0.000,0.067,not measured,not run,1105983,47.25,release 1.1's sign-off power split by unit kind and clock gate; trees below the taps 33.2 mW; registers clocked every cycle with seldom-high enables about 25 mW
+23,97ae869 (build of 21),parasitics study,0.981,not measured,not measured,not measured,not run,1105983,47.25,global-route estimate with platform layer values against sign-off's 1.189 ns; fitted per-layer values gave 0.549 ns; platform values kept; repair at global route on failing paths only
+24,4152f7d and 1.1 placement,clock tree variants,not measured,not measured,not measured,not measured,not run,not measured,not measured,tree sizing variants judged at global route on the sign-off extraction; chosen: per-tap window sizing at 0.18 ns slew with size 1 barred; latest sink 3.202 ns skew 0.441 ns
+25,98ff790,sign-off parts,0.974,0.000,0.060,80,not run,1071296,46.78,W1 W2 W3 attempt; power 192.6 mW (clock 33.7); latest sink 3.192 ns skew 0.433 ns; frozen tree on updated kit 3.315 ns 120.0 ps; record renewed
+25,98ff790 + kit update,sign-off parts,0.622,0.000,0.064,not measured,not run,1071555,46.78,ECO on the sized tree: 29 sink drivers padded; changed cells 0.05%; power 196.6 mW (clock 35.0); latest sink 3.315 ns skew 0.416 ns
