@@ -230,3 +230,43 @@ than sign-off. The RTL, outline, pins, SRAM places and power grid stay as in rel
      - Timed on the hand-off SPEF, worst functional setup at ss is 0.775 ns on the frozen design and 0.207 ns on the ECO design, 0.231 and 0.263 ns below sign-off, and a chip team cannot tell which figure holds.
      - The layout tool's own extractor gives 5.4% more wire capacitance than OpenRCX from the same layout and rules, about 0.2 fF more for each met1 to met2 via and less on met3 and met4, and no option of its own removed the difference. The hand-off SPEF is now written by OpenRCX with the kit's cut resistances, and equals the sign-off run's extraction on every net. The Liberty views are written from it, so their setup and hold arcs at the inputs move by about 0.1 ns against release 1.0.1's.
      - run 20; release run 21; ``make handoff-spef-check`` and ``handoff-eco-spef-check`` on every net at every corner; ``make spef-compare-bad`` refuses a SPEF 5% heavier on one net
+
+Review of release 1.1
+---------------------
+
+Release 1.1 bought its clock margin with power: the frozen design drew 209.3 mW on the
+sustained workload at tt against release 1.0's 199.9 mW, and the ECO design 213.3 mW against
+210.5 mW. The specification sets no power figure, but the chip's budget was built on release
+1.0's. Run 22 split release 1.1's sign-off power by unit, by kind and by clock gate, and each
+case below names the line of that table that it goes after. The outline, pins, SRAM places,
+grid, the trunk of the clock tree and the locked testbench stay as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 36 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - The trees below the sixteen taps are 1,119 clkinv_16 and nothing smaller, and take 33.2 mW (run 22, trees below the taps), the largest line after the SRAMs. Their inputs weigh more than all 15,265 register clock pins together. The tree builder sizes to the largest inverter that it is given, so offering it smaller ones changed nothing.
+     - After the tree builder, a pass from the registers up gives each tree cell the smallest of clkinv_4, clkinv_8 and clkinv_16 that keeps its load's slew within 0.18 ns at ss and its tap's registers within the arrival window that the builder gave them; gate copies start at sdlclkp_2 and take sdlclkp_4 where their output slew would exceed 0.18 ns; size 1 is barred from the tree. The tap balance at global route also tries the tree's first cells a size down. The trunk is kept as built, with no cell below clkinv_8. The trees below the taps now take 27.3 mW with 985 cells (627 clkinv_16, 266 clkinv_8, 92 clkinv_4). Sizing every cell down without the window gave 29.5 mW but 0.50 ns of skew and 0.6 ns less setup (run 24).
+     - runs 24 and 25; ``make power-table``, ``make clock`` and ``make kit-frozen-clock`` in the release run
+   * - W3
+     - serious
+     - 13,417 of 15,265 registers were clocked every cycle, and about 25 mW of their clock-pin power sat in groups whose enables are high on 0.9 to 12% of the workload's cycles (run 22, clock gates and enables): the framer FIFO entries, the flow table's next timestamps and high water, the output sequencers' term and header timestamps. The event counters, which have no enable pin, were clocked every cycle as well.
+     - Clock gates in the RTL, each the kit's sdlclkp with its test enable on ``scan_en``, in front of the event counters, the framer FIFO entries, each flow's next timestamp and high water, and the sequencers' term and header timestamps (Dargaville-XC specification, section Clocks, resets and modes). 5,288 registers (34.6%) now sit behind 1,617 copies of 202 gates. The aligner entries (2,560 bits, 8.7% enable) were left ungated: gating them too would have taken the starting utilization below its check's floor, since the outline is fixed. The bench, gate-level runs, mutants and coverage were repeated on the new RTL, and the twelve bench runs give the same port traces.
+     - runs 22 and 25; sign-off bench, gatesim, mutants (93.3% and 100%), coverage (99.7% lines, 99.2% branches), equiv and rtl; own scan shift, equivalence and utilization checks
+   * - W2
+     - minor
+     - Every repair after the tree is judged on the layout tool's parasitics, which read 0.2 ns less setup than sign-off on release 1.1, so the flow sized up cells on paths that sign-off finds with time to spare.
+     - Calibrating the estimate per layer to sign-off's extraction made it more pessimistic, since global routes run about 16% longer than the detailed routes (run 23), so the platform values stay. The routed-estimate setup repair now aims at 1.1 ns on failing paths alone. Combinational logic stays at 34.8 mW (release 1.1: 36.3 mW), with the repair and port buffers at 14.4 mW (14.7 mW); the share that repair could still give back is small against W1 and W3.
+     - run 23; runs 24 and 25
+   * - W4
+     - minor
+     - The scan trace of the own scan shift check read only buf, inv and clock cells as pass-through. With the new repair a chain passed through a bufinv_8, and the check stopped at chain 2 after 1,481 flops although the chain was whole.
+     - The scan trace and the floorplan check read bufinv cells as inverters. The check's faulty netlist is still refused.
+     - ``make scan-shift`` and ``make scan-shift-bad`` in the release run

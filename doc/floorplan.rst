@@ -231,7 +231,9 @@ or three levels deep, and the tree builder then pads every free branch to match 
 the tree is built, the flow therefore copies each gate once for every group of at most six
 of its registers within 60 um, and places each copy at its group's centre. A sdlclkp_4 drives
 such a group at about the slew aim of the tree, so no buffer is needed behind it. The 65 gates
-become 551.
+of releases 1.0 and 1.1 became 551. Release 1.2 gates more register groups in the RTL
+(Dargaville-XC specification, section Clocks, resets and modes), and its 202 gates become
+1,617 copies in front of 5,288 of the 15,265 registers (run 25).
 
 Release 1.0 left the tree to the tree builder on the two clock ports' nets. Its upper nets
 were 0.9 to 1.4 mm long with several branches on one inverter, and the latest sink arrived at
@@ -278,10 +280,28 @@ brings its latest sink closest to 30 ps before the latest tap's, from its driver
 (clkinv_16) or half size (clkinv_8), each with or without a clkbuf_16 behind it. The
 placement's estimate was tried for this first, and the sparse taps came out up to 0.29 ns
 later than that estimate once routed (run 19). In release 1.1, nine taps take the half-size driver and two the
-buffer.
+buffer. Since release 1.2 a tap may also take its tree's first cells a size down, a finer step
+than the driver's. In release 1.2 seven taps take the half-size driver, seven their first
+cells a size down (five of them with the half-size driver too) and one the buffer, and seven
+keep the full-size driver alone (run 25).
 
-The routed tree reaches its latest sink at 3.198 ns with the late derate, with 0.365 ns of
-skew (run 19, extracted as sign-off extracts). ``runs/clock.png`` shows the clock's routed
+Since release 1.2 the trees below the taps are sized to their loads. The tree builder drives
+every net with its largest inverter, whatever it is offered (run 24), so release 1.1's trees
+were 1,119 clkinv_16, whose inputs weighed more than all register clock pins together and
+took 33.2 mW on the workload (run 22). After the builder, the flow goes from the registers up
+and gives each tree cell the smallest of clkinv_4, clkinv_8 and clkinv_16 whose load's slew
+stays within 0.18 ns at ss and whose tap's registers stay within the window of arrivals that
+the builder gave them. A lighter cell also lightens the level above it, so early branches
+slow down towards their tap's latest and no tap gets later. Gate copies start at sdlclkp_2
+and take sdlclkp_4 where their output slew would exceed 0.18 ns, and no clock cell of size 1
+is used anywhere in the tree, since the kit update bans them. The trunk keeps release 1.1's
+cells (clkinv_16 and clkinv_8). Release 1.2's trees below the taps are 627 clkinv_16, 266
+clkinv_8 and 92 clkinv_4, and take 27.3 mW; of the 1,617 gate copies, 1,297 are sdlclkp_4
+(run 25).
+
+The routed tree reaches its latest sink at 3.192 ns with the late derate, with 0.433 ns of
+skew (run 25, on the sign-off run's extraction); release 1.1's reached 3.198 ns with 0.365 ns
+(run 19). ``runs/clock.png`` shows the clock's routed
 wires. The designed trunk of run 06 was slower than the tree builder alone. It used clkbuf_16 in
 every stage, about 0.4 ns each, and ended at eight taps with about 1,700 sinks each, whose
 trees took 1.3 to 1.5 ns more. Release 1.1's inverters reach the taps' nets at 1.81 ns, and
@@ -299,7 +319,9 @@ slowest stages drove 0.25 to 0.35 pF with output slews up to 0.47 ns. Release 1.
 reaches 3.312 ns on the updated kit before any ECO, with 0.368 ns of skew and at most
 136.3 ps of clock pin slew at the typical corner (run 19). Its trunk nets carry one branch
 each, so the heavier wires add 0.11 ns to the latest sink where release 1.0's tree took
-0.19 ns.
+0.19 ns. Release 1.2's sized tree reaches 3.315 ns on the updated kit before any ECO, with
+0.459 ns of skew and at most 120.0 ps of clock pin slew at the typical corner (run 25): the
+sizing's slew aim of 0.18 ns at ss leaves room for the update's heavier wires.
 
 The ECO keeps two steps for a tree that the update would push past the limit. Both are
 judged on the ECO's own extraction and leave the trunk, whose cells are fixed, as built:
@@ -314,74 +336,75 @@ judged on the ECO's own extraction and leave the trunk, whose cells are fixed, a
   then gets a clkbuf_4 ahead of it, in two rounds.
 
 On release 1.0 these steps touched about 750 of the 101,879 standard cells. On release 1.1
-they find nothing to do, and the ECO adds no clock cell.
+they found nothing to do. On release 1.2 no tree net is split, and 29 early sink drivers get a
+clkbuf_4 ahead of them, which brings the skew from 0.459 to 0.416 ns and leaves the latest
+sink at 3.315 ns (run 25).
 
 Where the insertion delay goes
 ------------------------------
 
 We split the clock path of the latest ``clk_core`` sink at the slow corner, pin by pin, with
-the constraints' late derate of 5%. Release 1.1's figures come from run 19, extracted with
-OpenRCX and the kit's cut resistances as the sign-off command extracts, and for the updated
-kit with the updated kit's rules and Liberty. Release 1.0's come from the sign-off extraction
-of run 14. ``make clock-table`` writes the path stage by stage for any routed design.
+the constraints' late derate of 5%. Release 1.2's figures come from run 25, on the sign-off
+extraction of each design (OpenRCX with the kit's rules, as the sign-off command extracts),
+and for the frozen tree on the updated kit from its layout extracted with the updated kit's
+rules and timed with its Liberty (``make kit-frozen-clock``). Release 1.1's come from run 19,
+extracted the same way. ``make clock-table`` writes the path stage by stage for any routed
+design.
 
 ======================================  =========  =========  ============  =========
-Part of the latest sink's arrival (ns)  1.0        1.1        1.1 frozen,   1.1 ECO,
+Part of the latest sink's arrival (ns)  1.1        1.2        1.2 frozen,   1.2 ECO,
                                         frozen     frozen     updated kit   updated kit
 ======================================  =========  =========  ============  =========
-Clock port, its drive and wire          0.068      0.074      0.076         0.076
-Root buffer (clkbuf_16) and its wire    0.369      0.373      0.382         0.382
-Upper tree, cells                       1.571      1.247      1.301         1.301
-Upper tree, wires                       0.127      0.119      0.126         0.126
-Lower tree, cells                       1.259      0.914      0.946         0.946
-Lower tree, wires                       0.075      0.039      0.039         0.039
-Clock gate copy                         0          0.432      0.442         0.442
-Total                                   3.469      3.198      3.312         3.312
+Clock port, its drive and wire          0.074      0.073      0.074         0.074
+Root buffer (clkbuf_16) and its wire    0.373      0.368      0.377         0.377
+Upper tree, cells                       1.247      1.292      1.355         1.355
+Upper tree, wires                       0.119      0.134      0.140         0.140
+Lower tree, cells                       0.914      1.267      1.309         1.309
+Lower tree, wires                       0.039      0.058      0.060         0.060
+Clock gate copy                         0.432      0          0             0
+Total                                   3.198      3.192      3.315         3.315
 ======================================  =========  =========  ============  =========
 
-The upper tree is release 1.0's levels 1 to 5 and release 1.1's trunk below the root (six
-clkinv_16, to the driver of the tap's net). The lower tree is release 1.0's levels 6 and 7
-and its leaf, and release 1.1's four levels of the tap's tree. The leaf wire is counted with
-the lower tree, and 1.1's gate copy with the wire to its registers.
+The upper tree is the trunk below the root: six inverters, to the driver of the tap's net.
+The lower tree is the tap's tree, four levels, with the leaf wire. Release 1.0's tree (3.469
+ns, run 14) had no trunk of its own; its split is in release 1.1's records (run 19).
 
-Release 1.1's latest sink is a read-ahead tag register of output 3, behind a gate copy, on
-the north tap of column 5. The ECO changes nothing on its path. The path by stage, with the
-kit update's change to each stage's cell and wire delay:
+Release 1.2's latest sink is an aligner timestamp register of port 7, clocked every cycle,
+at the west end of the core on the north tap of column 0. The latest sink behind a gate copy
+arrives at 3.147 ns. The ECO changes nothing on the path. The path by stage, with the kit
+update's change to each stage's cell and wire delay together:
 
 =====  =========  ========  =========  =========  =========  ===========
 Stage  Cell       Net (um)  Load (pF)  Cell (ns)  Wire (ns)  Kit update
                                                              (ns)
 =====  =========  ========  =========  =========  =========  ===========
-port   buf_2      23        0.011                 0.074      +0.002
-root   clkbuf_16  532       0.117      0.360      0.013      +0.009
-1      clkinv_16  535       0.171      0.244      0.020      +0.010
-2      clkinv_16  446       0.123      0.201      0.020      +0.012
-3      clkinv_16  447       0.166      0.210      0.027      +0.013
-4      clkinv_16  455       0.167      0.224      0.030      +0.013
-5      clkinv_16  281       0.127      0.208      0.010      +0.007
-6      clkinv_16  295       0.093      0.160      0.012      +0.006
-7      clkinv_16  119       0.103      0.158      0.004      +0.005
-8      clkinv_16  431       0.235      0.246      0.012      +0.006
-9      clkinv_16  193       0.118      0.223      0.004      +0.006
-10     clkinv_16  977       0.288      0.287      0.019      +0.015
-gate   sdlclkp_4  41        0.015      0.431      0.001      +0.010
+port   buf_2      21        0.010                 0.073      +0.001
+root   clkbuf_16  534       0.114      0.355      0.013      +0.009
+1      clkinv_16  534       0.172      0.242      0.021      +0.010
+2      clkinv_16  441       0.117      0.198      0.020      +0.011
+3      clkinv_16  461       0.178      0.215      0.030      +0.014
+4      clkinv_16  453       0.174      0.235      0.031      +0.014
+5      clkinv_16  280       0.134      0.216      0.010      +0.009
+6      clkinv_16  484       0.131      0.186      0.022      +0.011
+7      clkinv_16  810       0.267      0.290      0.027      +0.015
+8      clkinv_16  765       0.319      0.385      0.013      +0.015
+9      clkinv_16  292       0.252      0.357      0.009      +0.011
+leaf   clkinv_16  388       0.115      0.235      0.009      +0.003
 =====  =========  ========  =========  =========  =========  ===========
 
-- Each trunk inverter drives one branch of at most 0.54 mm and the two inputs at its end,
-  0.09 to 0.17 pF, and takes 0.16 to 0.24 ns. Release 1.0's levels 2 to 5 drove 0.21 to
-  0.34 pF and took 0.30 to 0.40 ns each.
-- The kit update adds 0.114 ns to the path, 0.061 ns of it in the trunk, where release 1.0's
-  levels 2 to 5 alone took 0.113 ns of 0.192 ns.
-- The H makes every tap equally far from the pin. The path covers 3.52 mm to a sink 1.79 mm
-  from the pin, because a tap of an inner column is reached by way of the outer column's
-  branch point (stages 2 to 5 run east 0.86 mm and back 0.43 mm).
-- The latest sink is now behind a gate copy, whose sdlclkp_4 takes 0.43 ns. The tree
-  builder starts gated branches earlier within each tap's tree, and the latest flop without
-  a gate arrives 25 ps earlier (3.173 ns).
-- The leaf inverter at stage 10 drives 32 sinks spread over a net of 0.98 mm (0.29 pF) and
-  takes 0.29 ns. Leaf clusters of 24 gave 31 ps more on the placement's estimate.
+- The trunk is release 1.1's. Its six inverters take 1.43 ns with their wires on this path,
+  against 1.37 ns on release 1.1's latest path, which ran to another tap.
+- The latest sink's own branch kept clkinv_16 at every level: its three lower levels drive
+  0.25 to 0.32 pF over nets of up to 0.81 mm and take 0.29 to 0.39 ns each, so a smaller cell
+  there would break the sizing's slew aim. The earliest sink, a mixer register, arrives
+  74 ps earlier than release 1.1's earliest, so skew rose from 0.365 to 0.433 ns; where the
+  earlier arrival comes from was not traced.
+- No gate copy lies on the latest path any more. Gate copies are sdlclkp_4 where a sdlclkp_2
+  would exceed the slew aim, and the tree builder starts gated branches earlier.
+- The kit update adds 0.123 ns to the path (release 1.1: 0.114 ns), 0.069 ns of it in the
+  trunk's six inverters and 0.009 ns at the root.
 
-The 3.2 ns aim is met by 2 ps on the installed kit and missed by 112 ps on the updated kit.
-The next gains would come from leaf clusters over a shorter span, from a trunk that reaches
-the inner columns' taps directly with the outer columns' extra length made up by wire, and
-from the root buffer, which takes 0.36 ns for 0.12 pF.
+The 3.2 ns aim is met by 8 ps on the installed kit and missed by 115 ps on the updated kit,
+where release 1.1 reached 3.312 ns. The next gains would come from the latest branch of
+column 0, whose lower levels carry long nets, from a trunk that reaches the inner columns'
+taps directly, and from the root buffer, which takes 0.36 ns for 0.11 pF.

@@ -114,8 +114,9 @@ Clocks
 
 ``clk_core`` has 15,277 sinks, its 15,261 registers and both clock pins of every SRAM.
 A trunk drawn as an H takes the clock from the pin to sixteen taps in the centre band, and
-the tree builder's trees below the taps hold 551 clock gates, copies of the design's 65,
-each of which clocks at most six registers within 60 um. The specification allows 3.5 ns of
+the tree builder's trees below the taps, sized to their loads, hold 1,617 clock gates, copies
+of the design's 202, each of which clocks at most six registers within 60 um. 5,288 of the
+registers sit behind a gate. The specification allows 3.5 ns of
 insertion delay and 0.6 ns of skew to every flop and SRAM clock pin, and the tree is
 described in the Dargaville-XC floorplan and clocking notes, sections Clock tree and Clock
 tree on the updated kit.
@@ -131,7 +132,7 @@ The table gives the arrival of the rising edge at the 15,277 sinks from the ``cl
 pin, without derates, as the chip's timer sees the block before its own OCV. The last column
 is the latest arrival with the constraints' 5% late derate, which the specification's 3.5 ns
 limit is judged on. The figures come from the extraction of each design at each corner that
-the hand-off SPEF holds, which equals the sign-off run's (``make clock-table``, run 19). The
+the hand-off SPEF holds, which equals the sign-off run's (``make clock-table``, run 25). The
 SRAM clock pins take the typical view's capacitance at every corner, so their arrivals at ss
 and ff are estimates.
 
@@ -139,17 +140,18 @@ and ff are estimates.
 Design  Corner  Earliest  Mean     Latest   Skew     Latest, derated
         (ns)    (ns)      (ns)     (ns)     (ns)     (ns)
 ======  ======  ========  =======  =======  =======  ================
-frozen  ss      2.698     2.875    3.045    0.347    3.198
-frozen  tt      1.561     1.672    1.774    0.213    1.863
-frozen  ff      1.073     1.171    1.248    0.175    1.310
-ECO     ss      2.804     2.981    3.154    0.351    3.312
-ECO     tt      1.617     1.732    1.843    0.226    1.935
-ECO     ff      1.110     1.212    1.294    0.184    1.359
+frozen  ss      2.628     2.857    3.040    0.412    3.192
+frozen  tt      1.532     1.651    1.771    0.239    1.860
+frozen  ff      1.070     1.151    1.244    0.175    1.306
+ECO     ss      2.761     2.971    3.157    0.397    3.315
+ECO     tt      1.595     1.715    1.840    0.245    1.932
+ECO     ff      1.106     1.194    1.291    0.185    1.355
 ======  ======  ========  =======  =======  =======  ================
 
-The mean arrival is 0.25 ns (ss) earlier than release 1.0.1's on the frozen design and
-0.11 ns (tt) earlier, so a chip that balanced its neighbours' trees against release 1.0.1
-must take these figures again.
+The mean arrival is 18 ps (ss) and 21 ps (tt) earlier than release 1.1's on the frozen
+design and 10 ps and 17 ps earlier on the ECO design. Release 1.1's was 0.25 ns (ss) and
+0.11 ns (tt) earlier than release 1.0.1's, so a chip that balanced its neighbours' trees
+against an earlier release must take these figures again.
 
 Note that the SRAM read data appears after the falling edge of ``clk_core`` and is captured
 at the next rising edge, so the constraints assume a 50% duty cycle. Distortion of the duty
@@ -158,9 +160,9 @@ cycle at the pin comes straight out of that half-cycle path.
 ``clk_ref`` is the 10 MHz station reference (100 ns in functional mode, 50 ns in shift). It
 clocks four registers, the two of the epoch stretcher and the two of the reference reset
 synchroniser, behind one clkbuf_4 beside the pin. The pin's load is about 12 fF at ss, and
-the four registers see the edge 0.273 ns (ss), 0.151 ns (tt) and 0.101 ns (ff) after the pin
-without derates on the frozen design, and 0.277, 0.153 and 0.102 ns on the ECO design,
-within 1 ps of each other (run 19). It is asynchronous to
+the four registers see the edge 0.285 ns (ss), 0.158 ns (tt) and 0.105 ns (ff) after the pin
+without derates on the frozen design, and 0.290, 0.161 and 0.107 ns on the ECO design,
+within 1 ps of each other (run 25). It is asynchronous to
 ``clk_core`` and needs no balance with it or with the neighbours. The only crossing is the epoch level, which enters ``clk_core`` through a two-flop
 synchroniser. ``ref_epoch`` is timed against ``clk_ref``, so the chip launches it from a
 register on the same reference clock.
@@ -292,14 +294,21 @@ ECO design, runs 13 and 14). Both figures are estimates for that reason.
 ======  ==============  ==========  ===========  ===========================
 Design  Kit             Power (mW)  Clock (mW)   Run
 ======  ==============  ==========  ===========  ===========================
+frozen  installed       192.6       33.7         run 25, release 1.2
+ECO     kit update      196.6       35.0         run 25, release 1.2
 frozen  installed       209.3       36.7         run 19, release 1.1
 ECO     kit update      213.3       38.0         run 19, release 1.1
 frozen  installed       199.9       27.7         run 12, releases 1.0, 1.0.1
 ECO     kit update      210.5       35.4         run 13, releases 1.0, 1.0.1
 ======  ==============  ==========  ===========  ===========================
 
-Release 1.1's clock tree ends in 1,143 clkinv_16, whose inputs add about 9 mW of clock power
-on the frozen design.
+Release 1.1's clock tree ended in 1,143 clkinv_16, whose inputs added about 9 mW of clock
+power on the frozen design. Release 1.2 sizes the trees below the taps to their loads and
+gates about 3,400 more registers in the RTL, which leaves the clock (tree cells and wires)
+at 33.7 mW and the registers' clock pins and internals at 39.1 mW, against 36.7 and 51.0 mW
+in release 1.1 (``make power-table``, runs 22 and 25). The clock figure stays 6.0 mW above
+release 1.0's: the trees below the taps take 27.3 mW, and the 1,617 gate copies, 1,297 of them
+sdlclkp_4, take 4.8 mW where release 1.1's 551 took 1.9 mW.
 
 The specification's static drop of 3% per rail is shared between the block and the chip,
 because their drops add, so the chip's grid gets what the block leaves. Sign-off feeds
@@ -449,20 +458,24 @@ register. On the frozen design two such registers gave port slacks up to 82 ps a
 and on the ECO design up to 191 ps at ss, so each corner takes the register that the block's
 constraints pick there.
 
-==============  ===============================================================================  =========
-Design, corner  ``clk_core`` reference register                                                  Mean (ns)
-==============  ===============================================================================  =========
-frozen, ss      ``g_output[6].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[25]$_DFF_P_/CLK``  2.875
-frozen, tt      ``g_output[2].u_egress_framer/out_q[0]$_DFFE_PP0P_/CLK``                         1.672
-frozen, ff      ``g_port[2].u_aligner/entry_ts_q[30]$_DFFE_PP_/CLK``                             1.171
-ECO, ss         ``g_port[7].u_aligner/entry_ts_q[66]$_DFFE_PP_/CLK``                             2.981
-ECO, tt         ``u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK``     1.732
-ECO, ff         ``g_port[4].u_aligner/entry_flow_q[8]$_DFFE_PP_/CLK``                            1.212
-==============  ===============================================================================  =========
+==============  =========================================================================  =========
+Design, corner  ``clk_core`` reference register                                            Mean (ns)
+==============  =========================================================================  =========
+frozen, ss      ``u_config_decoder/g_counter[21].count_reg_q[3]$_DFF_PP0_/CLK``            2.857
+frozen, tt      ``g_output[5].u_mixer/valid_q[2]$_DFF_PP0_/CLK``                           1.651
+frozen, ff      ``u_read_scheduler/g_output[7].u_output/g_term[0].ts_q[0]$_DFFE_PP_/CLK``  1.151
+ECO, ss         ``g_output[5].u_output_sequencer/hdr_due_q[20]$_DFF_P_/CLK``               2.971
+ECO, tt         ``u_read_crossbar/g_output[6].arrive_data_q[18]$_DFF_P_/CLK``              1.715
+ECO, ff         ``g_port[5].u_aligner/entry_data_q[51]$_DFFE_PP_/CLK``                     1.194
+==============  =========================================================================  =========
 
-``clk_ref`` counts from ``u_epoch_stretch/epoch_delay_q$_DFF_PP0_/CLK`` in both designs at every
-corner. The means are those of the hand-off SPEF, which equals the sign-off run's extraction
-on every net (run 20).
+``clk_ref`` counts from ``u_ref_reset_sync/meta_q$_DFF_PN0_/CLK`` in both designs at every
+corner (release 1.1: ``u_epoch_stretch/epoch_delay_q$_DFF_PP0_/CLK``; the four registers lie
+within 1 ps of each other). The means are those of the hand-off SPEF, which equals the
+sign-off run's extraction on every net (run 20), and the registers those of the views built
+from the layout of run 25. The frozen design's register at ss and the ECO design's at ss sit
+behind a clock gate copy; a timer propagates the clock through the gate whatever its enable,
+so the reference arrival is the gate copy's output, as the block's own constraints take it.
 
 A chip timer needs only the hand-off netlist, the SPEF and the SDC of one corner, the kit's
 Liberty of that corner (the installed kit for the frozen design, the updated kit for the
