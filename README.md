@@ -6,6 +6,8 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
+Release 1.2 is in progress: commit 98ff790 is its candidate, and its release run (one `make -j4 signoff SIGNOFF_ARGS=--release` on a clean checkout) has not finished. Release 1.2 recovers power on both designs: the trees below the clock taps are sized to their loads and about 3,400 more registers sit behind RTL clock gates. On partial sign-off runs of the candidate with every figure-giving check, and the own checks named in run record Run 25: release 1.2's attempt, power on the workload is 192.6 mW frozen and 196.6 mW ECO (clock 33.7 and 35.0 mW), against release 1.0's 199.9 and 210.5 mW and release 1.1's 209.3 and 213.3 mW; the aims of 185 and 195 mW are missed. The latest `clk_core` sink is at 3.192 ns frozen and 3.315 ns ECO with 0.433 and 0.416 ns of skew, setup +0.974 and +0.622 ns, hold +0.060 and +0.064 ns. DRC, LVS, antenna, IR and the view checks of the candidate have not run yet. The table below and the rest of this section still describe release 1.1.
+
 Release 1.1 is commit 97ae869. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 21, run record Run 21: release 1.1). The frozen half took 106.6 minutes (peak memory 29.6 GiB) and the ECO half 126.0 minutes (32.2 GiB), 3 h 53 min in all. Commits after 97ae869 add only the manifest of the views from that run, and change the README, the release notes, the integration notes and the run records. Release 1.0.1 is commit ca23fac (run 18). The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze) and is unchanged since.
 
 Release 1.1 redesigns the clock tree for margin on both kits and mends the hand-off SPEF:
