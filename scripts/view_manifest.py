@@ -35,8 +35,10 @@ def main():
     with open(args.out, "w") as out:
         out.write("# Written by make handoff-manifest: view, bytes, sha256\n")
         out.write("# The GDS files carry no write time in their library and structure headers, so a rebuild\n")
-        out.write("# of the same layout gives the same sums. Since release 1.1 the netlists, SPEF, Liberty\n")
-        out.write("# views, SDCs and GDS follow the designed clock trunk, and the SPEF comes from OpenRCX\n")
+        out.write("# of the same layout gives the same sums. The SPEF comes from OpenRCX (since release 1.1).\n")
+        out.write("# Since release 1.2 the RTL gates more registers and the trees below the clock taps are\n")
+        out.write("# sized to their loads, so the netlists, SPEF, Liberty views, SDCs and GDS of both designs\n")
+        out.write("# change; the abstracts differ from release 1.1's only in antenna figures\n")
         for name, size, digest in sorted(rows):
             out.write(f"{name} {size} {digest}\n")
     print(f"wrote {args.out}: {len(rows)} views, {sum(size for _, size, _ in rows) / 1e6:.0f} MB")
