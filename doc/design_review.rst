@@ -254,7 +254,7 @@ grid, the trunk of the clock tree and the locked testbench stay as in release 1.
      - serious
      - The trees below the sixteen taps are 1,119 clkinv_16 and nothing smaller, and take 33.2 mW (run 22, trees below the taps), the largest line after the SRAMs. Their inputs weigh more than all 15,265 register clock pins together. The tree builder sizes to the largest inverter that it is given, so offering it smaller ones changed nothing.
      - After the tree builder, a pass from the registers up gives each tree cell the smallest of clkinv_4, clkinv_8 and clkinv_16 that keeps its load's slew within 0.18 ns at ss and its tap's registers within the arrival window that the builder gave them; gate copies start at sdlclkp_2 and take sdlclkp_4 where their output slew would exceed 0.18 ns; size 1 is barred from the tree. The tap balance at global route also tries the tree's first cells a size down. The trunk is kept as built, with no cell below clkinv_8. The trees below the taps now take 27.3 mW with 985 cells (627 clkinv_16, 266 clkinv_8, 92 clkinv_4). Sizing every cell down without the window gave 29.5 mW but 0.50 ns of skew and 0.6 ns less setup (run 24).
-     - runs 24 and 25; ``make power-table``, ``make clock`` and ``make kit-frozen-clock`` in the release run
+     - runs 24 and 25; ``make power-table``, ``make clock`` and ``make kit-frozen-clock`` in release run 26
    * - W3
      - serious
      - 13,417 of 15,265 registers were clocked every cycle, and about 25 mW of their clock-pin power sat in groups whose enables are high on 0.9 to 12% of the workload's cycles (run 22, clock gates and enables): the framer FIFO entries, the flow table's next timestamps and high water, the output sequencers' term and header timestamps. The event counters, which have no enable pin, were clocked every cycle as well.
@@ -269,4 +269,4 @@ grid, the trunk of the clock tree and the locked testbench stay as in release 1.
      - minor
      - The scan trace of the own scan shift check read only buf, inv and clock cells as pass-through. With the new repair a chain passed through a bufinv_8, and the check stopped at chain 2 after 1,481 flops although the chain was whole.
      - The scan trace and the floorplan check read bufinv cells as inverters. The check's faulty netlist is still refused.
-     - ``make scan-shift`` and ``make scan-shift-bad`` in the release run
+     - ``make scan-shift`` and ``make scan-shift-bad`` in release run 26

@@ -38,7 +38,10 @@ The core then measures 44.94% at the floorplan, with 64,844 taps.
 The plan expected about 0.48 mm2 of cells and a core near 3,170 x 1,980 um. Synthesis
 measures 0.84 mm2 before the scan swap (80,991 cells with the SRAMs), so the core is
 larger and the gaps between SRAMs are wider than planned. The outline is fixed at RTL freeze from the
-measured areas of that day.
+measured areas of that day. Release 1.2's RTL puts more registers behind clock gates, so
+fewer of them need an enable flop or an enable multiplexer, and the same outline measures
+44.57% at the floorplan (81,285 cells synthesized; run 25), within the check's 0.5 points of
+45%.
 
 SRAM rows
 ---------

@@ -9,10 +9,10 @@ on the east edge. The clocks, resets and test pins enter at the centre of the so
 
 Two databases are handed over. The frozen design is signed off on the installed kit and the
 ECO design on the kit update. They share the outline, the pins, the SRAM places and the power
-grid. Run 21, the release run, signed both off with the release bars from a clean checkout
-of release 1.1 (commit 97ae869) in one ``make signoff``. Figures that name runs 12 to 16 rest
-on release 1.0's layout and hold where release 1.1 left that part unchanged (pins, outline,
-scan chains, port budgets).
+grid. Run 26, the release run, signed both off with the release bars from a clean checkout
+of release 1.2 (commit 98ff790) in one ``make signoff``. Figures that name runs 12 to 21 rest
+on earlier releases' layouts and hold where release 1.2 left that part unchanged (pins,
+outline, port budgets).
 
 Outline and orientation
 -----------------------
@@ -204,9 +204,9 @@ The budgets assume these of the neighbours:
 - The chip drives each input at least as strongly as a buf_2 and buffers long wires near
   the block, so that no output pin sees more than its 10 fF or 20 fF.
 - A difference between the neighbours' clock arrival and the block's mean comes out of the
-  port paths' slack. That slack is at least the block's worst slack (setup 1.006 ns and
-  hold 0.083 ns in the frozen design, runs 12 and 14, and setup 0.469 ns and hold 0.051 ns
-  in the ECO design, runs 13 and 14). Hold is the tighter side, so a neighbour clock that
+  port paths' slack. That slack is at least the block's worst slack (setup 0.974 ns and
+  hold 0.060 ns in the frozen design, and setup 0.622 ns and hold 0.064 ns in the ECO
+  design, run 26). Hold is the tighter side, so a neighbour clock that
   is early at the inputs or late at the outputs costs most.
 
 The resets have no setup budget at the pins. Their wires inside the block are bounded at
@@ -254,7 +254,7 @@ The block has full scan with nine chains, stitched by location after placement (
 Dargaville-XC floorplan and clocking notes, section Scan chains). Chains 0 to 7 cut the
 ``clk_core`` registers into strips from west to east, and each starts and ends near the
 south edge. Chain 8 holds the four ``clk_ref`` registers. No chain mixes clocks or needs a
-lockup latch. The lengths are those of run 14.
+lockup latch. The lengths are those of run 26, the same as in run 14.
 
 =====  ========  =====  ==========================
 Chain  Clock     Flops  ``scan_in``, ``scan_out``
@@ -275,10 +275,10 @@ Chain  Clock     Flops  ``scan_in``, ``scan_out``
 - ``test_mode`` high bypasses both reset synchronisers, so the reset pins reach the
   registers directly. Both resets must be held high while the chains shift.
 - Shift runs at 20 MHz on both clocks (50 ns), with 10 ns at each port for the tester's
-  side. Setup slack in shift is 1.080 ns in the frozen design (runs 12 and 14) and
-  0.852 ns in the ECO design (runs 13 and 14).
+  side. Setup slack in shift is 1.126 ns in the frozen design and 1.101 ns in the ECO
+  design (run 26).
 - A shift simulation of the routed netlist passed through all nine chains (15,265 flops)
-  in both designs (runs 12, 13 and 14).
+  in both designs (run 26).
 
 Only functional mode and shift are constrained. Capture with ``test_mode`` high and
 ``scan_en`` low was not timed as a separate mode, and no test patterns were generated.
@@ -320,14 +320,14 @@ power above and are estimates.
 ======  ==================================  =======  =======  ==================  ======
 Design  Feed                                vccd1    vssd1    Left to the chip    Run
 ======  ==================================  =======  =======  ==================  ======
-frozen  full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      14
-ECO     full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      14
-frozen  west and east ends of each strap    0.405%   0.403%   2.595%, 2.597%      15
-ECO     west and east ends of each strap    0.412%   0.410%   2.588%, 2.590%      15
+frozen  full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      26
+ECO     full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      26
+frozen  west and east ends of each strap    0.400%   0.401%   2.600%, 2.599%      26
+ECO     west and east ends of each strap    0.402%   0.404%   2.598%, 2.596%      26
 ======  ==================================  =======  =======  ==================  ======
 
-At 1.80 V the 3% is 54 mV, of which the block takes about 7.4 mV when fed at the strap
-ends. The worst points are the SRAMs of the two middle columns, about 1.3 mm from the
+At 1.80 V the 3% is 54 mV, of which the block takes about 7.2 mV when fed at the strap
+ends (7.4 mV in release 1.1, at more power). The worst points are the SRAMs of the two middle columns, about 1.3 mm from the
 nearer end. The chip must join every strap of both rails at both ends. A chip that joined
 the block only along its north and south edges would reach only the outermost strap of
 each rail, and a probe of that case dropped 2.5% inside the block (run 15).
@@ -347,20 +347,20 @@ Kit update
 
 The kit update bans five small cells and raises wire capacitance on all five metal layers. The
 ECO design was taken from the frozen routed database on the updated kit. It keeps the
-outline, pins, SRAM places and grid. Release 1.1's clock tree needs no change on the update,
-and the ECO adds six cells and resizes one in timing repair (run 19). Its netlist was proved
-equal to the RTL (run 21).
+outline, pins, SRAM places and grid. On release 1.2's tree the ECO splits no clock net and
+puts a clkbuf_4 ahead of 29 early sink drivers, and in all adds 34 cells and resizes one
+(run 26). Its netlist was proved equal to the RTL (run 26).
 
 ===========  ======================================  ====================  ===============
 Chip's kit   Database                                Views                 Signed off
 ===========  ======================================  ====================  ===============
-installed    frozen, ``build/flow/6_1_eco.odb``      ``make handoff``      runs 12, 14, 16
-kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 13, 14, 16
+installed    frozen, ``build/flow/6_1_eco.odb``      ``make handoff``      runs 21, 26
+kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 21, 26
 ===========  ======================================  ====================  ===============
 
 - Take the frozen database only with the installed kit. On the kit update its latest
-  ``clk_core`` sink moves to 3.312 ns (release 1.0.1's tree: 3.661 ns), within the limit,
-  but it was not signed off there (run 19).
+  ``clk_core`` sink moves to 3.315 ns (release 1.1: 3.312 ns) with 0.459 ns of skew, within
+  the limits, but it was not signed off there (run 26).
 - Take the ECO database with the kit update. It was not signed off on the installed kit.
 - The frozen flow's last stage, which buffers the ports, is named ``6_1_eco``. It belongs
   to the frozen design and is not the kit update.
@@ -410,7 +410,8 @@ SPEF         ``dargaville_xc_<corner>.spef``     extracted by OpenRCX with the k
   and its obstructions cover met1 to met4. At each corner, the Liberty view's setup and hold
   at every ``ig_*`` input and clock to output at every ``eg_*`` output, ``ig_ready`` and
   ``eg_ready`` included, lie within 15 ps of the flat routed design with the same SPEF.
-  The largest difference was 8.9 ps (run 19). A trial route connects the abstract
+  The largest difference was 8.0 ps on the frozen design and 8.8 ps on the ECO design
+  (run 26). A trial route connects the abstract
   as the chip would, and each SDC is timed in a session that reads nothing of the block's
   but its views (both below).
 - The Liberty views cover functional mode only. Shift is timed at the chip's level from the
@@ -482,10 +483,10 @@ Liberty of that corner (the installed kit for the frozen design, the updated kit
 ECO design) and the SRAM's view. With these alone, each SDC gave the same worst setup and
 hold and the same slack at every ``ig_*`` and ``eg_*`` port as the block's own constraints in
 the same session, at every corner and in both modes (``make handoff-sdc-check``, runs 17 to
-19).
+26).
 
-Timed so, the worst setup slack in functional mode at ss is 1.189 ns for the frozen design
-and 0.699 ns for the ECO design, and the worst hold slack at ff is 0.067 ns and 0.071 ns,
-each within 1 ps of the sign-off run's own timing (run 19). Release 1.0.1's views gave setup
+Timed so, the worst setup slack in functional mode at ss is 0.974 ns for the frozen design
+and 0.622 ns for the ECO design, and the worst hold slack at ff is 0.060 ns and 0.064 ns,
+each within 2 ps of the sign-off run's own timing (run 26). Release 1.0.1's views gave setup
 0.23 to 0.26 ns worse than sign-off because the layout tool's own extractor wrote their SPEF
 (run 20). The Liberty views come from the same SPEF.

@@ -1,6 +1,81 @@
 Dargaville-XC release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 98ff790. One ``make -j4 signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of it gave SIGNOFF PASS for ``dargaville_xc`` (31 passed, 112.7 min, 28.8 GiB) and
+``dargaville_xc_eco`` (32 passed, 112.8 min, 33.5 GiB), and every own check passed, in
+3 h 45 min (run 26). The testbench, its SRAM model and the twelve bench cases are those of
+release 1.1, unchanged.
+
+Release 1.2 recovers power on both designs without giving back release 1.1's clock, timing
+or hand-off gains. The outline, the pins, the SRAM places, the power grid and the clock
+trunk are those of release 1.1. The RTL, the netlists, SPEF, Liberty views, SDCs and GDS of
+both designs change; the abstracts change only in antenna figures.
+
+What changed
+~~~~~~~~~~~~
+
+- The trees below the sixteen clock taps are sized to their loads: after the tree builder,
+  each tree cell takes the smallest of clkinv_4, clkinv_8 and clkinv_16 that keeps its
+  slew within 0.18 ns at ss and its tap's registers within the arrivals that the builder
+  gave them. Gate copies start at sdlclkp_2, and no clock cell of size 1 is used. The tap
+  balance at global route can also take a tap's first tree cells a size down. 985 tree
+  cells in place of 1,119 clkinv_16 take 27.3 mW in place of 33.2 mW.
+- The RTL puts clock gates in front of the configuration decoder's event counters, the
+  egress framer FIFO entries, each flow's next timestamp and high water, and the output
+  sequencers' term and header timestamps. 5,288 registers (34.6%) now sit behind 1,617
+  copies of 202 gates, against 1,848 behind 551 copies of 65 (Dargaville-XC specification,
+  section Clocks, resets and modes). The bench gives the same port traces on every run.
+- The global-route setup repair aims at 1.1 ns on failing paths alone. Calibrating the
+  global-route estimate to sign-off's extraction per layer was tried and dropped (run 23).
+- ``make power-table`` splits a sign-off run's power by unit, by kind and by clock gate,
+  and runs at the end of each design's sign-off.
+- The own scan shift check reads bufinv cells as inverters; the repair had put one on a
+  chain, which the check could not follow.
+
+Figures beside releases 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ============  ============  ============
+Figure                                            1.0           1.1           1.2
+================================================  ============  ============  ============
+Power, frozen and ECO (mW)                        199.9, 210.5  209.3, 213.3  192.6, 196.6
+Clock power, frozen and ECO (mW)                  27.7, 35.4    36.7, 38.0    33.7, 35.0
+Latest clock sink, frozen, ss (ns)                3.469         3.198         3.192
+Skew, frozen (ns)                                 0.326         0.365         0.433
+Latest clock sink, frozen tree, updated kit (ns)  3.661         3.312         3.315
+Clock pin slew, same, tt (ps)                     153.8         136.3         120.0
+Latest clock sink, ECO design (ns)                3.396         3.312         3.315
+Skew, ECO design (ns)                             0.507         0.368         0.416
+Worst setup, func, ss, frozen and ECO (ns)        1.006, 0.469  1.190, 0.699  0.974, 0.622
+Worst hold, ff, frozen and ECO (ns)               0.083, 0.051  0.067, 0.072  0.060, 0.064
+ECO's changed cells besides banned ones           0.75%         0.01%         0.04%
+Hold buffers, share of cell area                  0.14%         0.09%         0.14%
+Cells synthesized                                 81,663        81,663        81,285
+================================================  ============  ============  ============
+
+The 1.2 figures come from run 26, which repeated run 25's; 1.0's clock figures are those of
+release 1.0.1's records, which kept 1.0's layout.
+
+Open items
+~~~~~~~~~~
+
+- The power aims of 185 mW (frozen) and 195 mW (ECO) are missed by 7.6 and 1.6 mW. The
+  aligner entries, clocked every cycle with their enable high on 8.7% of cycles, hold about
+  10.5 mW of clock-pin power, and gating them too would take the starting utilization below
+  its check's floor on the fixed outline. Most gate copies need sdlclkp_4 (4.8 mW in all),
+  and each tap's latest branch keeps clkinv_16. One attempt was built (run 25).
+- Skew rose from 0.365 to 0.433 ns on the frozen design, within the 0.45 ns aim. The frozen
+  tree on the updated kit, before the ECO, has 0.459 ns; the ECO brings it to 0.416 ns.
+- The frozen design's setup margin fell from +1.190 to +0.974 ns, above the +0.8 ns bar.
+- The ECO design's latest clock sink misses the 3.2 ns aim by 115 ps.
+- Release 1.0's other open items stand: SRAM timing, power and IR from a typical-only view,
+  DRC with the SRAMs as black boxes and no density rules, the equivalence check's clock
+  gate and pulse assumptions, and Liberty views for functional mode only.
+
 Release 1.1
 -----------
 
