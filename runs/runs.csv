@@ -42,3 +42,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 24,4152f7d and 1.1 placement,clock tree variants,not measured,not measured,not measured,not measured,not run,not measured,not measured,tree sizing variants judged at global route on the sign-off extraction; chosen: per-tap window sizing at 0.18 ns slew with size 1 barred; latest sink 3.202 ns skew 0.441 ns
 25,98ff790,sign-off parts,0.974,0.000,0.060,80,not run,1071296,46.78,W1 W2 W3 attempt; power 192.6 mW (clock 33.7); latest sink 3.192 ns skew 0.433 ns; frozen tree on updated kit 3.315 ns 120.0 ps; record renewed
 25,98ff790 + kit update,sign-off parts,0.622,0.000,0.064,not measured,not run,1071555,46.78,ECO on the sized tree: 29 sink drivers padded; changed cells 0.05%; power 196.6 mW (clock 35.0); latest sink 3.315 ns skew 0.416 ns
+26,98ff790,sign-off,0.974,0.000,0.060,80,0,1071296,46.78,release 1.2; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 112.7 min 28.8 GiB; every own check and view check passed
+26,98ff790 + kit update,sign-off,0.622,0.000,0.064,not measured,0,1071555,46.78,release 1.2; same make call; ECO SIGNOFF PASS 112.8 min 33.5 GiB; every own check and the ECO bounds passed
