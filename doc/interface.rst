@@ -50,7 +50,8 @@ Malformed ingress beats are dropped and counted in the port's MALFORMED register
 
 - a sample beat outside a burst;
 - a header with ``last`` set (a burst without samples);
-- a header inside a burst, which also ends the open burst there (the new header is taken).
+- a header inside a burst, which also ends the open burst there (the new header is taken);
+- a header with ``last`` inside a burst, which ends the open burst and counts once.
 
 An egress header carries the output number in bits 31:28 and the due tick of the burst's first sample in bits 27:0. A configuration answer is a burst of two beats on egress port 0 whose header has flow ID 15.
 
@@ -59,13 +60,13 @@ Configuration packets
 
 A configuration packet is a burst of flow 15 on ingress port 0.
 
-======= ================================================================
+======= ==================================================================================
 Beat    Contents
-======= ================================================================
+======= ==================================================================================
 header  bits 31:28 = 15, bits 15:0 = tag, bits 27:16 ignored
-command bit 31 = 1 for a write, 0 for a read; bits 11:0 = register address
+command bit 31 = 1 for a write, 0 for a read; bits 11:0 = register address, bits 30:12 ignored
 data    write data (writes only)
-======= ================================================================
+======= ==================================================================================
 
 A read is two beats and a write three, with ``last`` on the final beat. A packet of any other length is malformed. A packet cut short by a new header has no last beat, so it is dropped without an answer, and the new packet is taken. The decoder answers every packet that it takes:
 
@@ -85,7 +86,7 @@ Status    Meaning
 3         malformed packet
 ========= ==========================================================
 
-The decoder takes one packet at a time. A command executes in the cycle after the last beat of its packet is accepted, and the answer then waits until egress port 0 can take it. A packet whose header arrives while an answer waits, including the cycle in which the answer leaves, is dropped whole and counted in CFG_DROPPED, and ``ig_ready[0]`` is never held low for it.
+The decoder takes one packet at a time. A command executes in the cycle after the last beat of its packet is accepted, and the answer then waits until egress port 0 can take it. A packet whose header arrives while an answer waits, including the cycle in which the answer leaves, is dropped whole and counted in CFG_DROPPED, and ``ig_ready[0]`` is never held low for it. A header taken in the cycle in which the packet before it executes is dropped, so packets need one idle cycle between them.
 
 Register map
 ------------
@@ -123,9 +124,11 @@ While an output's enable bit is set:
 - a write to DELAY is refused;
 - a write to TERM0 or TERM1 whose fields other than the gain equal the current ones changes the gain from the next tick on; any other such write is refused and changes nothing;
 - a write to CTRL with the enable bit set is refused;
-- a write to CTRL with the enable bit clear stops the output. The first sample that falls due after the tick of the write ends the current burst and carries ``last``; if a new burst would have started with it, no burst is started. The output then plays nothing until it is enabled again. Its terms fetch nothing from the selection tick after the tick of the write, so samples that fall due later are neither read nor counted.
+- a write to CTRL with the enable bit clear stops the output, and the other fields of the write take effect at the next start. The first sample that falls due after the tick of the write ends the current burst and carries ``last``; if a new burst would have started with it, no burst is started. The output then plays nothing until it is enabled again. Its terms fetch nothing from the selection tick after the tick of the write, so samples that fall due later are neither read nor counted.
 
-A write that sets the enable bit starts the output in the next tick, as the specification describes, with a new burst.
+Until its last sample has played, a stopped output takes new gains and term enable bits from the next tick, and DELAY and the other TERM fields at its next start.
+
+A write that sets the enable bit starts the output in the next tick, as the specification describes, with a new burst. A start written before a stopped output's last sample falls due abandons that sample: the open burst ends without ``last``, and the output's next beat is the new burst's header.
 
 Where requests meet
 -------------------
@@ -135,10 +138,10 @@ Case                                                Outcome
 =================================================== =====================================================================
 a read and a write on one SRAM row                  never happens: a read is allowed only inside the run, 16 timestamps clear of every write in flight
 two writes to one bank in one cycle                 never happens: the write rotation gives each bank to one port a cycle
-two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; events from two ports in one cycle take effect in port order, the higher port last; a flow that moves to another port after its last burst on the old port has ended is read cleanly
+two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a flow that moves to another port after its last burst on the old port has ended is read cleanly
 two terms reading one sample                        each reads it separately, in separate bank slots
 a configuration write to an output while it plays   as described above; gains change at the next tick, other changes need the output stopped
-answers against sample bursts on egress port 0      an answer waits until port 0's FIFO is empty and output 0 is between bursts, and never splits a burst
+answers against sample bursts on egress port 0      an answer waits until output 0 is between bursts and never splits a burst; its two beats enter the FIFO in a cycle in which output 0 writes nothing and the FIFO is empty once that cycle's beat has left, and a dropped burst counts until its last sample has passed
 ``eg_ready`` held low                               the FIFO fills; the sample that takes its last free entry carries ``last``; later samples of that burst are dropped and counted in OVERRUN; the next burst starts at its own boundary if the FIFO then has two free entries, and is dropped and counted otherwise
 ``ig_ready`` low                                    the beat waits at the port; nothing is lost
 a core reset alone                                  ``ig_ready`` and ``eg_valid`` fall at once; every core register, the configuration and the flow table clear; time is not valid until the next epoch; the first beat can be taken in the first cycle after the reset synchroniser releases

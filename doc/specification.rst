@@ -43,13 +43,12 @@ A tick is two ``clk_core`` cycles and is one sample slot of a port. The slot cou
 
 The tick count N is 32 bits. It advances by one at the end of every phase-1 cycle while time is valid. The station time ``now`` is the low 28 bits of N. After a core reset, time is not valid and N stays 0 until the first epoch.
 
-An epoch takes effect at the end of a phase-1 cycle, and the tick that follows is tick 0. The same happens when the TIME_LOAD register is written, except that the tick that follows has the written count. Either event is called a time restart below. A time restart:
+An epoch takes effect at the end of a phase-1 cycle, and the tick that follows is tick 0. The same happens when the TIME_LOAD register is written, except that the tick that follows has the written count. When both take effect at one edge, N is loaded with 0. Either event is called a time restart below. A time restart:
 
 - sets time valid and loads N (0 for an epoch, the written value for TIME_LOAD);
 - empties the run of every flow and marks every flow as not started;
 - toggles the write generation bit, so writes accepted before it never count as written;
-- restarts every enabled output at the new N, which flushes its read-ahead buffer and resets its terms' fetch state;
-- toggles every output's read generation bit, so reads in flight are dropped at the buffer.
+- restarts every enabled output at the new N.
 
 Header events, end events and write completions in the cycle in which a time restart takes effect are discarded.
 
@@ -93,7 +92,7 @@ Outputs and terms
 
 An output has a period P of 1, 2 or 4 ticks, a delay (16 bits, in ticks) and a burst length L of at least 2. It has two terms. A term names a flow, an 8-bit unsigned gain (128 is unity) and a ratio: 1, repeat 2, repeat 4, skip 2 or skip 4. Output sample m falls due at tick delay + m x P.
 
-An output starts at tick N0 when time becomes valid or restarts while it is enabled, or in the tick after the one in which its enable bit is written from 0 to 1. Its first sample is the smallest m0 >= 0 with delay + m0 x P >= N0 + 16, so the first fetch never falls inside the scheduler's window at the start. Each term then loads its timestamp from m0:
+An output starts at tick N0 when time becomes valid or restarts while it is enabled, or in the tick after the one in which its enable bit is written from 0 to 1. Every start flushes the output's read-ahead buffer, resets its terms' fetch state and toggles its read generation bit, so reads in flight are dropped. The first sample is the smallest m0 >= 0 with delay + m0 x P >= N0 + 16, so the first fetch never falls inside the scheduler's window at the start. Each term then loads its timestamp from m0:
 
 ============= ==================== ==================
 Ratio         timestamp            repeat phase
@@ -110,7 +109,7 @@ Read scheduler
 
 The scheduler runs once a tick and keeps a fetch state for each of the 16 terms (term number 2o + i for term i of output o). The fetch state is the timestamp t of the next sample to fetch and the tick D at which that sample is first used. After a fetch or a drop it moves on: a ratio-1 term to t + 1 and D + P, a skip-k term to t + k and D + P, a repeat-k term to t + 1 and D + (k - r) x P, where r is the repeat phase of the first use (0 after the first sample).
 
-In the selection tick S the fetch window is W = 4 + READ_AHEAD_DEPTH / 2 ticks. A term of an enabled output requests bank (t + f) mod 8 when D - S lies in 5 to W and the flow table, as it stands in the first cycle of tick S, allows the read. Each bank grants at most two requests, taking the smallest (D - S) first and breaking ties by the smallest (term - S) mod 16. A term therefore reads at most once a tick and an output at most twice.
+In the selection tick S the fetch window is W = 4 + READ_AHEAD_DEPTH / 2 ticks. An enabled term of an enabled output requests bank (t + f) mod 8 when D - S lies in 5 to W and the flow table, as it stands in the first cycle of tick S, allows the read. Each bank grants at most two requests, taking the smallest (D - S) first and breaking ties by the smallest (term - S) mod 16. A term therefore reads at most once a tick and an output at most twice.
 
 A candidate with D - S = 5 that is not granted is dropped. It is counted as expired if the flow is started and (``high_water`` - t) mod 2^28 lies in ``run_length`` to 2^27 - 1, that is at or below high water but outside the run. It is counted as late otherwise (not yet written, not started, or no free bank slot). The fetch state moves on in either case. Drops in a selection tick that ends with a time restart are still counted. Reads are never shared between terms. Two terms that want the same sample read it separately, which keeps every set of grants colourable into two cycles.
 
@@ -144,7 +143,7 @@ Every output plays its samples on its own port in bursts of L samples, counted f
 
 Without stalls, answers or headers, the beat of a sample due at tick D is presented in cycle 2D + 6, counting the first cycle of tick D as cycle 2D. A header ahead of it adds one cycle and an answer ahead of it two, so the latency from due to egress is at most 9 cycles, against the bound of 12. The bound holds for every sample while ``eg_ready`` has been high since its due tick, because a late or expired sample is replaced by a counted zero at its due time.
 
-Each framer has a four-entry FIFO ahead of its output register. The header of a burst whose first sample is due at tick D enters the FIFO in cycle 2D + 3 and the sample in cycle 2D + 4. While ``eg_ready`` is low, the FIFO and the output register hold five beats, and the burst is cut short as the interface specification describes. A time restart abandons a burst that is open at egress: no beat of it carries ``last``, and the next beat of the port is a header. A receiver takes a header inside a burst as the end of the cut burst, as the ingress ports do. An answer is sent only when the FIFO of port 0 is empty and output 0 is between bursts, so each answer delays output 0 by at most two cycles, and the delay drains before the next answer.
+Each framer has a four-entry FIFO ahead of its output register. A sample due at tick D enters the FIFO in cycle 2D + 4, with its burst's header ahead of it when it is the first, and a burst is started only if two entries are free then. An entry whose beat moves to the output register in that cycle counts as free. While ``eg_ready`` is low, the FIFO and the output register hold five beats, and the burst is cut short as the interface specification describes. Samples due up to the tick that ends with a time restart are still played, with ``last`` where their burst ends. A burst still open after them is abandoned: no beat of it carries ``last``, and the next beat of the port is a header. A receiver takes a header inside a burst as the end of the cut burst, as the ingress ports do. An answer is sent only when the FIFO of port 0 is empty and output 0 is between bursts, so each answer delays output 0 by at most two cycles, and the delay drains before the next answer.
 
 Configuration
 -------------
