@@ -225,16 +225,14 @@ Readings where the specification is open
 
 The model takes these readings. Where a reading could differ in the RTL, the cases are built so that the outcome does not depend on it, and the model refuses any stimulus that would.
 
-- No rule says how an open burst ends at a time restart. The model leaves it without ``last``, and every case places its restarts at the end of every running output's burst. When output 0's burst is left open, answers are assumed to wait until the first burst after the restart has ended.
+- When a time restart leaves output 0's burst open, answers are assumed to wait until the first burst after the restart has ended. Every case places its restarts at the end of every running output's burst.
 - The specification lets the terms of an enabled output request, while the sequencer only stops at the output's last sample. The model stops a stopped output's fetches after the tick of the write, also works out the other reading, and refuses a case in which another output's grants or drops differ. A counter whose value depends on the reading cannot be read until it is cleared.
 - A header inside a burst sends no end event for the cut burst. Cases give the cut flow a gap before its next header, so either reading starts a new run.
 - "At or below high water" is read as (high_water - t) mod 2^28 < 2^27.
 - Drops in the selection tick that ends with a time restart are counted.
 - A counter read returns the count at the start of its execution cycle, a clearing write wins over an increment in the same cycle, and READ_COUNT counts a read in the cycle its grant reaches the bank. Cases keep counter reads at least six cycles from any increment, except READ_COUNT inside the sustained window, where every cycle counts eight.
-- Each answer's departure is bracketed from output 0's bursts, and a packet header inside that bracket is refused. A packet is dropped only while output 0 is surely inside a burst.
-- During a stall the four FIFO entries and the output register hold five beats, and headers and samples are written in cycles 2D + 3 and 2D + 4. Changes of ``eg_ready`` stay at least three cycles from a write, which is why only period-4 outputs are stalled.
 - Gain changes and stops of a running output execute in the second cycle of a tick.
-- A header with ``last`` inside a burst, a header inside a configuration packet, a burst length of 0 or 1 (whose read-back value is not given), an enable written in the tick of a time restart and a restart while an output is stopping are not decided, and no case uses them.
+- A header inside a configuration packet, a burst length of 0 or 1 (whose read-back value is not given) and an enable written in the tick of a time restart are not decided, and no case uses them.
 
 What is not covered
 -------------------
