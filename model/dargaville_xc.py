@@ -10,8 +10,10 @@ TS_MASK = (1 << 28) - 1
 CONFIG_FLOW = 15
 START_LEAD = 16
 LEAD_MIN = 5
-RUN_MAX = 240
-PENDING_MAX = 5
+RUN_MAX = 208
+PENDING_MAX = 6
+WRITE_LEAD = 16
+RUN_CHECK = (4, 5)          # cycles from a read's selection to its grant register, by frame cycle
 FRAMER_FIFO = 4
 ID_VALUE = 0x44584301
 
@@ -371,6 +373,7 @@ class Model:
         self.framer_writes = [[] for _ in range(NUM_OUTPUTS)]
         self.notes = []
         self.frame_violations = []
+        self.cancelled_reads = []  # (cycle, term number, timestamp)
         self.open_at_restart = []
         self.pending_peak = [0] * NUM_PORTS
 
@@ -412,6 +415,7 @@ class Model:
         self.pending = [[] for _ in range(NUM_PORTS)]
         self.events = {}           # cycle -> list of (port, kind, flow, ts)
         self.completions = {}      # cycle -> list of (flow, ts, gen)
+        self.new_runs = [set() for _ in range(NUM_FLOWS)]   # cycles in which each flow began a run
         self.config_beats = {}     # cycle -> beat
         self.malformed_pulses = {}
         self.grant_queue = {}      # cycle -> list of (bank, row, output, term, flow, ts, gen)
@@ -769,8 +773,16 @@ class Model:
                 used.add(key)
 
     def _issue_grants(self, c):
+        span = RUN_CHECK[(c - self.release) & 1]
         for read in self.grant_queue.pop(c, []):
             self.ops_at_end.append(("count", "READ_COUNT", 1))
+            _, _, output, i, flow, _, _, _ = read
+            if any(c - span <= cycle < c for cycle in self.new_runs[flow]):
+                # Its flow began a run after the read was allowed, so a write of
+                # the new run may reach the row first.
+                self._pulse(f"LATE{i}[{output.index}]", c)
+                self.cancelled_reads.append((c, 2 * output.index + i, read[5]))
+                continue
             self.sram_reads.setdefault(c + 1, []).append(read)
 
     # RING
@@ -870,6 +882,10 @@ class Model:
         bank = (port + slot) % NUM_BANKS
         for index, entry in enumerate(self.pending[port]):
             if entry["bank"] == bank and entry["available"] <= c:
+                flow = self.flows[entry["flow"]]
+                lead = (flow["high_water"] + WRITE_LEAD - entry["ts"]) & 0xFF
+                if flow["started"] and lead >= 128:
+                    break
                 self.pending[port].pop(index)
                 self.sram_writes.setdefault(c + 1, []).append(
                     (bank, entry["row"], entry["flow"], entry["ts"], entry["gen"], entry["data"]))
@@ -931,6 +947,7 @@ class Model:
         for port, kind, flow, ts in sorted(events):
             winner[flow] = (kind, ts)
         new_run = set()
+        recent = {f for f in range(NUM_FLOWS) if c - 1 in self.new_runs[f] or c - 2 in self.new_runs[f]}
         for flow_index, (kind, ts) in winner.items():
             flow = self.flows[flow_index]
             if kind == "header":
@@ -940,9 +957,14 @@ class Model:
                     new_run.add(flow_index)
             else:
                 flow["next_ts"] = ts
+        for flow_index in new_run:
+            self.new_runs[flow_index] = {cycle for cycle in self.new_runs[flow_index] if cycle > c - 8} | {c}
+        for port in range(NUM_PORTS):
+            self.pending[port] = [entry for entry in self.pending[port]
+                                  if entry["flow"] not in new_run or entry["available"] > c]
         by_flow = {}
         for flow_index, ts, gen in completions:
-            if flow_index in new_run or gen != self.write_gen:
+            if flow_index in new_run or flow_index in recent or gen != self.write_gen:
                 continue
             by_flow.setdefault(flow_index, []).append(ts)
         for flow_index, stamps in by_flow.items():
@@ -1113,7 +1135,11 @@ class Model:
                         output.stop_tick = self.tick
                 elif enable and not was:
                     if output.running:
-                        raise Ambiguous(f"output {index} enabled again before its stop took effect")
+                        if output.burst_open:
+                            raise Ambiguous(f"output {index} enabled again inside the burst that its stop ends")
+                        # The start abandons the last sample of the stopped run,
+                        # which would not have started a burst.
+                        self._stop(output)
                     if self.time_valid:
                         output.pending_start = True
             self.ops_at_end.append(("apply", apply))

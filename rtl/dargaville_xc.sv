@@ -95,6 +95,11 @@ module dargaville_xc #(
   logic [NUM_PORTS-1:0][31:0]        port_wr_data;
   logic [NUM_PORTS-1:0]              port_wr_gen;
   logic [NUM_PORTS-1:0]              malformed_pulse;
+  logic [NUM_FLOWS-1:0]              flow_started;
+  logic [NUM_FLOWS-1:0][TS_BITS-1:0] flow_high_water;
+  logic [NUM_FLOWS-1:0][7:0]         flow_high_water_low;
+  logic [NUM_FLOWS-1:0]              new_run_flows;
+  logic [4:0][NUM_FLOWS-1:0]         new_run_history;
   logic                              cfg_valid;
   logic                              cfg_first;
   logic                              cfg_last;
@@ -121,6 +126,9 @@ module dargaville_xc #(
       .ig_data         (ig_data[32*p +: 32]),
       .slot            (slot),
       .write_gen       (write_gen),
+      .flow_started        (flow_started),
+      .flow_high_water_low (flow_high_water_low),
+      .new_run             (new_run_flows),
       .evt_valid       (evt_valid[p]),
       .evt_header      (evt_header[p]),
       .evt_flow        (evt_flow[p]),
@@ -173,8 +181,6 @@ module dargaville_xc #(
   logic [NUM_BANKS-1:0][3:0]         comp_flow;
   logic [NUM_BANKS-1:0][TS_BITS-1:0] comp_ts;
   logic [NUM_BANKS-1:0]              comp_gen;
-  logic [NUM_FLOWS-1:0]              flow_started;
-  logic [NUM_FLOWS-1:0][TS_BITS-1:0] flow_high_water;
   logic [NUM_FLOWS-1:0][7:0]         flow_run_length;
 
   xc_flow_table u_flow_table (
@@ -193,8 +199,14 @@ module dargaville_xc #(
     .comp_gen        (comp_gen),
     .flow_started    (flow_started),
     .flow_high_water (flow_high_water),
-    .flow_run_length (flow_run_length)
+    .flow_run_length (flow_run_length),
+    .new_run_flows   (new_run_flows),
+    .new_run_history (new_run_history)
   );
+
+  for (genvar f = 0; f < NUM_FLOWS; f++) begin : g_high_water_low
+    assign flow_high_water_low[f] = flow_high_water[f][7:0];
+  end
 
   // RING BANKS
   logic [NUM_BANKS-1:0]        gnt_valid;
@@ -234,6 +246,8 @@ module dargaville_xc #(
   logic [NUM_OUTPUTS-1:0][1:0][2:0]      term_ratio;
   logic [NUM_OUTPUTS-1:0][1:0][7:0]      term_gain;
   logic [NUM_TERMS-1:0]                  late_pulse;
+  logic [NUM_TERMS-1:0]                  cancel_pulse;
+  logic [NUM_TERMS-1:0]                  late_count_pulse;
   logic [NUM_TERMS-1:0]                  expired_pulse;
   logic [NUM_OUTPUTS-1:0]                overrun_pulse;
   logic [3:0]                            read_grants;
@@ -263,7 +277,7 @@ module dargaville_xc #(
     .term_ratio       (term_ratio),
     .term_gain        (term_gain),
     .malformed_pulse  (malformed_pulse),
-    .late_pulse       (late_pulse),
+    .late_pulse       (late_count_pulse),
     .expired_pulse    (expired_pulse),
     .overrun_pulse    (overrun_pulse),
     .read_grants      (read_grants),
@@ -321,21 +335,34 @@ module dargaville_xc #(
   logic [NUM_OUTPUTS-1:0]       arrive_gen;
   logic [NUM_OUTPUTS-1:0][31:0] arrive_data;
 
+  logic [NUM_BANKS-1:0][3:0] gnt_flow;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_grant_flow
+    assign gnt_flow[b] = gnt_row[b][8:5];
+  end
+
   xc_read_crossbar u_read_crossbar (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .phase        (phase),
     .gnt_valid    (gnt_valid),
+    .gnt_flow     (gnt_flow),
     .gnt_output   (gnt_output),
     .gnt_term     (gnt_term),
     .gnt_tag      (gnt_tag),
     .gnt_gen      (gnt_gen),
     .capture      (capture),
+    .new_run_history (new_run_history),
+    .cancel_pulse (cancel_pulse),
     .arrive_valid (arrive_valid),
     .arrive_term  (arrive_term),
     .arrive_tag   (arrive_tag),
     .arrive_gen   (arrive_gen),
     .arrive_data  (arrive_data)
   );
+
+  // Scheduler drops come in phase 0 and cancelled reads in phase 1, so the OR loses no count
+  assign late_count_pulse = late_pulse | cancel_pulse;
 
   // OUTPUTS
   for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_output

@@ -25,7 +25,11 @@ module xc_flow_table
   // STATE FOR THE SCHEDULER
   output logic [NUM_FLOWS-1:0]                 flow_started,
   output logic [NUM_FLOWS-1:0][TS_BITS-1:0]    flow_high_water,
-  output logic [NUM_FLOWS-1:0][7:0]            flow_run_length
+  output logic [NUM_FLOWS-1:0][7:0]            flow_run_length,
+
+  // NEW RUNS, THIS CYCLE AND THE FIVE BEFORE IT
+  output logic [NUM_FLOWS-1:0]                 new_run_flows,
+  output logic [4:0][NUM_FLOWS-1:0]            new_run_history  // entry k: k + 1 cycles ago
 );
 
   localparam int HI_BITS = TS_BITS - 4;
@@ -42,6 +46,8 @@ module xc_flow_table
   logic [NUM_BANKS-1:0][NUM_FLOWS-1:0]         comp_flow_hot;
   logic [NUM_BANKS-1:0]                        comp_accept;
   logic [NUM_BANKS-1:0][MASK_BITS-1:0]         comp_bit;
+  logic [NUM_FLOWS-1:0]                        new_run_now;
+  logic [4:0][NUM_FLOWS-1:0]                   history_q;
 
   // EVENT ARBITRATION
   // An event stands unless a higher port sends one for the same flow.
@@ -124,11 +130,19 @@ module xc_flow_table
       new_run = event_any & event_header & (~started_q[f] | (event_ts != next_ts_q[f]));
     end
 
-    // Completions, then the advance over contiguous written bits
+    assign new_run_now[f] = new_run & ~time_restart;
+
+    // Completions, then the advance over contiguous written bits. Writes
+    // sent up to the cycle of a new run complete in the two cycles after
+    // it, and belong to the older run.
+    logic comp_open;
+
+    assign comp_open = ~history_q[0][f] & ~history_q[1][f];
+
     always_comb begin
       written = mask_q[f];
       for (int k = 0; k < NUM_BANKS; k++) begin
-        written = written | (comp_bit[k] & {MASK_BITS{comp_accept[k] & comp_flow_hot[k][f]}});
+        written = written | (comp_bit[k] & {MASK_BITS{comp_accept[k] & comp_flow_hot[k][f] & comp_open}});
       end
 
       all_written = 1'b1;
@@ -214,6 +228,17 @@ module xc_flow_table
     end
   end
 
+  // NEW RUN HISTORY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_q <= '0;
+    end else begin
+      history_q <= {history_q[3:0], new_run_now};
+    end
+  end
+
+  assign new_run_flows = new_run_now;
+  assign new_run_history = history_q;
   assign flow_started = started_q;
   assign flow_high_water = high_water_q;
   assign flow_run_length = run_length_q;

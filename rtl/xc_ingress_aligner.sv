@@ -18,6 +18,11 @@ module xc_ingress_aligner
   input  logic [2:0]         slot,
   input  logic               write_gen,
 
+  // FLOW TABLE
+  input  logic [NUM_FLOWS-1:0]        flow_started,
+  input  logic [NUM_FLOWS-1:0][7:0]   flow_high_water_low,
+  input  logic [NUM_FLOWS-1:0]        new_run,        // flows whose pending writes are dropped
+
   // EVENTS TO THE FLOW TABLE
   output logic               evt_valid,
   output logic               evt_header,     // 0 for an end event
@@ -40,7 +45,7 @@ module xc_ingress_aligner
   output logic               malformed_pulse
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
   localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
   localparam logic [2:0] PORT_BANK = 3'(PORT);
 
@@ -75,6 +80,10 @@ module xc_ingress_aligner
   logic [DEPTH-1:0][DEPTH-1:0]     earlier;        // earlier[i][j]: entry j came before entry i
   logic [DEPTH-1:0]                match;
   logic [DEPTH-1:0]                pick;
+  logic [7:0]                      lead;
+  logic                            held;
+  logic [DEPTH-1:0]                sent;
+  logic [DEPTH-1:0]                dropped;
 
   // BEAT DECODE
   assign store_full = &entry_valid_q;
@@ -210,7 +219,6 @@ module xc_ingress_aligner
   end
 
   always_comb begin
-    wr_valid = |match;
     wr_flow = '0;
     wr_ts = '0;
     wr_data = '0;
@@ -223,12 +231,31 @@ module xc_ingress_aligner
     end
   end
 
+  // WRITE LEAD
+  // A write more than WRITE_LEAD past its flow's high water waits for its
+  // bank to come round again, so completions stay inside the flow table's
+  // mask and writes in flight stay clear of the rows that reads may use.
+  // The low eight bits decide, which is exact for writes from 111 behind to
+  // 144 past the high water.
+  assign lead = flow_high_water_low[wr_flow] + 8'(WRITE_LEAD) - wr_ts[7:0];
+  assign held = flow_started[wr_flow] & (lead > 8'd127);
+  assign wr_valid = |match & ~held;
+  assign sent = pick & {DEPTH{~held}};
+
+  // A new run of a flow drops its writes that are still pending, and keeps a
+  // sample taken in this cycle, which belongs to the new run.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      dropped[i] = new_run[entry_flow_q[i]];
+    end
+  end
+
   // PENDING STORE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
     end else begin
-      entry_valid_q <= (entry_valid_q & ~pick) | alloc;
+      entry_valid_q <= (entry_valid_q & ~sent & ~dropped) | alloc;
       assert (!(sample_to_store && store_full))
         else $error("port %0d: pending store overflow", PORT);
     end

@@ -355,7 +355,10 @@ module xc_output_sequencer
   assign start_due = due_q;
   assign start_ts = ts_q;
   assign start_phase = repeat_q;
-  assign running = active_q & out_enable;
+  // A stopped run keeps active_q until its last due tick, so an enable
+  // written before then must not expose its fetch state to the scheduler
+  // while the start is pending.
+  assign running = active_q & out_enable & ~enable_rise & ~start_pending_q;
   assign read_gen = read_gen_q;
   assign accept = accept_q;
   assign mix_valid = mix_valid_q;

@@ -264,6 +264,7 @@ def case_playout_problems(model, samples):
             data.setdefault((flow, ts, epoch(cycle)), []).append((cycle, beat.data))
         state[port][1] = (ts + 1) & xc.TS_MASK
     dropped = {(number, ts, epoch(frame.cycle)) for frame in model.frames for number, ts, _, _ in frame.drops}
+    dropped |= {(number, ts, epoch(cycle)) for cycle, number, ts in model.cancelled_reads}
     writes = [(a.cycle, a.address, a.data) for a in model.answers
               if a.write and a.status == 0 and 0x100 <= a.address < 0x180 and a.address & 0xF in (2, 3)]
 
