@@ -1131,18 +1131,18 @@ def random_case(seed):
     return case
 
 
+# Seeds 12 to 15 gave cases that the specification did not fully decide when the random case
+# was first written, so its stimulus comes from seed 16, and a model that no longer decides
+# that case fails here rather than moving to another seed.
+RANDOM_SEED = 16
+
+
 def case_random():
-    """The first seed from 12 on whose case the specification fully decides."""
-    seed = 12
-    while True:
-        try:
-            case = random_case(seed)
-            model = xc.Model(DEPTH).run(case.stim)
-            if not model.stale_reads and not model.overflows:
-                return case
-        except xc.Ambiguous:
-            pass
-        seed += 1
+    case = random_case(RANDOM_SEED)
+    model = xc.Model(DEPTH).run(case.stim)
+    if model.stale_reads or model.overflows:
+        raise AssertionError(f"random case from seed {RANDOM_SEED} reads stale data or overflows")
+    return case
 
 
 CASES = [case_workload, case_clustered, case_ratios, case_config, case_runs, case_wrap, case_stall,
