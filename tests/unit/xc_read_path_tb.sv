@@ -108,7 +108,7 @@ module xc_read_path_tb;
     );
 
     xc_output_sequencer #(.OUTPUT(o)) u_sequencer (
-      .clk(clk), .rst_n(rst_n), .phase(phase), .tick_count(tick_count), .time_valid(time_valid),
+      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .phase(phase), .tick_count(tick_count), .time_valid(time_valid),
       .time_restart(time_restart), .out_enable(out_enable[o]), .out_period_code(out_period_code[o]),
       .out_burst_length(out_burst_length[o]), .out_delay(out_delay[o]), .term_enable(term_enable[o]),
       .term_ratio(term_ratio[o]), .term_gain(term_gain[o]),
@@ -128,7 +128,7 @@ module xc_read_path_tb;
 
     if (o == 0) begin : g_answer
       xc_egress_framer #(.OUTPUT(o)) u_framer (
-        .clk(clk), .rst_n(rst_n), .sample_valid(sample_valid[o]), .sample_data(sample_data[o]),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample_valid(sample_valid[o]), .sample_data(sample_data[o]),
         .sample_first(sample_first[o]), .sample_last(sample_last[o]), .hdr_data(hdr_data[o]),
         .answer_valid(answer_valid), .answer_header(answer_header), .answer_data(answer_data),
         .answer_taken(answer_taken), .eg_ready(eg_ready[o]), .eg_valid(eg_valid[o]),
@@ -136,7 +136,7 @@ module xc_read_path_tb;
       );
     end else begin : g_plain
       xc_egress_framer #(.OUTPUT(o)) u_framer (
-        .clk(clk), .rst_n(rst_n), .sample_valid(sample_valid[o]), .sample_data(sample_data[o]),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample_valid(sample_valid[o]), .sample_data(sample_data[o]),
         .sample_first(sample_first[o]), .sample_last(sample_last[o]), .hdr_data(hdr_data[o]),
         .answer_valid(1'b0), .answer_header(32'd0), .answer_data(32'd0),
         .answer_taken(), .eg_ready(eg_ready[o]), .eg_valid(eg_valid[o]),
@@ -572,12 +572,16 @@ module xc_read_path_tb;
   end
 
   // STIMULUS
+  // Stimulus changes 1 ns after the clock edge. An input that changes at the edge can reach a
+  // clock gate's enable in the same step, and the gated registers then take the new value
+  // while the ungated ones take the old.
   task automatic cycle_wait(int n);
     repeat (n) @(posedge clk);
+    #1;
   endtask
 
   task automatic write_enable(int o, bit value);
-    @(posedge clk);
+    cycle_wait(1);
     enable_next[o] = value;
     enable_write[o] = 1;
   endtask
@@ -597,11 +601,11 @@ module xc_read_path_tb;
   endtask
 
   task automatic time_load(logic [31:0] value);
-    @(posedge clk);
-    time_load_valid <= 1'b1;
-    time_load_value <= value;
-    @(posedge clk);
-    time_load_valid <= 1'b0;
+    cycle_wait(1);
+    time_load_valid = 1'b1;
+    time_load_value = value;
+    cycle_wait(1);
+    time_load_valid = 1'b0;
   endtask
 
   task automatic drain_check(string what);
@@ -632,9 +636,9 @@ module xc_read_path_tb;
     for (int o = 0; o < 8; o++) begin
       configure(o, 0, 4, 0, 0, 0, 1, 1);
     end
-    repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    cycle_wait(3);
+    rst_n = 1'b1;
+    cycle_wait(5);
 
     // EVERY RATIO AND PERIOD, ALL SAMPLES FETCHED
     time_load(32'd1000);
@@ -705,12 +709,12 @@ module xc_read_path_tb;
     // EGRESS STALLS ON OUTPUTS 4 TO 7
     for (int o = 4; o < 8; o++) stall_mode[o] = 1;
     for (int k = 0; k < 3000; k++) begin
-      @(posedge clk);
+      cycle_wait(1);
       for (int o = 4; o < 8; o++) begin
-        if (($urandom % 16) == 0) eg_ready[o] <= ~eg_ready[o];
+        if (($urandom % 16) == 0) eg_ready[o] = ~eg_ready[o];
       end
     end
-    eg_ready <= '1;
+    eg_ready = '1;
     for (int o = 0; o < 8; o++) write_enable(o, 0);
     cycle_wait(200);
     for (int o = 4; o < 8; o++) begin

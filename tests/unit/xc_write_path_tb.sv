@@ -115,6 +115,7 @@ module xc_write_path_tb;
   xc_flow_table u_flow_table (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .time_restart    (time_restart),
     .write_gen       (write_gen),
     .evt_valid       (evt_valid),
