@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/run_bench.sh [--depth N] [--keep-going] [--all | NAME [+PLUSARG ...]]
+# Usage: scripts/run_bench.sh [--depth N] [--keep-going] [--all | --unit | NAME [+PLUSARG ...]]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -7,16 +7,18 @@ cd "$(dirname "$0")/.."
 depth=""
 keep_going=0
 run_all=0
+run_unit=0
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --depth) depth=$2; shift 2 ;;
     --keep-going) keep_going=1; shift ;;
     --all) run_all=1; shift ;;
+    --unit) run_unit=1; shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
-if [[ $run_all -eq 0 && $# -lt 1 ]]; then
-  echo "usage: scripts/run_bench.sh [--depth N] [--keep-going] [--all | NAME [+PLUSARG ...]]" >&2
+if [[ $run_all -eq 0 && $run_unit -eq 0 && $# -lt 1 ]]; then
+  echo "usage: scripts/run_bench.sh [--depth N] [--keep-going] [--all | --unit | NAME [+PLUSARG ...]]" >&2
   exit 2
 fi
 
@@ -58,6 +60,73 @@ else
 fi
 model_files+=($cell_model)
 
+verilator_options=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
+  --x-initial unique --x-assign unique -Irtl)
+
+# UNIT BENCHES
+# Each bench in tests/unit is its own top over the RTL and the same cell models. Up to $jobs
+# benches build and run side by side, each build on one job
+unit_bench() {
+  local name=$1
+  local dir=build/bench/unit/$name
+  local log=$dir/run.log
+  local sources=("${rtl_files[@]}" "${model_files[@]}" "tests/unit/$name.sv")
+  local started=$SECONDS
+  mkdir -p "$dir"
+  if [[ ! -x $dir/bench ]] || [[ -n $(find "${sources[@]}" -newer "$dir/bench" 2>/dev/null) ]]; then
+    if ! verilator "${verilator_options[@]}" --top-module "$name" --Mdir "$dir/obj" -o ../bench -j 1 \
+        "${sources[@]}" > "$dir/build.log" 2>&1; then
+      echo "FAIL $name: the bench does not build, see $dir/build.log"
+      grep -m 5 "%Error" "$dir/build.log" | sed 's/^/  /' || true
+      return 1
+    fi
+  fi
+  local built=$SECONDS
+  local code=0
+  timeout "${UNIT_TIMEOUT:-600}" "$dir/bench" +verilator+seed+1 > "$log" 2>&1 || code=$?
+  local timing="build $((built - started)) s, run $((SECONDS - built)) s"
+  if [[ $code -eq 0 ]] && grep -qE "^(BENCH|TEST) PASS$" "$log" && ! grep -q "FAIL\|%Error" "$log"; then
+    echo "PASS $name ($timing)"
+    return 0
+  fi
+  echo "FAIL $name (exit $code, $timing, see $log)"
+  grep -m 5 "FAIL\|%Error\|ERROR" "$log" | sed 's/^/  /' || true
+  return 1
+}
+
+if [[ $run_unit -eq 1 ]]; then
+  names=()
+  for file in tests/unit/*.sv; do
+    [[ -f $file ]] && names+=("$(basename "$file" .sv)")
+  done
+  if [[ ${#names[@]} -eq 0 ]]; then
+    echo "FAIL: no bench in tests/unit" >&2
+    exit 1
+  fi
+  rm -f build/bench/unit/*.result
+  mkdir -p build/bench/unit
+  for name in "${names[@]}"; do
+    while [[ $(jobs -rp | wc -l) -ge $jobs ]]; do
+      wait -n || true
+    done
+    unit_bench "$name" > "build/bench/unit/$name.result" 2>&1 &
+  done
+  wait || true
+
+  # A bench whose job left no result line has failed too
+  status=0
+  for name in "${names[@]}"; do
+    result=build/bench/unit/$name.result
+    if [[ -s $result ]]; then
+      cat "$result"
+    else
+      echo "FAIL $name: no result"
+    fi
+    grep -q "^PASS " "$result" 2>/dev/null || status=1
+  done
+  exit $status
+fi
+
 # The depth variant builds from a copy of the top with another default, since the bench never overrides parameters
 build_dir=build/bench/obj
 if [[ -n $depth ]]; then
@@ -80,8 +149,7 @@ mkdir -p "$build_dir"
 sources=("${rtl_files[@]}" "${model_files[@]}" "${bench_files[@]}")
 if [[ ! -x $program ]] || [[ -n $(find "${sources[@]}" -newer "$program" 2>/dev/null) ]]; then
   echo "building $program"
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    --x-initial unique --x-assign unique --top-module dargaville_xc_tb -Irtl \
+  verilator "${verilator_options[@]}" --top-module dargaville_xc_tb \
     --Mdir "$build_dir/obj" -o ../bench -j "$jobs" "${sources[@]}" > "$build_dir/build.log" 2>&1 || {
       grep -m 20 "%Error" "$build_dir/build.log" >&2
       echo "BENCH FAIL: the bench does not build, see $build_dir/build.log" >&2
