@@ -73,13 +73,19 @@ unit_bench() {
   local sources=("${rtl_files[@]}" "${model_files[@]}" "tests/unit/$name.sv")
   local started=$SECONDS
   mkdir -p "$dir"
-  if [[ ! -x $dir/bench ]] || [[ -n $(find "${sources[@]}" -newer "$dir/bench" 2>/dev/null) ]]; then
+
+  # A bench is rebuilt when the sum of its sources changes, since a restored file can be older than the program
+  local sum
+  sum=$({ echo "${verilator_options[*]}"; cat "${sources[@]}" 2>/dev/null; } | sha256sum) || true
+  if [[ ! -x $dir/bench || ! -f $dir/sources.sum || $(cat "$dir/sources.sum") != "$sum" ]]; then
+    rm -f "$dir/sources.sum"
     if ! verilator "${verilator_options[@]}" --top-module "$name" --Mdir "$dir/obj" -o ../bench -j 1 \
         "${sources[@]}" > "$dir/build.log" 2>&1; then
       echo "FAIL $name: the bench does not build, see $dir/build.log"
       grep -m 5 "%Error" "$dir/build.log" | sed 's/^/  /' || true
       return 1
     fi
+    echo "$sum" > "$dir/sources.sum"
   fi
   local built=$SECONDS
   local code=0
@@ -90,6 +96,7 @@ unit_bench() {
     return 0
   fi
   echo "FAIL $name (exit $code, $timing, see $log)"
+  grep -qE "^(BENCH|TEST) PASS$" "$log" || echo "  no PASS line"
   grep -m 5 "FAIL\|%Error\|ERROR" "$log" | sed 's/^/  /' || true
   return 1
 }
