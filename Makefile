@@ -261,10 +261,12 @@ xcheck-bad:
 	    --bench tb/xcheck_tb.sv --simulator '$(SIM_NETLIST)' --out $(C)/xcheck_bad,XCHECK ig_ready.0. is x)
 
 # FUNCTION
-# The reference model's own checks and cases, then the bench, its coverage and its mutants as the sign-off command judges them
+# The reference model's own checks and cases and the unit benches, then the bench, its coverage and its mutants as the
+# sign-off command judges them
 verify:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_derive_kit.py
 	python3 tests/gen_cases.py --check
+	scripts/run_bench.sh --unit
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # Every testbench run again in four states

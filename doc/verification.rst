@@ -168,6 +168,67 @@ Every run of the bench also runs in the four-state simulator from an unknown sta
 
 All 12 runs pass. The script was seen to fail on the late case with one bit of one expected sample changed.
 
+Unit testbenches
+----------------
+
+Four testbenches in ``tests/unit/`` check parts of the design on their own, in cases that the top-level cases leave out. Each is its own top over the RTL and compares the units' ports with a behavioural reference inside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Testbench
+     - Units
+     - What it checks
+   * - ``xc_control_tb``
+     - time base, configuration decoder
+     - Epoch edges (a level held through reset is no epoch), the restart cycle, time loads executed in either phase, an epoch that wins over a time load in the same cycle, every register rule with its refusals, unknown addresses and unused bits, counting, a clear that wins over a pulse in its cycle, saturation, malformed, cut and dropped packets, and the registers after a reset. About 70,000 cycles.
+   * - ``xc_write_path_tb``
+     - ingress aligners, write rotation, ring banks with the SRAM model, flow table
+     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state in every cycle against a cycle model. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, two advances of 16 at once, timestamp wraps, and a core reset in mid-traffic followed by time restarts. About 30,000 cycles.
+   * - ``xc_read_path_tb``
+     - time base, read crossbar, read-ahead buffers (depth 8), output sequencers, mixers, egress framers
+     - Start values, every egress beat and its latency, answers on output 0 and overrun counts under random stalls on outputs 4 to 7, against a behavioural scheduler that grants the reads and supplies their data. It covers every ratio and period, samples never fetched (played as zeros), stops and starts, time restarts in mid-traffic and near the 32-bit wrap, two restarts one tick apart, and a restart that cuts output 0. About 9,200 cycles.
+   * - ``xc_sched_arbiter_tb``
+     - scheduler arbiter and frame colouring
+     - The grants and the colouring of 200,000 random frames against a reference, with uniform, clustered and ring patterns of banks.
+
+Every bench ties ``scan_en`` low and changes its inputs away from the rising clock edge, on the falling edge (control) or 1 ns after the rising edge (write and read path). An input that the bench's sequence changes at the edge can reach a clock gate's enable in the same step in Verilator, and the gated registers then take the new value while the ungated ones take the old. Inputs driven by the benches' own clocked processes (the write path's slot count, the read path's grants, SRAM data, output enables and answers) change through non-blocking assignments, as the design's registers do.
+
+``make verify`` runs the four with ``scripts/run_bench.sh --unit`` before the sign-off command's bench run, so CI fails when one does. Each bench is built by Verilator with the options and the clock-gate stand-in of the top-level bench and runs with seed 1, and up to four build and run side by side. A bench passes only when it builds, ends within 600 s, prints its PASS line (``BENCH PASS``, or ``TEST PASS`` for the arbiter) and prints no line with ``FAIL`` or ``%Error``. The units' own assertions print ``%Error``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Testbench
+     - Build (s)
+     - Run (s)
+   * - ``xc_control_tb``
+     - 21
+     - 0.1
+   * - ``xc_write_path_tb``
+     - 29
+     - 0.2
+   * - ``xc_read_path_tb``
+     - 25
+     - 0.1
+   * - ``xc_sched_arbiter_tb``
+     - 27
+     - 2.2
+
+The times are from a clean build with all four side by side. The whole call took 30 s, and 3 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
+
+All four pass. The script was seen to fail on each of these inputs, in a copy of the repository:
+
+- the control bench expecting another ID value (three ``ERROR`` lines and ``BENCH FAIL 3 errors``)
+- the write path bench connecting a port that does not exist (the build fails on ``PINNOTFOUND``)
+- the arbiter bench without its PASS line
+- the read path bench with ``scan_en`` left open and ``eg_ready`` changed at the edge (``BENCH FAIL 1515 errors``)
+- a time limit of 0.02 s (every bench, exit 124)
+
+The sign-off command's coverage and mutant figures below come from the top-level bench alone.
+
 Mutants and coverage
 --------------------
 
