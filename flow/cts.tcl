@@ -122,7 +122,7 @@ proc trunk_run {name from to input {first ""}} {
 }
 
 # Root run from the pin with a buffer at its start, then the branches: each step splits every
-# end in two along one axis. The root buffer and the seven inverters down to a tap keep the
+# end in two along one axis. The root buffer and the six inverters down to a tap keep the
 # clock's sense
 set port_net [[$block findBTerm clk_core] getNet]
 set pin_box [[$block findBTerm clk_core] getBBox]
