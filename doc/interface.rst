@@ -44,7 +44,7 @@ header flow ID in bits 31:28, timestamp of the first sample in bits 27:0
 sample I in bits 31:16 and Q in bits 15:0, both signed
 ====== ===================================================================
 
-The samples of a burst have consecutive timestamps. A full-rate flow carries one sample a tick. A port may offer a beat in every cycle, and ``ig_ready`` only falls when its five pending writes are full, which one full-rate flow never causes.
+The samples of a burst have consecutive timestamps. A full-rate flow carries one sample a tick. A port may offer a beat in every cycle, and ``ig_ready`` only falls when its six pending writes are full, which one full-rate flow never causes. A write more than 16 timestamps past what its flow has written waits in the port, so a flow sent faster than a sample a tick can fill the pending writes, for example just after it moved from a port whose writes still wait.
 
 Malformed ingress beats are dropped and counted in the port's MALFORMED register:
 
@@ -136,7 +136,7 @@ Where requests meet
 =================================================== =====================================================================
 Case                                                Outcome
 =================================================== =====================================================================
-a read and a write on one SRAM row                  never happens: a read is allowed only inside the run, 16 timestamps clear of every write in flight
+a read and a write on one SRAM row                  never happens: a read is allowed only inside the run, 48 timestamps clear of every write in flight, and a read that a new run of its flow overtakes is dropped and counted as late
 two writes to one bank in one cycle                 never happens: the write rotation gives each bank to one port a cycle
 two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a flow that moves to another port after its last burst on the old port has ended is read cleanly
 two terms reading one sample                        each reads it separately, in separate bank slots
@@ -149,7 +149,7 @@ a reference reset alone                             the epoch level clears; time
 an epoch during a core reset                        lost; an epoch level that is still high when the core reset ends is ignored
 an epoch in mid-traffic                             time restarts; flows are not started until their next header; read-ahead buffers and fetch states restart; outputs start again from their first sample
 a malformed burst                                   its bad beats are dropped and counted; samples of a cut burst that were taken stay valid
-a timestamp gap, rewind or repeated header          the header that does not continue the flow starts a new run, and reads see only that run
+a timestamp gap, rewind or repeated header          the header that does not continue the flow starts a new run, and reads see only that run; the flow's older writes still waiting in any port are dropped, and its reads allowed before the header that have not reached their bank are dropped and counted as late
 the timestamp and ring wrap                         all timestamp arithmetic is modulo 2^28, and the ring is addressed by the low 8 bits
 a sample not fetched three ticks before it is due   played as zero and counted as late or expired; the output plays on time
 =================================================== =====================================================================

@@ -22,7 +22,7 @@ Units
 ======================== ======= ==================================================================
 Unit                     Count   Function
 ======================== ======= ==================================================================
-ingress aligner          8       parse bursts, number samples, hold up to five pending writes
+ingress aligner          8       parse bursts, number samples, hold up to six pending writes
 write rotation           1       give port p bank (p + slot) mod 8 in each cycle, write register per bank
 flow table               1       run state of the 16 flows, read permission
 ring bank                8       SRAM wrapper, port 0 writes, port 1 reads, capture register at dout1
@@ -71,21 +71,33 @@ Each port accepts one beat in a cycle where ``ig_valid`` and ``ig_ready`` are bo
 
 A header of flow 15 on port 0 starts a configuration packet, and its beats go to the configuration decoder instead of the ring. Flow 15 on other ports is an ordinary flow.
 
-Each port has a pending store of five writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than five writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. A beat accepted in cycle a can be sent from cycle a + 1.
+Each port has a pending store of six writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than six writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. A beat accepted in cycle a can be sent from cycle a + 1.
+
+A write is held back while it lies too far ahead of its flow. If the flow is started and the write's timestamp t is more than 16 past the flow's ``high_water`` (WRITE_LEAD), judged on the low 8 bits as (``high_water`` + 16 - t) mod 256 >= 128, nothing is sent in that cycle and the write waits for its bank to come round again. The low 8 bits judge exactly every write from 111 behind to 144 past high water.
+
+A write that is not held waits at most eight cycles for its bank. A full-rate flow takes at most five samples in any eight cycles, since a header can move a sample to the second cycle of its tick, so its writes never fill the six entries and ``ig_ready`` stays high. Its writes not yet counted span at most six timestamps, so none of them is held.
 
 Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
 
 Flow table
 ----------
 
-Each flow has a started bit, an expected next timestamp ``next_ts``, the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 240) and a 16-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 16.
+Each flow has a started bit, an expected next timestamp ``next_ts``, the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 208) and a 16-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 16.
 
-- A header event (f, t) starts a new run if the flow is not started or t differs from ``next_ts``: started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Otherwise the burst continues the run and nothing changes.
+- A header event (f, t) starts a new run if the flow is not started or t differs from ``next_ts``: started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Every pending write of flow f that was in a store at the start of the cycle is dropped, on every port. A write sent in that cycle still reaches its bank, and a sample accepted in that cycle belongs to the new run. Otherwise the burst continues the run and nothing changes.
 - An end event (f, n) sets ``next_ts`` = n.
-- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 16. ``high_water`` then advances over every contiguous set bit, and ``run_length`` grows by the same amount up to 240. Completions of a flow are discarded in a cycle in which it starts a new run.
+- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 16. ``high_water`` then advances over every contiguous set bit, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
 - If several ports send events for one flow in the same cycle, only the event of the highest-numbered port takes effect.
 
-An event takes effect at the end of the cycle after the beat was accepted. A read of (f, t) is allowed when the flow is started and (``high_water`` - t) mod 2^28 < ``run_length``. The 16 timestamps left out of the 256-sample ring cover writes in flight, so a read never meets a write on the same row. A new run is empty, so a gap, a rewind, an epoch or a flow moving to another port never exposes rows of an older run.
+An event takes effect at the end of the cycle after the beat was accepted. A read of (f, t) is allowed when the flow is started and (``high_water`` - t) mod 2^28 < ``run_length``.
+
+The 48 timestamps left out of the 256-sample ring cover the writes in flight, so a read never meets a write of its run on the same row. We derive them from the write lead and the read latency:
+
+- A write sent in cycle c lies at most 16 past the high water of cycle c, and high water counts it from cycle c + 3. High water therefore rises by at most 16 in any three cycles.
+- A read allowed in the first cycle of tick S (cycle 2S) reaches its bank with its grant in cycle 2S + 4 or 2S + 5, and the SRAM takes its row at the end of the next cycle. A write lands ahead of it only if it was sent by cycle 2S + 5.
+- High water in cycle 2S + 5 is at most 32 above its value in cycle 2S, so such a write lies at most 48 past the high water that allowed the read. The read's timestamp is at most 207 below that high water, and another timestamp on its row lies at least 256 above it.
+
+A new run is empty, its flow's older writes still in the stores are dropped, their completions are discarded, and a read that a new run overtakes is dropped at the crossbar (see Read path). A gap, a rewind, an epoch or a flow moving to another port therefore never exposes rows of an older run. A flow that moves to another port and continues its run keeps every sample: while its last writes wait on the old port, the new port's writes more than 16 past high water are held, so no completion falls outside the mask. The old port sends each of those writes within six rotations of eight cycles (48 cycles) unless a held write stands ahead of it for its bank. A new port that takes the flow faster than a sample a tick in that time can fill its store and lower ``ig_ready``.
 
 Outputs and terms
 -----------------
@@ -111,7 +123,7 @@ The scheduler runs once a tick and keeps a fetch state for each of the 16 terms 
 
 In the selection tick S the fetch window is W = 4 + READ_AHEAD_DEPTH / 2 ticks. An enabled term of an enabled output requests bank (t + f) mod 8 when D - S lies in 5 to W and the flow table, as it stands in the first cycle of tick S, allows the read. Each bank grants at most two requests, taking the smallest (D - S) first and breaking ties by the smallest (term - S) mod 16. A term therefore reads at most once a tick and an output at most twice.
 
-A candidate with D - S = 5 that is not granted is dropped. It is counted as expired if the flow is started and (``high_water`` - t) mod 2^28 lies in ``run_length`` to 2^27 - 1, that is at or below high water but outside the run. It is counted as late otherwise (not yet written, not started, or no free bank slot). The fetch state moves on in either case. Drops in a selection tick that ends with a time restart are still counted. Reads are never shared between terms. Two terms that want the same sample read it separately, which keeps every set of grants colourable into two cycles.
+A candidate with D - S = 5 that is not granted is dropped. It is counted as expired if the flow is started and (``high_water`` - t) mod 2^28 lies in ``run_length`` to 2^27 - 1, that is at or below high water but outside the run. It is counted as late otherwise (not yet written, not started, or no free bank slot), and so is a granted read that its flow's new run overtakes (see Read path). The fetch state moves on in either case. Drops in a selection tick that ends with a time restart are still counted. Reads are never shared between terms. Two terms that want the same sample read it separately, which keeps every set of grants colourable into two cycles.
 
 The granted reads of tick S form the frame of tick S + 2. Each read is given the first or second cycle of the frame so that no bank and no output is used twice in one cycle. Each output reads its term i in cycle x_o xor i. Outputs that share a bank form groups, the lowest-numbered output of each group has x_o = 0, and the others follow. A bipartite graph of degree two or less can always be coloured so. The grant for each bank is registered and reaches the bank one cycle later.
 
@@ -123,6 +135,8 @@ Read path
 ---------
 
 The ring bank's port 1 takes the row address at a rising edge. The SRAM gives its read data after the falling edge, and the capture register at ``dout1`` takes it at the next rising edge, so half a cycle covers the access and the wire to the capture register. The crossbar takes each bank's captured word to the output that the grant named, with the term and the output's read generation bit, and the read-ahead buffer stores it in that term's half with the low 8 bits of its timestamp as a tag.
+
+A read whose flow starts a new run in any cycle from 2S, the first cycle of its selection tick, to the cycle before its grant reaches the bank (2S + 3 for the first cycle of the frame, 2S + 4 for the second) is dropped at the crossbar, because a write of the new run can reach the same row first. Its term's LATE counter counts it in cycle 2S + 7, a phase-1 cycle, so it never meets a drop of the scheduler, which is counted in a phase-0 cycle. The bank slot stays used and READ_COUNT counts the read.
 
 Read-ahead buffer and playout
 -----------------------------
