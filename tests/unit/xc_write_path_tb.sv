@@ -4,6 +4,12 @@ module xc_write_path_tb;
 
   localparam int CYCLES_PER_PHASE = 6000;
 
+  // The bench keeps its own copies of these limits, so that a wrong value in the package fails
+  localparam int STORE_DEPTH = 6;
+  localparam int WRITE_LEAD_MAX = 16;
+  localparam int RUN_LIMIT = 208;
+  localparam int DISCARD_CYCLES = 2;
+
   logic clk = 1'b0;
   logic rst_n;
   logic [2:0] slot;
@@ -47,6 +53,9 @@ module xc_write_path_tb;
   logic [NUM_FLOWS-1:0]              flow_started;
   logic [NUM_FLOWS-1:0][TS_BITS-1:0] flow_high_water;
   logic [NUM_FLOWS-1:0][7:0]         flow_run_length;
+  logic [NUM_FLOWS-1:0][7:0]         flow_high_water_low;
+  logic [NUM_FLOWS-1:0]              new_run_flows;
+  logic [4:0][NUM_FLOWS-1:0]         new_run_history;
 
   // DESIGN
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -60,6 +69,9 @@ module xc_write_path_tb;
       .ig_data         (ig_data[p]),
       .slot            (slot),
       .write_gen       (write_gen),
+      .flow_started        (flow_started),
+      .flow_high_water_low (flow_high_water_low),
+      .new_run             (new_run_flows),
       .evt_valid       (evt_valid[p]),
       .evt_header      (evt_header[p]),
       .evt_flow        (evt_flow[p]),
@@ -128,8 +140,14 @@ module xc_write_path_tb;
     .comp_gen        (comp_gen),
     .flow_started    (flow_started),
     .flow_high_water (flow_high_water),
-    .flow_run_length (flow_run_length)
+    .flow_run_length (flow_run_length),
+    .new_run_flows   (new_run_flows),
+    .new_run_history (new_run_history)
   );
+
+  for (genvar f = 0; f < NUM_FLOWS; f++) begin : g_high_water_low
+    assign flow_high_water_low[f] = flow_high_water[f][7:0];
+  end
 
   // MODEL STATE
   typedef struct {
@@ -172,6 +190,7 @@ module xc_write_path_tb;
   logic [TS_BITS-1:0] ft_high_water [NUM_FLOWS];
   int                 ft_run_length [NUM_FLOWS];
   logic [15:0]        ft_mask [NUM_FLOWS];
+  logic [NUM_FLOWS-1:0] ft_history [5];      // [k]: new runs k + 1 cycles ago
 
   logic [31:0] memory [NUM_BANKS][512];
   logic        memory_known [NUM_BANKS][512];
@@ -193,6 +212,11 @@ module xc_write_path_tb;
   int multi_advances = 0;
   int wraps = 0;
   int full_advances = 0;
+  int held_writes = 0;
+  int dropped_entries = 0;
+  int discarded_completions = 0;
+  int discarded_in_window = 0;
+  int full_stores = 0;
 
   task automatic fail(string what);
     errors++;
@@ -216,6 +240,7 @@ module xc_write_path_tb;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       ft_started[f] = 1'b0;
     end
+    for (int k = 0; k < 5; k++) ft_history[k] = '0;
     for (int s = 0; s < 3; s++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         read_expect_valid[s][b] = 1'b0;
@@ -230,13 +255,19 @@ module xc_write_path_tb;
   endtask
 
   // FLOW TABLE MODEL
+  function automatic logic recent_run(int f);
+    for (int k = 0; k < DISCARD_CYCLES; k++) begin
+      if (ft_history[k][f]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic flow_table_step(input event_t events [NUM_PORTS], input completion_t comps [NUM_BANKS],
-                                 input logic restart, input logic gen);
+                                 input logic restart, input logic gen, output logic [NUM_FLOWS-1:0] fresh);
     event_t chosen [NUM_FLOWS];
-    logic   fresh [NUM_FLOWS];
+    fresh = '0;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       chosen[f].valid = 1'b0;
-      fresh[f] = 1'b0;
     end
     if (restart) begin
       for (int f = 0; f < NUM_FLOWS; f++) ft_started[f] = 1'b0;
@@ -276,6 +307,14 @@ module xc_write_path_tb;
       f = comps[b].flow;
       if (fresh[f] || !ft_started[f] || comps[b].gen != gen) continue;
       distance = comps[b].ts - ft_high_water[f] - 1;
+
+      // Writes sent up to a new run complete in the cycles after it
+      if (recent_run(f)) begin
+        discarded_completions++;
+        if (distance < 16) discarded_in_window++;
+        continue;
+      end
+
       if (distance < 16) begin
         ft_mask[f][distance[3:0]] = 1'b1;
       end else begin
@@ -290,7 +329,7 @@ module xc_write_path_tb;
         ft_mask[f] = ft_mask[f] >> 1;
         ft_high_water[f] = ft_high_water[f] + 1;
         if (ft_high_water[f] == 0) wraps++;
-        if (ft_run_length[f] < RUN_MAX) ft_run_length[f]++;
+        if (ft_run_length[f] < RUN_LIMIT) ft_run_length[f]++;
         else saturated++;
         advances++;
         step++;
@@ -378,6 +417,7 @@ module xc_write_path_tb;
     event_t      now_events [NUM_PORTS];
     completion_t now_comps [NUM_BANKS];
     logic [31:0] offer_data [NUM_BANKS];
+    logic [NUM_FLOWS-1:0] fresh;
 
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -388,7 +428,8 @@ module xc_write_path_tb;
       // Outputs of this cycle
       for (int p = 0; p < NUM_PORTS; p++) begin
         checks++;
-        if (ig_ready[p] !== (store[p].size() < 5)) fail($sformatf("port %0d ready %b, store %0d", p, ig_ready[p], store[p].size()));
+        if (ig_ready[p] !== (store[p].size() < STORE_DEPTH)) fail($sformatf("port %0d ready %b, store %0d", p, ig_ready[p], store[p].size()));
+        if (store[p].size() == STORE_DEPTH) full_stores++;
         if (evt_valid[p] !== expect_event[p].valid) fail($sformatf("port %0d event valid %b", p, evt_valid[p]));
         else if (evt_valid[p] && (evt_header[p] !== expect_event[p].header || evt_flow[p] !== expect_event[p].flow || evt_ts[p] !== expect_event[p].ts))
           fail($sformatf("port %0d event %b %h %h, expected %b %h %h", p, evt_header[p], evt_flow[p], evt_ts[p],
@@ -412,6 +453,9 @@ module xc_write_path_tb;
           fail($sformatf("flow %0d high water %h run %0d, expected %h %0d", f, flow_high_water[f], flow_run_length[f],
                          ft_high_water[f], ft_run_length[f]));
       end
+      for (int k = 0; k < 5; k++) begin
+        if (new_run_history[k] !== ft_history[k]) fail($sformatf("new run history %0d %h, expected %h", k, new_run_history[k], ft_history[k]));
+      end
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (read_expect_valid[2][b]) begin
           reads_checked++;
@@ -432,6 +476,17 @@ module xc_write_path_tb;
             break;
           end
         end
+
+        // A write more than WRITE_LEAD_MAX past its started flow's high water stays
+        if (found >= 0 && ft_started[store[p][found].flow]) begin
+          logic [7:0] lead;
+          lead = ft_high_water[store[p][found].flow][7:0] + 8'(WRITE_LEAD_MAX) - store[p][found].ts[7:0];
+          if (lead >= 8'd128) begin
+            found = -1;
+            held_writes++;
+          end
+        end
+
         if (port_wr_valid[p] !== (found >= 0)) fail($sformatf("port %0d offer valid %b", p, port_wr_valid[p]));
         if (found >= 0) begin
           entry_t e;
@@ -464,9 +519,23 @@ module xc_write_path_tb;
 
       // Flow table: this cycle's events and the completions of writes offered two cycles ago
       for (int p = 0; p < NUM_PORTS; p++) now_events[p] = expect_event[p];
-      flow_table_step(now_events, comp_pipe[2], time_restart, write_gen);
+      flow_table_step(now_events, comp_pipe[2], time_restart, write_gen, fresh);
       comp_pipe[2] = comp_pipe[1];
       comp_pipe[1] = now_comps;
+      checks++;
+      if (new_run_flows !== fresh) fail($sformatf("new runs %h, expected %h", new_run_flows, fresh));
+      for (int k = 4; k > 0; k--) ft_history[k] = ft_history[k-1];
+      ft_history[0] = fresh;
+
+      // A new run drops its flow's pending writes on every port, but not a sample taken in this cycle
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int i = store[p].size() - 1; i >= 0; i--) begin
+          if (fresh[store[p][i].flow]) begin
+            store[p].delete(i);
+            dropped_entries++;
+          end
+        end
+      end
 
       // Beats accepted this cycle
       expect_cfg_valid = 1'b0;
@@ -644,6 +713,17 @@ module xc_write_path_tb;
     $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d full_advances %0d wraps %0d", saturated, event_clashes, comp_clashes, multi_advances, full_advances, wraps);
     $display("seen: samples %0d advances %0d new_runs %0d stale %0d reads %0d malformed %0d config %0d checks %0d",
              accepted_samples, advances, new_runs, stale_rejected, reads_checked, malformed_seen, cfg_seen, checks);
+    $display("seen: full_stores %0d held_writes %0d dropped_entries %0d discarded_completions %0d discarded_in_window %0d",
+             full_stores, held_writes, dropped_entries, discarded_completions, discarded_in_window);
+
+    // Every rule of the pending store and the flow table must have been hit
+    if (full_stores == 0) fail("no store was ever full");
+    if (held_writes == 0) fail("no write was held past the high water");
+    if (dropped_entries == 0) fail("no pending write was dropped by a new run");
+    if (discarded_in_window == 0) fail("no completion was discarded after a new run");
+    if (saturated == 0) fail("no run length saturated");
+    if (full_advances == 0) fail("no advance of 16 at once");
+    if (wraps == 0) fail("no high water crossed the timestamp wrap");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
