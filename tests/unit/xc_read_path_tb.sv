@@ -5,6 +5,10 @@ module xc_read_path_tb;
   parameter int DEPTH = 8;
   localparam int WINDOW = 4 + DEPTH / 2;
 
+  // A new run in history entries 0 to CANCEL_WINDOW - 1 drops a read in either frame cycle,
+  // and one in entry CANCEL_WINDOW drops it in the second
+  localparam int CANCEL_WINDOW = 4;
+
   logic clk = 1'b0;
   always #5 clk = ~clk;
 
@@ -49,6 +53,7 @@ module xc_read_path_tb;
 
   // DUT WIRING
   logic [7:0]            gnt_valid;
+  logic [7:0][3:0]       gnt_flow;
   logic [7:0][2:0]       gnt_output;
   logic [7:0]            gnt_term;
   logic [7:0][7:0]       gnt_tag;
@@ -59,6 +64,8 @@ module xc_read_path_tb;
   logic [7:0][7:0]       arrive_tag;
   logic [7:0]            arrive_gen;
   logic [7:0][31:0]      arrive_data;
+  logic [4:0][15:0]      new_run_history;
+  logic [15:0]           cancel_pulse;
 
   logic [7:0]            start_valid;
   logic [7:0][31:0]      start_due;
@@ -93,8 +100,9 @@ module xc_read_path_tb;
   logic                  answer_taken;
 
   xc_read_crossbar u_crossbar (
-    .clk(clk), .rst_n(rst_n), .gnt_valid(gnt_valid), .gnt_output(gnt_output), .gnt_term(gnt_term),
-    .gnt_tag(gnt_tag), .gnt_gen(gnt_gen), .capture(capture), .arrive_valid(arrive_valid),
+    .clk(clk), .rst_n(rst_n), .phase(phase), .gnt_valid(gnt_valid), .gnt_flow(gnt_flow), .gnt_output(gnt_output),
+    .gnt_term(gnt_term), .gnt_tag(gnt_tag), .gnt_gen(gnt_gen), .capture(capture),
+    .new_run_history(new_run_history), .cancel_pulse(cancel_pulse), .arrive_valid(arrive_valid),
     .arrive_term(arrive_term), .arrive_tag(arrive_tag), .arrive_gen(arrive_gen), .arrive_data(arrive_data)
   );
 
@@ -341,12 +349,31 @@ module xc_read_path_tb;
     bit          valid;
     logic [2:0]  output_index;
     bit          term;
+    logic [3:0]  flow;
+    logic [27:0] ts;
     logic [7:0]  tag;
     bit          gen;
   } grant_s;
 
+  typedef struct {
+    bit          term;
+    logic [7:0]  tag;
+    bit          gen;
+    logic [31:0] data;
+  } arrival_s;
+
   grant_s grant_at [int][8];       // by cycle and bank
   logic [31:0] data_at [int][int];
+  arrival_s arrival_at [int][int]; // by cycle and output
+  logic [15:0] cancel_at [int];    // by cycle, one bit per term
+
+  // New runs of the flow table, driven by the bench
+  int new_run_permille = 0;
+  int cancelled_reads = 0;
+  int cancelled_phase [2];
+  int edge_cancelled = 0;          // new run only in the last history entry, second frame cycle
+  int edge_kept = 0;               // the same in the first frame cycle
+  int arrivals_checked = 0;
 
   // Latency tracking
   int tick_cycle [logic [31:0]];
@@ -404,6 +431,8 @@ module xc_read_path_tb;
                     grant_at[g][o].valid = 1;
                     grant_at[g][o].output_index = 3'(o);
                     grant_at[g][o].term = i[0];
+                    grant_at[g][o].flow = term_flow[o][i];
+                    grant_at[g][o].ts = fetch_ts[o][i];
                     grant_at[g][o].tag = fetch_ts[o][i][7:0];
                     grant_at[g][o].gen = read_gen[o];
                     data_at[g + 3][o] = value_of(term_flow[o][i], fetch_ts[o][i]);
@@ -459,16 +488,80 @@ module xc_read_path_tb;
         end
       end
 
+      // Grants of this cycle, cancelled by a new run of their flow
+      for (int b = 0; b < 8; b++) begin
+        if (grant_at.exists(cyc) && grant_at[cyc][b].valid) begin
+          grant_s gr;
+          logic [4:0] seen;
+          bit cancel;
+          int term_index;
+          gr = grant_at[cyc][b];
+          term_index = 2 * gr.output_index + gr.term;
+          for (int k = 0; k < 5; k++) seen[k] = new_run_history[k][gr.flow];
+          cancel = 0;
+          for (int k = 0; k < CANCEL_WINDOW; k++) cancel = cancel | seen[k];
+          if (seen[CANCEL_WINDOW] && !cancel) begin
+            if (phase) edge_cancelled++;
+            else edge_kept++;
+          end
+          cancel = cancel | (phase & seen[CANCEL_WINDOW]);
+          if (cancel) begin
+            int pulse_cycle;
+            pulse_cycle = cyc + (phase ? 2 : 3);
+            if (!cancel_at.exists(pulse_cycle)) cancel_at[pulse_cycle] = '0;
+            cancel_at[pulse_cycle][term_index] = 1'b1;
+            dropped_set[term_index][gr.ts] = 1;
+            cancelled_reads++;
+            cancelled_phase[phase]++;
+          end else begin
+            arrival_at[cyc + 4][gr.output_index] = '{gr.term, gr.tag, gr.gen, value_of(gr.flow, gr.ts)};
+          end
+        end
+      end
+
+      // Arrivals and cancel pulses of this cycle
+      for (int o = 0; o < 8; o++) begin
+        bit want;
+        want = arrival_at.exists(cyc) && arrival_at[cyc].exists(o);
+        if (arrive_valid[o] !== want) begin
+          fail($sformatf("output %0d arrival %b, expected %b", o, arrive_valid[o], want));
+        end else if (want) begin
+          arrival_s a;
+          a = arrival_at[cyc][o];
+          arrivals_checked++;
+          if (arrive_term[o] !== a.term || arrive_tag[o] !== a.tag || arrive_gen[o] !== a.gen || arrive_data[o] !== a.data)
+            fail($sformatf("output %0d arrival term %b tag %h gen %b data %h, expected %b %h %b %h", o, arrive_term[o],
+                           arrive_tag[o], arrive_gen[o], arrive_data[o], a.term, a.tag, a.gen, a.data));
+        end
+      end
+      begin
+        logic [15:0] want;
+        want = cancel_at.exists(cyc) ? cancel_at[cyc] : '0;
+        if (cancel_pulse !== want) fail($sformatf("cancel pulses %h, expected %h", cancel_pulse, want));
+      end
+      arrival_at.delete(cyc);
+      cancel_at.delete(cyc);
+
+      // New runs for the next cycle
+      begin
+        logic [15:0] runs;
+        runs = '0;
+        if ($urandom_range(999) < new_run_permille) runs[$urandom_range(15)] = 1'b1;
+        new_run_history <= {new_run_history[3:0], runs};
+      end
+
       // Drive grants and capture data for the next cycle
       for (int b = 0; b < 8; b++) begin
         if (grant_at.exists(cyc + 1) && grant_at[cyc + 1][b].valid) begin
           gnt_valid[b] <= 1'b1;
+          gnt_flow[b] <= grant_at[cyc + 1][b].flow;
           gnt_output[b] <= grant_at[cyc + 1][b].output_index;
           gnt_term[b] <= grant_at[cyc + 1][b].term;
           gnt_tag[b] <= grant_at[cyc + 1][b].tag;
           gnt_gen[b] <= grant_at[cyc + 1][b].gen;
         end else begin
           gnt_valid[b] <= 1'b0;
+          gnt_flow[b] <= 4'($urandom);
           gnt_output[b] <= 3'($urandom);
           gnt_tag[b] <= 8'($urandom);
         end
@@ -633,6 +726,8 @@ module xc_read_path_tb;
     enable_next = '0;
     eg_ready = '1;
     gnt_valid = '0;
+    gnt_flow = '0;
+    new_run_history = '0;
     for (int o = 0; o < 8; o++) begin
       configure(o, 0, 4, 0, 0, 0, 1, 1);
     end
@@ -660,8 +755,10 @@ module xc_read_path_tb;
     cycle_wait(800);
     if (answer_count < 5) fail($sformatf("only %0d answers went out", answer_count));
 
-    // DROPPED SAMPLES, STOPS AND STARTS
+    // DROPPED SAMPLES, CANCELLED READS, STOPS AND STARTS
+    // New runs stay on from here, so reads are also cancelled under restarts and stalls.
     drop_on = 1;
+    new_run_permille = 30;
     for (int k = 0; k < 12; k++) begin
       int o;
       o = $urandom % 8;
@@ -728,6 +825,10 @@ module xc_read_path_tb;
     $display("latency max %0d cycles, answers %0d, starts %0d %0d %0d %0d %0d %0d %0d %0d", latency_max, answer_count,
              starts[0], starts[1], starts[2], starts[3], starts[4], starts[5], starts[6], starts[7]);
     for (int o = 0; o < 8; o++) $display("output %0d delivered %0d overruns %0d", o, delivered[o], overrun_count[o]);
+    $display("cancelled reads %0d (phase 0 %0d, phase 1 %0d), last entry only: cancelled %0d kept %0d, arrivals checked %0d",
+             cancelled_reads, cancelled_phase[0], cancelled_phase[1], edge_cancelled, edge_kept, arrivals_checked);
+    if (cancelled_phase[0] == 0 || cancelled_phase[1] == 0) fail("no read cancelled in one of the frame cycles");
+    if (edge_cancelled == 0 || edge_kept == 0) fail("the last history entry never met a read in both frame cycles");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
