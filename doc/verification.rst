@@ -185,13 +185,41 @@ Four testbenches in ``tests/unit/`` check parts of the design on their own, in c
      - Epoch edges (a level held through reset is no epoch), the restart cycle, time loads executed in either phase, an epoch that wins over a time load in the same cycle, every register rule with its refusals, unknown addresses and unused bits, counting, a clear that wins over a pulse in its cycle, saturation, malformed, cut and dropped packets, and the registers after a reset. About 70,000 cycles.
    * - ``xc_write_path_tb``
      - ingress aligners, write rotation, ring banks with the SRAM model, flow table
-     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state in every cycle against a cycle model. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, two advances of 16 at once, timestamp wraps, and a core reset in mid-traffic followed by time restarts. About 30,000 cycles.
+     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port and holds back a write more than 16 timestamps past its started flow's high water. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these four limits as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, two advances of 16 at once, timestamp wraps, and a core reset in mid-traffic followed by time restarts. About 30,000 cycles.
    * - ``xc_read_path_tb``
      - time base, read crossbar, read-ahead buffers (depth 8), output sequencers, mixers, egress framers
-     - Start values, every egress beat and its latency, answers on output 0 and overrun counts under random stalls on outputs 4 to 7, against a behavioural scheduler that grants the reads and supplies their data. It covers every ratio and period, samples never fetched (played as zeros), stops and starts, time restarts in mid-traffic and near the 32-bit wrap, two restarts one tick apart, and a restart that cuts output 0. About 9,200 cycles.
+     - Start values, every egress beat and its latency, answers on output 0 and overrun counts under random stalls on outputs 4 to 7, against a behavioural scheduler that grants the reads and supplies their data. Every crossbar arrival and cancel pulse is also checked in every cycle. From the stops and starts onward, the bench drives the flow table's new-run history with a new run of a random flow in 3% of cycles. A read whose flow has a new run in history entries 0 to 3, or in entry 4 when the grant is in the second frame cycle, must not arrive, is played as zero and gives its term a cancel pulse in the second cycle of the next tick (three cycles after a grant in the first frame cycle, two after one in the second). It covers every ratio and period, samples never fetched (played as zeros), stops and starts, time restarts in mid-traffic and near the 32-bit wrap, two restarts one tick apart, and a restart that cuts output 0. About 9,200 cycles.
    * - ``xc_sched_arbiter_tb``
      - scheduler arbiter and frame colouring
      - The grants and the colouring of 200,000 random frames against a reference, with uniform, clustered and ring patterns of banks.
+
+The write and read path benches count the cases of the run isolation rules that they meet, print the counts and fail if one of them is never met. With seed 1 they meet them this often:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Testbench
+     - Case
+     - Count
+   * - ``xc_write_path_tb``
+     - port cycles that start with a full store
+     - 20,855
+   * -
+     - writes held past the high water
+     - 10,926
+   * -
+     - pending writes dropped by a new run
+     - 9,909
+   * -
+     - completions discarded after a new run (inside the mask window)
+     - 4,002 (298)
+   * - ``xc_read_path_tb``
+     - reads cancelled in the first and second frame cycles
+     - 108 and 102
+   * -
+     - reads whose flow has a new run in history entry 4 alone, cancelled in the second frame cycle and kept in the first
+     - 17 and 35
 
 Every bench ties ``scan_en`` low and changes its inputs away from the rising clock edge, on the falling edge (control) or 1 ns after the rising edge (write and read path). An input that the bench's sequence changes at the edge can reach a clock gate's enable in the same step in Verilator, and the gated registers then take the new value while the ungated ones take the old. Inputs driven by the benches' own clocked processes (the write path's slot count, the read path's grants, SRAM data, output enables and answers) change through non-blocking assignments, as the design's registers do.
 
@@ -206,18 +234,18 @@ Every bench ties ``scan_en`` low and changes its inputs away from the rising clo
      - Run (s)
    * - ``xc_control_tb``
      - 21
-     - 0.1
+     - 0.2
    * - ``xc_write_path_tb``
-     - 29
+     - 32
      - 0.2
    * - ``xc_read_path_tb``
-     - 25
+     - 28
      - 0.1
    * - ``xc_sched_arbiter_tb``
-     - 27
-     - 2.2
+     - 28
+     - 2.0
 
-The times are from a clean build with all four side by side. The whole call took 30 s, and 3 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
+The times are from a clean build with all four side by side. The whole call took 32 s, and 2 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
 
 All four pass. The script was seen to fail on each of these inputs, in a copy of the repository:
 
@@ -225,6 +253,8 @@ All four pass. The script was seen to fail on each of these inputs, in a copy of
 - the write path bench connecting a port that does not exist (the build fails on ``PINNOTFOUND``)
 - the arbiter bench without its PASS line
 - the read path bench with ``scan_en`` left open and ``eg_ready`` changed at the edge (``BENCH FAIL 1515 errors``)
+- the write path bench with a store of five pending writes (``port 1 ready 1, store 5`` and ``BENCH FAIL 24895 errors``)
+- the read path bench with its cancel window one history entry short (``cancel pulses 0080, expected 0000`` and ``BENCH FAIL 1219 errors``)
 - a time limit of 0.02 s (every bench, exit 124)
 
 The sign-off command's coverage and mutant figures below come from the top-level bench alone.
