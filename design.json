@@ -71,7 +71,13 @@
       "+test=ref_reset",
       "+test=epoch",
       "+test=late",
-      "+test=random"
+      "+test=random",
+      "+test=restart_stop",
+      "+test=full_rate",
+      "+test=rewind_pending",
+      "+test=gap_read",
+      "+test=port_move",
+      "+test=late_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1145,8 +1145,199 @@ def case_random():
     return case
 
 
+def execute_at(case, tick, phase, address, value):
+    """A write that executes in the given cycle of a tick."""
+    last = case.packet(case.cycle_of(tick) + phase - 3, address, value, exact=True)
+    assert last + 1 == case.cycle_of(tick) + phase, (case.name, tick)
+
+
+def case_restart_stop():
+    case = Case("restart_stop", 12)
+    case.power_up()
+
+    # Outputs 6 and 7 play flow 5, which is written 40 ticks ahead of output 7
+    off = term_word(0, 0, enable=0)
+    items = case.configure_output(7, 66, [term_word(5, 128), off], 1, 4, enable=False)
+    items += case.configure_output(6, 85, [term_word(5, 128), off], 1, 4, enable=False)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    case.stream(1, 5, 0, 64, 26, burst=8)
+
+    # Output 7 starts at tick 46 with its first sample due at 66 and is stopped in tick 52,
+    # before its window opens. The start in the first cycle of tick 59 comes when the
+    # stopped run would enter its window.
+    execute_at(case, 45, 1, out_reg(7, CTRL), ctrl_word(1, 1, 4))
+    execute_at(case, 52, 1, out_reg(7, CTRL), ctrl_word(0, 1, 4))
+    execute_at(case, 59, 0, out_reg(7, CTRL), ctrl_word(1, 1, 4))
+
+    # The same on output 6 with its first sample due at 85 and the start in tick 80, when
+    # the stopped run's window entry has passed
+    execute_at(case, 66, 1, out_reg(6, CTRL), ctrl_word(1, 1, 4))
+    execute_at(case, 73, 1, out_reg(6, CTRL), ctrl_word(0, 1, 4))
+    execute_at(case, 80, 0, out_reg(6, CTRL), ctrl_word(1, 1, 4))
+    case.end(case.cycle_of(116))
+    return case
+
+
+def header_stream(case, port, flow, first_ts, count, first_tick):
+    """One sample a tick in bursts of 1 to 12.
+
+    Each header takes either the spare cycle before its first sample or the first cycle of
+    that sample's tick, which moves the sample to the tick's second cycle.
+    """
+    ts = first_ts
+    tick = first_tick
+    end = first_ts + count
+    while ts < end:
+        size = min(case.rng.randrange(1, 13), end - ts)
+        cycles = [case.cycle_of(tick + i) for i in range(size)]
+        header = cycles[0] - 1
+        if header in case.port_cycles[port] or case.rng.randrange(2):
+            header = cycles[0]
+            cycles[0] += 1
+        case.burst(port, flow, ts, cycles, first_cycle=header)
+        ts += size
+        tick += size
+
+
+def case_full_rate():
+    case = Case("full_rate", 31)
+    case.power_up()
+    ticks = 160
+    off = term_word(0, 0, enable=0)
+    items = []
+    for output in range(1, 7):
+        items += case.configure_output(output, 24, [term_word(output, 128), off], 1, 8)
+    items += case.configure_output(7, 22, [term_word(7, 64), term_word(15, 64)], 2, 4)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+
+    # Flow p on port p, with headers that move samples within their tick
+    for port in range(1, 7):
+        header_stream(case, port, port, 0, ticks - port, 4 + port)
+
+    # Flows 7 and 15 alternate in bursts of one sample on port 7, so two writes wait for
+    # each bank. The port carries one sample a tick and its store reaches five writes.
+    first = case.cycle_of(4)
+    for ts in range(ticks // 2):
+        case.burst(7, 7, ts, [first + 4 * ts + 1])
+        case.burst(7, 15, ts, [first + 4 * ts + 3])
+    case.end(case.cycle_of(ticks + 10))
+    return case
+
+
+def case_rewind_pending():
+    case = Case("rewind_pending", 13)
+    case.power_up()
+    delay = 40
+    off = term_word(0, 0, enable=0)
+    items = case.configure_output(5, delay, [term_word(5, 128), off], 1, 8)
+    items += case.configure_output(6, delay, [term_word(9, 128), off], 1, 8)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+
+    # Both flows start at a timestamp due 30 ticks ahead, with samples in every cycle so
+    # that writes of the first burst still wait when the second header comes.
+    start = case.cycle_of(20)
+    first_ts = case.tick_at(start) - 10
+    samples = [start + 1 + i for i in range(6)]
+
+    # Flow 5 rewinds to the fifth sample of its burst
+    case.burst(2, 5, first_ts, samples)
+    case.burst(2, 5, first_ts + 4, [start + 8])
+
+    # Flow 9 repeats its header after five samples
+    case.burst(3, 9, first_ts, samples[:5])
+    case.burst(3, 9, first_ts, [start + 7, start + 8])
+    case.end(case.cycle_of(delay + first_ts + 12))
+    return case
+
+
+def case_gap_read():
+    case = Case("gap_read", 14)
+    case.power_up()
+
+    # Output 3 plays flow 6, written 20 ticks ahead on port 1, and fetches each sample six
+    # ticks before it falls due.
+    delay = 60
+    items = case.configure_output(3, delay, [term_word(6, 128), term_word(0, 0, enable=0)], 1, 8)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+    ts = 20
+    case.stream(1, 6, 0, ts + 8, delay - 20, burst=8)
+
+    # In the tick that fetches timestamp 20, a header 256 later starts a new run of flow 6
+    # on a port that writes the same bank and row in the next cycle.
+    header = case.cycle_of(delay + ts - 6) - 1
+    port = (xc.ring_bank(6, ts) - (header + 2 - case.release)) % 8
+    case.burst(port, 6, ts + 256, [header + 1])
+    cycle = case.packets(header + 16, [(out_reg(3, LATE0), None)])
+    case.end(cycle + 40)
+    return case
+
+
+def crowd_bank(case, port, cycle, flow, ts):
+    """Four bursts of one sample for flows 1, 2, 4 and 5, then flow's sample ts, all in one bank.
+
+    The last write leaves the port's store about 40 cycles later.
+    """
+    bank = xc.ring_bank(flow, ts)
+    for index, other in enumerate((1, 2, 4, 5)):
+        case.burst(port, other, (bank - other) % 8 + 8 * index, [cycle + 2 * index + 1])
+    case.burst(port, flow, ts, [cycle + 9])
+
+
+def case_port_move():
+    case = Case("port_move", 15)
+    case.power_up()
+    delay = 80
+    items = case.configure_output(3, delay, [term_word(7, 128), term_word(0, 0, enable=0)], 1, 8)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+
+    # Flow 7 runs on port 1 up to timestamp 23, then its sample 24 waits in the store of
+    # port 2, due 40 ticks ahead.
+    ts = 24
+    start = case.cycle_of(delay + ts - 40)
+    case.stream(1, 7, 0, ts, delay - 41, burst=8)
+    crowd_bank(case, 2, start, 7, ts)
+
+    # Port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart
+    first = start + 13
+    cycles = [first + i for i in range(30)] + [first + 30 + 2 * i for i in range(30)]
+    case.burst(3, 7, ts + 1, cycles)
+    case.end(case.cycle_of(delay + ts + 66))
+    return case
+
+
+def case_late_write():
+    case = Case("late_write", 17)
+    case.power_up()
+    delay = 80
+    off = term_word(0, 0, enable=0)
+    items = case.configure_output(3, delay, [term_word(11, 128), off], 1, 8)
+    items += case.configure_output(4, delay, [term_word(12, 128), off], 1, 8)
+    cycle = case.packets(8, items)
+    case.epoch_after(cycle + 4)
+
+    # Flow 11's sample 24 waits on port 1 while port 2 sends timestamp 24 again with new
+    # data and three more samples.
+    ts = 24
+    start = case.cycle_of(delay + ts - 40)
+    crowd_bank(case, 1, start, 11, ts)
+    case.burst(2, 11, ts, [start + 13 + i for i in range(4)])
+
+    # Flow 12 does the same on ports 5 and 6 with an epoch between the two writes
+    restart = case.aligned_epoch(case.cycle_of(delay + ts + 4), 8, (delay + 7) % 8)
+    crowd_bank(case, 5, restart - 22, 12, ts)
+    case.burst(6, 12, ts, [restart + 4 + i for i in range(4)])
+    case.end(case.cycle_of(delay + ts + 8))
+    return case
+
+
 CASES = [case_workload, case_clustered, case_ratios, case_config, case_runs, case_wrap, case_stall,
-         case_core_reset, case_ref_reset, case_epoch, case_late, case_random]
+         case_core_reset, case_ref_reset, case_epoch, case_late, case_random, case_restart_stop, case_full_rate,
+         case_rewind_pending, case_gap_read, case_port_move, case_late_write]
 
 
 def build(names=None):
