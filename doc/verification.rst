@@ -158,6 +158,30 @@ Every case configures its outputs with packets and then starts time, with an epo
      - 5,585
      - Bank contention in six phases separated by core resets. Output o reads flows o and o + 8 at one sample in two ticks (ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4) with delays of 13 + 2o or 12 + 2o, so that the requests of a tick meet on one bank and the odd delays bring last calls among first requests. Writes come in bursts of 2 to 7 with up to 12 ticks of jitter, close enough to their reads that the jitter chooses the requesting terms. The delay parity follows one bit of o, then its complement. In the first phase every flow moves over all eight ports (flow 15 never on port 0), and gains change and a stray beat arrives on port 0. All phases run from a time load to 0x1FFFF800.
      -
+   * - restart_stop
+     - 344
+     - Outputs 7 and 6 are started, stopped before their first fetch window opens and enabled again before the stopped run's first sample falls due. Output 7's start comes in the tick in which the stopped run would enter its window, and output 6's comes five ticks before that sample, after the entry has passed. Every sample of the new starts is played from the flow.
+     -
+   * - full_rate
+     - 692
+     - One full-rate flow on each of ports 1 to 6 in bursts of 1 to 12 samples, whose headers take either the spare cycle before the first sample or the first cycle of its tick, which moves the sample to the second cycle. Flows 7 and 15 alternate in one-sample bursts on port 7, so two writes wait for each bank and the port's store holds five writes while it carries one sample a tick. Only port 7's beats are paced as the testbench counts them, so ``ig_ready`` is checked there.
+     -
+   * - rewind_pending
+     - 236
+     - A burst of six samples in consecutive cycles on flow 5 followed at once by a header that rewinds to its fifth sample, and a burst of five on flow 9 followed by a repeated header. Writes of the first bursts that still wait when the new run starts are dropped, so the timestamps that the new run does not write play as zero.
+     -
+   * - gap_read
+     - 282
+     - Output 3 fetches flow 6 six ticks ahead, and in the tick that fetches timestamp 20 a header 256 ahead starts a new run on a port that writes the same bank and row in the next cycle. The two reads in flight are dropped and counted, and LATE0 is read back.
+     -
+   * - port_move
+     - 408
+     - Flow 7's sample 24 waits on port 2 behind four one-sample bursts of other flows in the same bank, while port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart. Writes more than 16 past high water wait in the store, and every sample plays.
+     -
+   * - late_write
+     - 576
+     - Flow 11's sample 24 waits on port 1 as in port_move while port 2 sends timestamp 24 again with new data, and flow 12 does the same on ports 5 and 6 with an epoch between the two writes. The new run's sample plays in both.
+     -
 
 The cases are generated at READ_AHEAD_DEPTH 4, the depth that the first synthesis count chose (see the runs record). The late samples of the clustered and random cases depend on the depth, so those cases hold only at that depth. The 12 cases passed on the RTL at depth 4, and the workload also passed with the top rebuilt at depths 8 and 16. Each of those three workload runs printed ``bank_read_busy_pct 100``, ``egress_underruns 0`` and ``due_latency_max_cycles 8``.
 
