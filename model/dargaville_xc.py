@@ -12,7 +12,8 @@ START_LEAD = 16
 LEAD_MIN = 5
 RUN_MAX = 208
 PENDING_MAX = 6
-WRITE_LEAD = 16
+WRITE_LEAD = 32
+HIGH_WATER_STEP = 2
 RUN_CHECK = (4, 5)          # cycles from a read's selection to its grant register, by frame cycle
 FRAMER_FIFO = 4
 ID_VALUE = 0x44584301
@@ -802,7 +803,9 @@ class Model:
 
     def _arrive(self, c):
         for output, i, ts, data, gen in self.arrivals.pop(c, []):
-            if gen != output.read_gen or not output.running:
+            # The buffer takes arrivals from the fourth tick after a start, so reads granted
+            # before two close starts cannot come back under the first start's generation.
+            if gen != output.read_gen or not output.running or c < output.start_cycle + 8:
                 continue
             term = output.terms[i]
             term.buffer.append(dict(visible=c + 1, tag=ts & 0xFF, ts=ts, data=data))
@@ -880,17 +883,20 @@ class Model:
 
         # Pending store send
         bank = (port + slot) % NUM_BANKS
-        for index, entry in enumerate(self.pending[port]):
-            if entry["bank"] == bank and entry["available"] <= c:
-                flow = self.flows[entry["flow"]]
-                lead = (flow["high_water"] + WRITE_LEAD - entry["ts"]) & 0xFF
-                if flow["started"] and lead >= 128:
-                    break
-                self.pending[port].pop(index)
-                self.sram_writes.setdefault(c + 1, []).append(
-                    (bank, entry["row"], entry["flow"], entry["ts"], entry["gen"], entry["data"]))
-                self.completions.setdefault(c + 2, []).append((entry["flow"], entry["ts"], entry["gen"]))
-                break
+        candidates = [index for index, entry in enumerate(self.pending[port])
+                      if entry["bank"] == bank and entry["available"] <= c][:2]
+        for index in candidates:
+            entry = self.pending[port][index]
+            flow = self.flows[entry["flow"]]
+            lead = (flow["high_water"] + WRITE_LEAD - entry["ts"]) & 0xFF
+            if flow["started"] and lead >= 128:
+                # Held: the next oldest write for the bank may go in its place
+                continue
+            self.pending[port].pop(index)
+            self.sram_writes.setdefault(c + 1, []).append(
+                (bank, entry["row"], entry["flow"], entry["ts"], entry["gen"], entry["data"]))
+            self.completions.setdefault(c + 2, []).append((entry["flow"], entry["ts"], entry["gen"]))
+            break
 
         if not queue or queue[0].cycle > c or not ready:
             return
@@ -951,7 +957,8 @@ class Model:
         for flow_index, (kind, ts) in winner.items():
             flow = self.flows[flow_index]
             if kind == "header":
-                if not flow["started"] or ts != flow["next_ts"]:
+                at_or_below = ((flow["high_water"] - ts) & TS_MASK) < (1 << 27)
+                if not flow["started"] or ts != flow["next_ts"] or at_or_below:
                     flow.update(started=True, high_water=(ts - 1) & TS_MASK, run_length=0, mask=0,
                                 next_ts=ts)
                     new_run.add(flow_index)
@@ -973,10 +980,13 @@ class Model:
                 continue
             for ts in stamps:
                 offset = (ts - flow["high_water"]) & TS_MASK
-                if 1 <= offset <= 16:
+                if 1 <= offset <= WRITE_LEAD:
                     flow["mask"] |= 1 << (offset - 1)
+        for flow in self.flows:
+            if not flow["started"] or not flow["mask"] & 1:
+                continue
             advance = 0
-            while flow["mask"] & 1:
+            while flow["mask"] & 1 and advance < HIGH_WATER_STEP:
                 flow["mask"] >>= 1
                 advance += 1
             flow["high_water"] = (flow["high_water"] + advance) & TS_MASK

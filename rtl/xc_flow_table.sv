@@ -32,8 +32,9 @@ module xc_flow_table
   output logic [4:0][NUM_FLOWS-1:0]            new_run_history  // entry k: k + 1 cycles ago
 );
 
-  localparam int HI_BITS = TS_BITS - 4;
-  localparam int MASK_BITS = 16;
+  localparam int MASK_BITS = WRITE_LEAD;
+  localparam int LO_BITS = $clog2(MASK_BITS);
+  localparam int HI_BITS = TS_BITS - LO_BITS;
 
   logic [NUM_FLOWS-1:0]                        started_q;
   logic [NUM_FLOWS-1:0][TS_BITS-1:0]           next_ts_q;
@@ -64,17 +65,17 @@ module xc_flow_table
   end
 
   // COMPLETION WINDOW
-  // A completion counts when high water + 1 <= t <= high water + 16. The
-  // upper 24 bits of t then equal those of high water, or exceed them by one
-  // when the low four bits have wrapped, so two equality tests replace a
+  // A completion counts when high water + 1 <= t <= high water + 32. The
+  // upper bits of t then equal those of high water, or exceed them by one
+  // when the low five bits have wrapped, so two equality tests replace a
   // 28-bit subtraction.
   always_comb begin
     for (int k = 0; k < NUM_BANKS; k++) begin
       logic [TS_BITS-1:0] high_water;
       logic [HI_BITS-1:0] ts_hi;
       logic [HI_BITS-1:0] ts_hi_less_one;
-      logic [3:0]         ts_lo;
-      logic [3:0]         offset;
+      logic [LO_BITS-1:0] ts_lo;
+      logic [LO_BITS-1:0] offset;
       logic               in_window;
 
       comp_flow_hot[k] = NUM_FLOWS'(1) << comp_flow[k];
@@ -82,17 +83,17 @@ module xc_flow_table
       for (int f = 0; f < NUM_FLOWS; f++) begin
         high_water = high_water | (high_water_q[f] & {TS_BITS{comp_flow_hot[k][f]}});
       end
-      ts_hi = comp_ts[k][TS_BITS-1:4];
+      ts_hi = comp_ts[k][TS_BITS-1:LO_BITS];
       ts_hi_less_one = ts_hi - 1'b1;
-      ts_lo = comp_ts[k][3:0];
+      ts_lo = comp_ts[k][LO_BITS-1:0];
 
-      if (ts_lo > high_water[3:0]) begin
-        in_window = ts_hi == high_water[TS_BITS-1:4];
+      if (ts_lo > high_water[LO_BITS-1:0]) begin
+        in_window = ts_hi == high_water[TS_BITS-1:LO_BITS];
       end else begin
-        in_window = ts_hi_less_one == high_water[TS_BITS-1:4];
+        in_window = ts_hi_less_one == high_water[TS_BITS-1:LO_BITS];
       end
 
-      offset = ts_lo - high_water[3:0] - 1'b1;
+      offset = ts_lo - high_water[LO_BITS-1:0] - 1'b1;
       comp_accept[k] = comp_valid[k] & (comp_gen[k] == write_gen) & in_window;
       comp_bit[k] = MASK_BITS'(1) << offset;
     end
@@ -105,13 +106,12 @@ module xc_flow_table
     logic                  event_header;
     logic [TS_BITS-1:0]    event_ts;
     logic                  new_run;
+    logic [TS_BITS-1:0]    reached;      // high water - event timestamp
     logic [MASK_BITS-1:0]  written;
-    logic                  all_written;
-    logic [MASK_BITS:0]    run;          // run[i]: bits 0 to i-1 are all written
-    logic [4:0]            advance;
+    logic [1:0]            advance;
     logic [MASK_BITS-1:0]  mask_next;
     logic [4:0]            low_sum;
-    logic [HI_BITS-1:0]    high_plus_one;
+    logic [TS_BITS-5:0]    high_plus_one;
     logic [TS_BITS-1:0]    high_water_next;
     logic [8:0]            run_sum;
     logic [7:0]            run_length_next;
@@ -127,12 +127,16 @@ module xc_flow_table
       for (int p = 0; p < NUM_PORTS; p++) begin
         event_ts = event_ts | (evt_ts[p] & {TS_BITS{event_select[p]}});
       end
-      new_run = event_any & event_header & (~started_q[f] | (event_ts != next_ts_q[f]));
+      // A header at next_ts can lie at or below high water only after a
+      // burst that a header cut short, and it starts a new run too, so a
+      // resend never rewrites samples that its run has already written.
+      reached = high_water_q[f] - event_ts;
+      new_run = event_any & event_header & (~started_q[f] | (event_ts != next_ts_q[f]) | ~reached[TS_BITS-1]);
     end
 
     assign new_run_now[f] = new_run & ~time_restart;
 
-    // Completions, then the advance over contiguous written bits. Writes
+    // Completions, then the advance over written bits. Writes
     // sent up to the cycle of a new run complete in the two cycles after
     // it, and belong to the older run.
     logic comp_open;
@@ -145,27 +149,19 @@ module xc_flow_table
         written = written | (comp_bit[k] & {MASK_BITS{comp_accept[k] & comp_flow_hot[k][f] & comp_open}});
       end
 
-      all_written = 1'b1;
-      run[0] = 1'b1;
-      for (int i = 0; i < MASK_BITS; i++) begin
-        all_written = all_written & written[i];
-        run[i+1] = all_written;
-      end
-
-      advance = 5'(MASK_BITS) & {5{run[MASK_BITS]}};
-      for (int a = 1; a < MASK_BITS; a++) begin
-        advance = advance | (5'(a) & {5{run[a] & ~run[a+1]}});
-      end
+      // High water moves by at most two a cycle, which bounds how far it
+      // can rise while a read is in flight.
+      advance = written[0] ? (written[1] ? 2'd2 : 2'd1) : 2'd0;
 
       mask_next = written >> advance;
 
       // High water and run length by the same advance
-      low_sum = {1'b0, high_water_q[f][3:0]} + advance;
+      low_sum = {1'b0, high_water_q[f][3:0]} + {3'd0, advance};
       high_plus_one = high_water_q[f][TS_BITS-1:4] + 1'b1;
       high_water_next[3:0] = low_sum[3:0];
       high_water_next[TS_BITS-1:4] = low_sum[4] ? high_plus_one : high_water_q[f][TS_BITS-1:4];
 
-      run_sum = {1'b0, run_length_q[f]} + {4'b0, advance};
+      run_sum = {1'b0, run_length_q[f]} + {7'd0, advance};
       run_length_next = (run_sum > 9'(RUN_MAX)) ? 8'(RUN_MAX) : run_sum[7:0];
     end
 

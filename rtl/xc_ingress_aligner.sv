@@ -80,8 +80,16 @@ module xc_ingress_aligner
   logic [DEPTH-1:0][DEPTH-1:0]     earlier;        // earlier[i][j]: entry j came before entry i
   logic [DEPTH-1:0]                match;
   logic [DEPTH-1:0]                pick;
-  logic [7:0]                      lead;
-  logic                            held;
+  logic [DEPTH-1:0]                second_match;
+  logic [DEPTH-1:0]                second_pick;
+  logic [3:0]                      first_flow;
+  logic [7:0]                      first_ts;
+  logic [3:0]                      second_flow;
+  logic [7:0]                      second_ts;
+  logic [7:0]                      first_lead;
+  logic [7:0]                      second_lead;
+  logic                            first_held;
+  logic                            second_held;
   logic [DEPTH-1:0]                sent;
   logic [DEPTH-1:0]                dropped;
 
@@ -208,7 +216,7 @@ module xc_ingress_aligner
     end
   end
 
-  // OLDEST ENTRY FOR THIS SLOT
+  // OLDEST TWO ENTRIES FOR THIS SLOT
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       match[i] = entry_valid_q[i] & (entry_slot_q[i] == slot);
@@ -216,18 +224,22 @@ module xc_ingress_aligner
     for (int i = 0; i < DEPTH; i++) begin
       pick[i] = match[i] & ~|(match & earlier[i]);
     end
+    second_match = match & ~pick;
+    for (int i = 0; i < DEPTH; i++) begin
+      second_pick[i] = second_match[i] & ~|(second_match & earlier[i]);
+    end
   end
 
   always_comb begin
-    wr_flow = '0;
-    wr_ts = '0;
-    wr_data = '0;
-    wr_gen = 1'b0;
+    first_flow = '0;
+    first_ts = '0;
+    second_flow = '0;
+    second_ts = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      wr_flow = wr_flow | (entry_flow_q[i] & {4{pick[i]}});
-      wr_ts = wr_ts | (entry_ts_q[i] & {TS_BITS{pick[i]}});
-      wr_data = wr_data | (entry_data_q[i] & {32{pick[i]}});
-      wr_gen = wr_gen | (entry_gen_q[i] & pick[i]);
+      first_flow = first_flow | (entry_flow_q[i] & {4{pick[i]}});
+      first_ts = first_ts | (entry_ts_q[i][7:0] & {8{pick[i]}});
+      second_flow = second_flow | (entry_flow_q[i] & {4{second_pick[i]}});
+      second_ts = second_ts | (entry_ts_q[i][7:0] & {8{second_pick[i]}});
     end
   end
 
@@ -235,12 +247,29 @@ module xc_ingress_aligner
   // A write more than WRITE_LEAD past its flow's high water waits for its
   // bank to come round again, so completions stay inside the flow table's
   // mask and writes in flight stay clear of the rows that reads may use.
-  // The low eight bits decide, which is exact for writes from 111 behind to
-  // 144 past the high water.
-  assign lead = flow_high_water_low[wr_flow] + 8'(WRITE_LEAD) - wr_ts[7:0];
-  assign held = flow_started[wr_flow] & (lead > 8'd127);
-  assign wr_valid = |match & ~held;
-  assign sent = pick & {DEPTH{~held}};
+  // The next oldest write for the bank goes in its place unless it is held
+  // too, so a flow held back does not hold up the others. The low eight
+  // bits decide, which is exact for writes from 95 behind to 160 past the
+  // high water.
+  assign first_lead = flow_high_water_low[first_flow] + 8'(WRITE_LEAD) - first_ts;
+  assign second_lead = flow_high_water_low[second_flow] + 8'(WRITE_LEAD) - second_ts;
+  assign first_held = flow_started[first_flow] & (first_lead > 8'd127);
+  assign second_held = flow_started[second_flow] & (second_lead > 8'd127);
+  assign sent = first_held ? (second_pick & {DEPTH{~second_held}}) : pick;
+
+  always_comb begin
+    wr_valid = |sent;
+    wr_flow = '0;
+    wr_ts = '0;
+    wr_data = '0;
+    wr_gen = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      wr_flow = wr_flow | (entry_flow_q[i] & {4{sent[i]}});
+      wr_ts = wr_ts | (entry_ts_q[i] & {TS_BITS{sent[i]}});
+      wr_data = wr_data | (entry_data_q[i] & {32{sent[i]}});
+      wr_gen = wr_gen | (entry_gen_q[i] & sent[i]);
+    end
+  end
 
   // A new run of a flow drops its writes that are still pending, and keeps a
   // sample taken in this cycle, which belongs to the new run.

@@ -13,8 +13,8 @@ package xc_pkg;
   localparam int CONFIG_FLOW = 15;
   localparam int START_LEAD = 16;        // first due tick at least N0 + 16
   localparam int LEAD_MIN = 5;           // earliest fetch, D - S
-  localparam int RUN_MAX = 208;        // 256 less the 48 timestamps that writes in flight can reach
-  localparam int WRITE_LEAD = 16;       // a write is sent at most this far past high water
+  localparam int RUN_MAX = 208;        // 256 less 48 timestamps kept clear for writes in flight
+  localparam int WRITE_LEAD = 32;       // a write is sent at most this far past high water
 
   // RATIO CODES
   localparam logic [2:0] RATIO_1 = 3'd0;
