@@ -71,40 +71,42 @@ Each port accepts one beat in a cycle where ``ig_valid`` and ``ig_ready`` are bo
 
 A header of flow 15 on port 0 starts a configuration packet, and its beats go to the configuration decoder instead of the ring. Flow 15 on other ports is an ordinary flow.
 
-Each port has a pending store of six writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than six writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. A beat accepted in cycle a can be sent from cycle a + 1.
+Each port has a pending store of six writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than six writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. If that write is held (below), the port sends the next oldest write for the bank in its place, unless that one is held too. A beat accepted in cycle a can be sent from cycle a + 1.
 
-A write is held back while it lies too far ahead of its flow. If the flow is started and the write's timestamp t is more than 16 past the flow's ``high_water`` (WRITE_LEAD), judged on the low 8 bits as (``high_water`` + 16 - t) mod 256 >= 128, nothing is sent in that cycle and the write waits for its bank to come round again. The low 8 bits judge exactly every write from 111 behind to 144 past high water.
+A write is held while it lies too far ahead of its flow: the flow is started and the write's timestamp t is more than 32 past the flow's ``high_water`` (WRITE_LEAD), judged on the low 8 bits as (``high_water`` + 32 - t) mod 256 >= 128. A held write stays in the store and waits for its bank to come round again. The low 8 bits judge exactly every write from 95 below to 160 above high water, and the pending writes of a run never lie below its high water.
 
-A write that is not held waits at most eight cycles for its bank. A full-rate flow takes at most five samples in any eight cycles, since a header can move a sample to the second cycle of its tick, so its writes never fill the six entries and ``ig_ready`` stays high. Its writes not yet counted span at most six timestamps, so none of them is held.
+A full-rate flow on a port of its own takes at most five samples in any eight cycles, since a header can move a sample to the second cycle of its tick, and each of its writes waits at most eight cycles for its bank, so its writes never fill the six entries and ``ig_ready`` stays high. Its writes not yet counted span at most six timestamps, so none of them is held.
 
 Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
 
 Flow table
 ----------
 
-Each flow has a started bit, an expected next timestamp ``next_ts``, the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 208) and a 16-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 16.
+Each flow has a started bit, an expected next timestamp ``next_ts``, the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 208) and a 32-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 32.
 
-- A header event (f, t) starts a new run if the flow is not started or t differs from ``next_ts``: started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Every pending write of flow f that was in a store at the start of the cycle is dropped, on every port. A write sent in that cycle still reaches its bank, and a sample accepted in that cycle belongs to the new run. Otherwise the burst continues the run and nothing changes.
+- A header event (f, t) starts a new run if the flow is not started, t differs from ``next_ts``, or t is at or below ``high_water`` ((``high_water`` - t) mod 2^28 < 2^27, which only a burst that a header cut short can bring about): started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Every pending write of flow f that was in a store at the start of the cycle is dropped, on every port. A write sent in that cycle still reaches its bank, and a sample accepted in that cycle belongs to the new run. Otherwise the burst continues the run and nothing changes.
 - An end event (f, n) sets ``next_ts`` = n.
-- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 16. ``high_water`` then advances over every contiguous set bit, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
+- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 32. ``high_water`` advances over the contiguous set bits at its bottom, by at most 2 in a cycle, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
 - If several ports send events for one flow in the same cycle, only the event of the highest-numbered port takes effect.
 
 An event takes effect at the end of the cycle after the beat was accepted. A read of (f, t) is allowed when the flow is started and (``high_water`` - t) mod 2^28 < ``run_length``.
 
 The 48 timestamps left out of the 256-sample ring cover the writes in flight, so a read never meets a write of its run on the same row. We derive them from the write lead and the read latency:
 
-- A write sent in cycle c lies at most 16 past the high water of cycle c, and high water counts it from cycle c + 3. High water therefore rises by at most 16 in any three cycles.
 - A read allowed in the first cycle of tick S (cycle 2S) reaches its bank with its grant in cycle 2S + 4 or 2S + 5, and the SRAM takes its row at the end of the next cycle. A write lands ahead of it only if it was sent by cycle 2S + 5.
-- High water in cycle 2S + 5 is at most 32 above its value in cycle 2S, so such a write lies at most 48 past the high water that allowed the read. The read's timestamp is at most 207 below that high water, and another timestamp on its row lies at least 256 above it.
+- High water moves at most 2 at the end of each of the cycles 2S to 2S + 4, so in cycle 2S + 5 it is at most 10 above the high water that allowed the read.
+- A write sent in cycle c lies at most 32 past the high water of cycle c, so a write that lands ahead of the read lies at most 42 past the high water that allowed it. The read's timestamp is at most 207 below that high water, and another timestamp on its row lies at least 256 above it, 49 past high water.
 
-A new run is empty, its flow's older writes still in the stores are dropped, their completions are discarded, and a read that a new run overtakes is dropped at the crossbar (see Read path). A gap, a rewind, an epoch or a flow moving to another port therefore never exposes rows of an older run. A flow that moves to another port and continues its run keeps every sample: while its last writes wait on the old port, the new port's writes more than 16 past high water are held, so no completion falls outside the mask. The old port sends each of those writes within six rotations of eight cycles (48 cycles) unless a held write stands ahead of it for its bank. A new port that takes the flow faster than a sample a tick in that time can fill its store and lower ``ig_ready``.
+A new run is empty, its flow's older writes still in the stores are dropped, their completions are discarded, and a read that a new run overtakes is dropped at the crossbar (see Read path). A gap, a rewind, an epoch or a flow moving to another port therefore never exposes rows of an older run.
+
+A flow that moves to another port in a cycle after its last beat on the old port continues its run and keeps every sample. Its last writes on the old port wait behind at most five older writes for their banks, one sent in each rotation of eight cycles, so they are sent within 48 cycles, counted by cycle 51, unless a held write of another flow stands ahead of them. The new port takes at most 26 of its samples at one a tick in that time, so none of its writes reaches the lead of 32 and no completion falls outside the mask. A new port that takes the flow faster than a sample a tick can reach the lead, and its held writes can then fill its store and lower ``ig_ready``.
 
 Outputs and terms
 -----------------
 
 An output has a period P of 1, 2 or 4 ticks, a delay (16 bits, in ticks) and a burst length L of at least 2. It has two terms. A term names a flow, an 8-bit unsigned gain (128 is unity) and a ratio: 1, repeat 2, repeat 4, skip 2 or skip 4. Output sample m falls due at tick delay + m x P.
 
-An output starts at tick N0 when time becomes valid or restarts while it is enabled, or in the tick after the one in which its enable bit is written from 0 to 1. Every start flushes the output's read-ahead buffer, resets its terms' fetch state and toggles its read generation bit, so reads in flight are dropped. The first sample is the smallest m0 >= 0 with delay + m0 x P >= N0 + 16, so the first fetch never falls inside the scheduler's window at the start. Each term then loads its timestamp from m0:
+An output starts at tick N0 when time becomes valid or restarts while it is enabled, or in the tick after the one in which its enable bit is written from 0 to 1. Every start flushes the output's read-ahead buffer, resets its terms' fetch state and toggles its read generation bit, and the buffer takes arrivals only from the fourth tick after N0 (the first cycle of tick N0 + 4), so reads in flight are dropped even when two starts come close enough together to bring the generation bit back. The first sample is the smallest m0 >= 0 with delay + m0 x P >= N0 + 16, so the first fetch never falls inside the scheduler's window at the start. Each term then loads its timestamp from m0:
 
 ============= ==================== ==================
 Ratio         timestamp            repeat phase
