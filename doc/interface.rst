@@ -136,7 +136,7 @@ Where requests meet
 =================================================== =====================================================================
 Case                                                Outcome
 =================================================== =====================================================================
-a read and a write on one SRAM row                  never happens: a read is allowed only inside the run, whose oldest sample lies 48 timestamps beyond the reach of any write in flight, and a read that a new run of its flow overtakes is dropped and counted as late
+a read and a write on one SRAM row                  never happens: a read is allowed at most 207 timestamps below high water and no write in flight lies more than 42 above it, so the two never share a row; a read that a new run of its flow overtakes is dropped and counted as late
 two writes to one bank in one cycle                 never happens: the write rotation gives each bank to one port a cycle
 two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a flow that moves to another port in a cycle after its last beat on the old port is read cleanly
 two terms reading one sample                        each reads it separately, in separate bank slots
