@@ -270,3 +270,51 @@ grid, the trunk of the clock tree and the locked testbench stay as in release 1.
      - The scan trace of the own scan shift check read only buf, inv and clock cells as pass-through. With the new repair a chain passed through a bufinv_8, and the check stopped at chain 2 after 1,481 flops although the chain was whole.
      - The scan trace and the floorplan check read bufinv cells as inverters. The check's faulty netlist is still refused.
      - ``make scan-shift`` and ``make scan-shift-bad`` in release run 26
+
+Review of the run isolation repairs
+-----------------------------------
+
+Release 1.2 could play another timestamp's sample, lose samples or stall a flow for good with
+legal input: a start written while a stopped output still had its last sample to play, a
+full-rate flow that lowered ``ig_ready``, and writes, completions and reads in flight that
+carried no run identity. The first repair dropped a flow's pending writes at a new run,
+discarded completions for two more cycles, held a write more than 16 timestamps past its
+flow's high water, dropped a read that a new run of its flow overtakes, and cut RUN_MAX to
+208. The plan with that first repair was then reviewed against the requirements alone, with
+cases worked through the reference model. The cases below are what the review found, and the
+fixes are in the design as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 36 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - An epoch restart at the end of cycle 471 and a TIME_LOAD restart at the end of cycle 475 toggle output 1's read generation bit twice. Reads of the first time line arrive after the second start with a matching bit, so the model played old timestamp 166 as sample 1190 and its read-ahead half overflowed.
+     - The RTL already takes arrivals only from the fourth tick after a start. The specification now states it (section Outputs and terms), and the model follows it.
+     - model tests; bench cases restart_stop and epoch
+   * - R2
+     - serious
+     - A flow that moves to another port at one sample a tick while its last write waits on a congested old port: with a write lead of 16, its new port's writes were held and ``ig_ready[4]`` fell in cycles 330, 332 and 333. The same came out of the random case's fifth phase with the lead of 16, where the bench refused a beat at one sample a tick that waited 3 cycles.
+     - The write lead is 32 with a 32-bit written mask. The old port sends its last writes within 48 cycles, in which the new port takes at most 26 samples at one a tick. High water moves at most two a cycle, so writes in flight stay within 42 of the high water that allowed a read, inside the 48 timestamps left out of the ring (section Flow table).
+     - bench cases port_move and random; ``xc_write_path_tb``
+   * - R3
+     - serious
+     - A held write of a moved flow at the head of its bank's queue on port 4 delayed another flow's write to the same bank by 31 cycles, and that flow's samples 108 to 126 played as zero.
+     - The port sends the next oldest write for the offered bank when the oldest is held, unless that one is held too (section Ingress). Two held writes of different flows in front of a third stay possible and are listed in the verification notes.
+     - ``xc_write_path_tb``; bench case random
+   * - R4
+     - minor
+     - A header of a moving flow on a higher-numbered port in the same cycle as the old port's last sample wins over the end event, no longer matches the expected timestamp and starts a new run, so 20 samples were counted as expired.
+     - The interface now defines a move as a header in a cycle after the old port's last beat.
+     - documentation
+   * - R5
+     - serious
+     - Outside legal input: a burst of 150 samples cut by a header, then a resend from ``next_ts``, 149 below high water. The low-eight-bit lead check read the resend's writes as far ahead, held them behind each other for good, and port 2 took no beat for the rest of the run.
+     - A header at or below high water starts a new run (section Flow table), so a resend never rewrites samples that its run has already written and its writes are never behind high water.
+     - ``xc_write_path_tb``
