@@ -300,7 +300,7 @@ fixes are in the design as released.
      - model tests; bench cases restart_stop and epoch
    * - R2
      - serious
-     - A flow that moves to another port at one sample a tick while its last write waits on a congested old port: with a write lead of 16, its new port's writes were held and ``ig_ready[4]`` fell in cycles 330, 332 and 333. The same came out of the random case's fifth phase with the lead of 16, where the bench refused a beat at one sample a tick that waited 3 cycles.
+     - A flow that moves to another port at one sample a tick while its last write waits on a congested old port: with a write lead of 16, its new port's writes were held and ``ig_ready[4]`` fell in cycles 330, 332 and 333. The same came out of the random case with the lead of 16, where the bench refused a beat at one sample a tick that waited 3 cycles.
      - The write lead is 32 with a 32-bit written mask. The old port sends its last writes within 48 cycles, in which the new port takes at most 26 samples at one a tick. High water moves at most two a cycle, so writes in flight stay within 42 of the high water that allowed a read, inside the 48 timestamps left out of the ring (section Flow table).
      - bench cases port_move and random; ``xc_write_path_tb``
    * - R3
