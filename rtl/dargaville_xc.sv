@@ -119,7 +119,6 @@ module dargaville_xc #(
     ) u_aligner (
       .clk             (clk_core),
       .rst_n           (rst_n),
-      .scan_en         (scan_en),
       .ig_valid        (ig_valid[p]),
       .ig_ready        (ig_ready[p]),
       .ig_first        (ig_first[p]),

@@ -6,7 +6,6 @@ module xc_ingress_aligner
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   // INGRESS PORT
   input  logic               ig_valid,
@@ -291,35 +290,16 @@ module xc_ingress_aligner
     end
   end
 
-  // One clock gate per entry, which loads only when a sample takes it
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic               entry_clk;
-    logic [2:0]         slot_reg_q;
-    logic [3:0]         flow_reg_q;
-    logic [TS_BITS-1:0] ts_reg_q;
-    logic [31:0]        data_reg_q;
-    logic               gen_reg_q;
-
-    xc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (alloc[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      slot_reg_q <= entry_slot;
-      flow_reg_q <= flow_q;
-      ts_reg_q <= next_ts_q;
-      data_reg_q <= ig_data;
-      gen_reg_q <= write_gen;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (alloc[i]) begin
+        entry_slot_q[i] <= entry_slot;
+        entry_flow_q[i] <= flow_q;
+        entry_ts_q[i] <= next_ts_q;
+        entry_data_q[i] <= ig_data;
+        entry_gen_q[i] <= write_gen;
+      end
     end
-
-    assign entry_slot_q[i] = slot_reg_q;
-    assign entry_flow_q[i] = flow_reg_q;
-    assign entry_ts_q[i] = ts_reg_q;
-    assign entry_data_q[i] = data_reg_q;
-    assign entry_gen_q[i] = gen_reg_q;
   end
 
 endmodule
