@@ -179,7 +179,7 @@ shift        50 ns        50 ns        1            1
 - The epoch level is the only signal that crosses between the clocks.
 - Each domain has its own asynchronously asserted, synchronously released reset. ``rst_core_n`` alone clears every core register, the configuration and the flow table, holds ``ig_ready`` and ``eg_valid`` low, and leaves time not valid until the next epoch. The ``clk_ref`` domain keeps running. ``rst_ref_n`` alone never restarts time. An epoch during a core reset is lost.
 - Full scan: scan flops are added after synthesis and stitched by location into eight chains on ``clk_core`` and one on ``clk_ref``. ``test_mode`` bypasses both reset synchronisers.
-- Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper, with the test enable on ``scan_en``. One gate is placed in front of each ingress aligner pending-store entry, each read-ahead buffer entry, each configuration register, each event counter, each egress framer FIFO entry, the next timestamp and the high water of each flow in the flow table, and the term timestamps and the header timestamp of each output sequencer. These registers load only on the few cycles when their enable is high. SRAMs, clock gates and synchronisers sit behind wrappers.
+- Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper, with the test enable on ``scan_en``. One gate is placed in front of each read-ahead buffer entry, each configuration register, each event counter, each egress framer FIFO entry, the next timestamp and the high water of each flow in the flow table, and the term timestamps and the header timestamp of each output sequencer. These registers load only on the few cycles when their enable is high. SRAMs, clock gates and synchronisers sit behind wrappers.
 
 Sustained workload
 ------------------

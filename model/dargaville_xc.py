@@ -979,7 +979,8 @@ class Model:
             if not flow["started"]:
                 continue
             for ts in stamps:
-                offset = (ts - flow["high_water"]) & TS_MASK
+                # A write carries the low eight bits of its timestamp to the flow table
+                offset = (ts - flow["high_water"]) & 0xFF
                 if 1 <= offset <= WRITE_LEAD:
                     flow["mask"] |= 1 << (offset - 1)
         for flow in self.flows:

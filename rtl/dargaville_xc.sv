@@ -91,7 +91,7 @@ module dargaville_xc #(
   logic [NUM_PORTS-1:0][TS_BITS-1:0] evt_ts;
   logic [NUM_PORTS-1:0]              port_wr_valid;
   logic [NUM_PORTS-1:0][3:0]         port_wr_flow;
-  logic [NUM_PORTS-1:0][TS_BITS-1:0] port_wr_ts;
+  logic [NUM_PORTS-1:0][RING_BITS-1:0] port_wr_ts;
   logic [NUM_PORTS-1:0][31:0]        port_wr_data;
   logic [NUM_PORTS-1:0]              port_wr_gen;
   logic [NUM_PORTS-1:0]              malformed_pulse;
@@ -156,7 +156,7 @@ module dargaville_xc #(
   // WRITE PATH
   logic [NUM_BANKS-1:0]              bank_wr_valid;
   logic [NUM_BANKS-1:0][3:0]         bank_wr_flow;
-  logic [NUM_BANKS-1:0][TS_BITS-1:0] bank_wr_ts;
+  logic [NUM_BANKS-1:0][RING_BITS-1:0] bank_wr_ts;
   logic [NUM_BANKS-1:0][31:0]        bank_wr_data;
   logic [NUM_BANKS-1:0]              bank_wr_gen;
 
@@ -179,7 +179,7 @@ module dargaville_xc #(
   // FLOW TABLE
   logic [NUM_BANKS-1:0]              comp_valid;
   logic [NUM_BANKS-1:0][3:0]         comp_flow;
-  logic [NUM_BANKS-1:0][TS_BITS-1:0] comp_ts;
+  logic [NUM_BANKS-1:0][RING_BITS-1:0] comp_ts;
   logic [NUM_BANKS-1:0]              comp_gen;
   logic [NUM_FLOWS-1:0][7:0]         flow_run_length;
 

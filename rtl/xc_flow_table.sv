@@ -19,7 +19,7 @@ module xc_flow_table
   // COMPLETIONS FROM THE RING BANKS
   input  logic [NUM_BANKS-1:0]                 comp_valid,
   input  logic [NUM_BANKS-1:0][3:0]            comp_flow,
-  input  logic [NUM_BANKS-1:0][TS_BITS-1:0]    comp_ts,
+  input  logic [NUM_BANKS-1:0][RING_BITS-1:0]  comp_ts,
   input  logic [NUM_BANKS-1:0]                 comp_gen,
 
   // STATE FOR THE SCHEDULER
@@ -33,8 +33,7 @@ module xc_flow_table
 );
 
   localparam int MASK_BITS = WRITE_LEAD;
-  localparam int LO_BITS = $clog2(MASK_BITS);
-  localparam int HI_BITS = TS_BITS - LO_BITS;
+  localparam int OFFSET_BITS = $clog2(MASK_BITS);
 
   logic [NUM_FLOWS-1:0]                        started_q;
   logic [NUM_FLOWS-1:0][TS_BITS-1:0]           next_ts_q;
@@ -65,37 +64,23 @@ module xc_flow_table
   end
 
   // COMPLETION WINDOW
-  // A completion counts when high water + 1 <= t <= high water + 32. The
-  // upper bits of t then equal those of high water, or exceed them by one
-  // when the low five bits have wrapped, so two equality tests replace a
-  // 28-bit subtraction.
+  // A completion counts when high water + 1 <= t <= high water + 32. A
+  // write is sent at most 32 past high water and is not counted before it
+  // completes, so the low eight bits that it carries place it.
   always_comb begin
     for (int k = 0; k < NUM_BANKS; k++) begin
-      logic [TS_BITS-1:0] high_water;
-      logic [HI_BITS-1:0] ts_hi;
-      logic [HI_BITS-1:0] ts_hi_less_one;
-      logic [LO_BITS-1:0] ts_lo;
-      logic [LO_BITS-1:0] offset;
-      logic               in_window;
+      logic [RING_BITS-1:0] high_water;
+      logic [RING_BITS-1:0] offset;
 
       comp_flow_hot[k] = NUM_FLOWS'(1) << comp_flow[k];
       high_water = '0;
       for (int f = 0; f < NUM_FLOWS; f++) begin
-        high_water = high_water | (high_water_q[f] & {TS_BITS{comp_flow_hot[k][f]}});
-      end
-      ts_hi = comp_ts[k][TS_BITS-1:LO_BITS];
-      ts_hi_less_one = ts_hi - 1'b1;
-      ts_lo = comp_ts[k][LO_BITS-1:0];
-
-      if (ts_lo > high_water[LO_BITS-1:0]) begin
-        in_window = ts_hi == high_water[TS_BITS-1:LO_BITS];
-      end else begin
-        in_window = ts_hi_less_one == high_water[TS_BITS-1:LO_BITS];
+        high_water = high_water | (high_water_q[f][RING_BITS-1:0] & {RING_BITS{comp_flow_hot[k][f]}});
       end
 
-      offset = ts_lo - high_water[LO_BITS-1:0] - 1'b1;
-      comp_accept[k] = comp_valid[k] & (comp_gen[k] == write_gen) & in_window;
-      comp_bit[k] = MASK_BITS'(1) << offset;
+      offset = comp_ts[k] - high_water - 1'b1;
+      comp_accept[k] = comp_valid[k] & (comp_gen[k] == write_gen) & (offset < RING_BITS'(MASK_BITS));
+      comp_bit[k] = MASK_BITS'(1) << offset[OFFSET_BITS-1:0];
     end
   end
 

@@ -32,7 +32,7 @@ module xc_ingress_aligner
   // WRITE OFFER FOR BANK (PORT + slot) mod 8
   output logic               wr_valid,
   output logic [3:0]         wr_flow,
-  output logic [TS_BITS-1:0] wr_ts,
+  output logic [RING_BITS-1:0] wr_ts,
   output logic [31:0]        wr_data,
   output logic               wr_gen,
 
@@ -60,7 +60,7 @@ module xc_ingress_aligner
   logic [DEPTH-1:0]                entry_valid_q;
   logic [DEPTH-1:0][2:0]           entry_slot_q;   // slot that gives this port the entry's bank
   logic [DEPTH-1:0][3:0]           entry_flow_q;
-  logic [DEPTH-1:0][TS_BITS-1:0]   entry_ts_q;
+  logic [DEPTH-1:0][RING_BITS-1:0] entry_ts_q;      // low bits of the timestamp
   logic [DEPTH-1:0][31:0]          entry_data_q;
   logic [DEPTH-1:0]                entry_gen_q;
   logic [PAIRS-1:0]                pair_older_q;   // lower entry of the pair came first
@@ -237,9 +237,9 @@ module xc_ingress_aligner
     second_ts = '0;
     for (int i = 0; i < DEPTH; i++) begin
       first_flow = first_flow | (entry_flow_q[i] & {4{pick[i]}});
-      first_ts = first_ts | (entry_ts_q[i][7:0] & {8{pick[i]}});
+      first_ts = first_ts | (entry_ts_q[i] & {8{pick[i]}});
       second_flow = second_flow | (entry_flow_q[i] & {4{second_pick[i]}});
-      second_ts = second_ts | (entry_ts_q[i][7:0] & {8{second_pick[i]}});
+      second_ts = second_ts | (entry_ts_q[i] & {8{second_pick[i]}});
     end
   end
 
@@ -265,7 +265,7 @@ module xc_ingress_aligner
     wr_gen = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       wr_flow = wr_flow | (entry_flow_q[i] & {4{sent[i]}});
-      wr_ts = wr_ts | (entry_ts_q[i] & {TS_BITS{sent[i]}});
+      wr_ts = wr_ts | (entry_ts_q[i] & {RING_BITS{sent[i]}});
       wr_data = wr_data | (entry_data_q[i] & {32{sent[i]}});
       wr_gen = wr_gen | (entry_gen_q[i] & sent[i]);
     end
@@ -295,7 +295,7 @@ module xc_ingress_aligner
       if (alloc[i]) begin
         entry_slot_q[i] <= entry_slot;
         entry_flow_q[i] <= flow_q;
-        entry_ts_q[i] <= next_ts_q;
+        entry_ts_q[i] <= next_ts_q[RING_BITS-1:0];
         entry_data_q[i] <= ig_data;
         entry_gen_q[i] <= write_gen;
       end

@@ -8,6 +8,7 @@ package xc_pkg;
   localparam int NUM_OUTPUTS = 8;
   localparam int NUM_TERMS = 16;
   localparam int TS_BITS = 28;
+  localparam int RING_BITS = 8;           // timestamp bits that a write carries to its bank
 
   // FLOW AND TIMING CONSTANTS
   localparam int CONFIG_FLOW = 15;

@@ -8,7 +8,7 @@ module xc_ring_bank
   // WRITE FROM THE ROTATION
   input  logic               wr_valid,
   input  logic [3:0]         wr_flow,
-  input  logic [TS_BITS-1:0] wr_ts,
+  input  logic [RING_BITS-1:0] wr_ts,
   input  logic [31:0]        wr_data,
   input  logic               wr_gen,
 
@@ -22,13 +22,13 @@ module xc_ring_bank
   // COMPLETION TO THE FLOW TABLE
   output logic               comp_valid,
   output logic [3:0]         comp_flow,
-  output logic [TS_BITS-1:0] comp_ts,
+  output logic [RING_BITS-1:0] comp_ts,
   output logic               comp_gen
 );
 
   logic               write_valid_q;
   logic [3:0]         write_flow_q;
-  logic [TS_BITS-1:0] write_ts_q;
+  logic [RING_BITS-1:0] write_ts_q;
   logic [31:0]        write_data_q;
   logic               write_gen_q;
   logic [8:0]         write_row;
@@ -36,7 +36,7 @@ module xc_ring_bank
   logic [8:0]         read_row_q;
   logic               comp_valid_q;
   logic [3:0]         comp_flow_q;
-  logic [TS_BITS-1:0] comp_ts_q;
+  logic [RING_BITS-1:0] comp_ts_q;
   logic               comp_gen_q;
   logic [31:0]        dout1;
 

@@ -9,14 +9,14 @@ module xc_write_rotation
   // OFFERS FROM THE ALIGNERS
   input  logic [NUM_PORTS-1:0]                 port_wr_valid,
   input  logic [NUM_PORTS-1:0][3:0]            port_wr_flow,
-  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]    port_wr_ts,
+  input  logic [NUM_PORTS-1:0][RING_BITS-1:0]  port_wr_ts,
   input  logic [NUM_PORTS-1:0][31:0]           port_wr_data,
   input  logic [NUM_PORTS-1:0]                 port_wr_gen,
 
   // TO THE RING BANKS' WRITE REGISTERS
   output logic [NUM_BANKS-1:0]                 bank_wr_valid,
   output logic [NUM_BANKS-1:0][3:0]            bank_wr_flow,
-  output logic [NUM_BANKS-1:0][TS_BITS-1:0]    bank_wr_ts,
+  output logic [NUM_BANKS-1:0][RING_BITS-1:0]  bank_wr_ts,
   output logic [NUM_BANKS-1:0][31:0]           bank_wr_data,
   output logic [NUM_BANKS-1:0]                 bank_wr_gen
 );
