@@ -77,7 +77,7 @@ A write is held while it lies too far ahead of its flow: the flow is started and
 
 A full-rate flow on a port of its own takes at most five samples in any eight cycles, since a header can move a sample to the second cycle of its tick, and each of its writes waits at most eight cycles for its bank, so its writes never fill the six entries and ``ig_ready`` stays high. Its writes not yet counted span at most six timestamps, so none of them is held.
 
-Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
+Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event. A write carries the low 8 bits of its timestamp from the aligner on, which fix its bank and row. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, low 8 bits of the timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
 
 Flow table
 ----------
@@ -86,7 +86,7 @@ Each flow has a started bit, an expected next timestamp ``next_ts``, the high wa
 
 - A header event (f, t) starts a new run if the flow is not started, t differs from ``next_ts``, or t is at or below ``high_water`` ((``high_water`` - t) mod 2^28 < 2^27, which only a burst that a header cut short can bring about): started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Every pending write of flow f that was in a store at the start of the cycle is dropped, on every port. A write sent in that cycle still reaches its bank, and a sample accepted in that cycle belongs to the new run. Otherwise the burst continues the run and nothing changes.
 - An end event (f, n) sets ``next_ts`` = n.
-- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 32. ``high_water`` advances over the contiguous set bits at its bottom, by at most 2 in a cycle, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
+- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 32, judged as (t - ``high_water``) mod 256 in 1 to 32. Every write of a run is sent at most 32 past high water and is not counted before it completes, so the low 8 bits place it. ``high_water`` advances over the contiguous set bits at its bottom, by at most 2 in a cycle, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
 - If several ports send events for one flow in the same cycle, only the event of the highest-numbered port takes effect.
 
 An event takes effect at the end of the cycle after the beat was accepted. A read of (f, t) is allowed when the flow is started and (``high_water`` - t) mod 2^28 < ``run_length``.
