@@ -6,7 +6,8 @@ module xc_write_path_tb;
 
   // The bench keeps its own copies of these limits, so that a wrong value in the package fails
   localparam int STORE_DEPTH = 6;
-  localparam int WRITE_LEAD_MAX = 16;
+  localparam int WRITE_LEAD_MAX = 32;
+  localparam int HIGH_WATER_STEP = 2;
   localparam int RUN_LIMIT = 208;
   localparam int DISCARD_CYCLES = 2;
 
@@ -189,7 +190,7 @@ module xc_write_path_tb;
   logic [TS_BITS-1:0] ft_next_ts [NUM_FLOWS];
   logic [TS_BITS-1:0] ft_high_water [NUM_FLOWS];
   int                 ft_run_length [NUM_FLOWS];
-  logic [15:0]        ft_mask [NUM_FLOWS];
+  logic [WRITE_LEAD_MAX-1:0] ft_mask [NUM_FLOWS];
   logic [NUM_FLOWS-1:0] ft_history [5];      // [k]: new runs k + 1 cycles ago
 
   logic [31:0] memory [NUM_BANKS][512];
@@ -211,7 +212,11 @@ module xc_write_path_tb;
   int comp_clashes = 0;
   int multi_advances = 0;
   int wraps = 0;
-  int full_advances = 0;
+  int full_masks = 0;
+  int limited_advances = 0;
+  int reached_headers = 0;
+  int second_writes = 0;
+  int both_held = 0;
   int held_writes = 0;
   int dropped_entries = 0;
   int discarded_completions = 0;
@@ -254,6 +259,13 @@ module xc_write_path_tb;
     end
   endtask
 
+  // WRITE LEAD
+  function automatic logic held(entry_t entry);
+    logic [7:0] lead;
+    lead = ft_high_water[entry.flow][7:0] + 8'(WRITE_LEAD_MAX) - entry.ts[7:0];
+    return ft_started[entry.flow] && lead >= 8'd128;
+  endfunction
+
   // FLOW TABLE MODEL
   function automatic logic recent_run(int f);
     for (int k = 0; k < DISCARD_CYCLES; k++) begin
@@ -287,7 +299,12 @@ module xc_write_path_tb;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       if (!chosen[f].valid) continue;
       if (chosen[f].header) begin
-        if (!ft_started[f] || chosen[f].ts != ft_next_ts[f]) begin
+        logic [TS_BITS-1:0] reached;
+        reached = ft_high_water[f] - chosen[f].ts;
+
+        // A header at next_ts that high water has already reached also starts a run
+        if (!ft_started[f] || chosen[f].ts != ft_next_ts[f] || !reached[TS_BITS-1]) begin
+          if (ft_started[f] && chosen[f].ts == ft_next_ts[f]) reached_headers++;
           ft_started[f] = 1'b1;
           ft_high_water[f] = chosen[f].ts - 1;
           ft_run_length[f] = 0;
@@ -311,12 +328,12 @@ module xc_write_path_tb;
       // Writes sent up to a new run complete in the cycles after it
       if (recent_run(f)) begin
         discarded_completions++;
-        if (distance < 16) discarded_in_window++;
+        if (distance < WRITE_LEAD_MAX) discarded_in_window++;
         continue;
       end
 
-      if (distance < 16) begin
-        ft_mask[f][distance[3:0]] = 1'b1;
+      if (distance < WRITE_LEAD_MAX) begin
+        ft_mask[f][distance] = 1'b1;
       end else begin
         stale_rejected++;
       end
@@ -324,8 +341,9 @@ module xc_write_path_tb;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       int step;
       if (!ft_started[f] || fresh[f]) continue;
+      if (&ft_mask[f]) full_masks++;
       step = 0;
-      while (ft_mask[f][0]) begin
+      while (ft_mask[f][0] && step < HIGH_WATER_STEP) begin
         ft_mask[f] = ft_mask[f] >> 1;
         ft_high_water[f] = ft_high_water[f] + 1;
         if (ft_high_water[f] == 0) wraps++;
@@ -335,7 +353,7 @@ module xc_write_path_tb;
         step++;
       end
       if (step > 1) multi_advances++;
-      if (step == 16) full_advances++;
+      if (step == HIGH_WATER_STEP && ft_mask[f][0]) limited_advances++;
     end
   endtask
 
@@ -463,27 +481,35 @@ module xc_write_path_tb;
         end
       end
 
-      // Write offers of this cycle, oldest pending write for the port's bank
+      // Write offers of this cycle, from the two oldest pending writes for the port's bank
       for (int b = 0; b < NUM_BANKS; b++) now_comps[b].valid = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         int bank;
         int found;
+        int second;
         bank = (p + slot) % 8;
         found = -1;
+        second = -1;
         for (int i = 0; i < store[p].size(); i++) begin
           if (((store[p][i].ts + store[p][i].flow) % 8) == bank) begin
-            found = i;
-            break;
+            if (found < 0) begin
+              found = i;
+            end else begin
+              second = i;
+              break;
+            end
           end
         end
 
-        // A write more than WRITE_LEAD_MAX past its started flow's high water stays
-        if (found >= 0 && ft_started[store[p][found].flow]) begin
-          logic [7:0] lead;
-          lead = ft_high_water[store[p][found].flow][7:0] + 8'(WRITE_LEAD_MAX) - store[p][found].ts[7:0];
-          if (lead >= 8'd128) begin
-            found = -1;
-            held_writes++;
+        // A held oldest write gives way to the next oldest, unless that one is held too
+        if (found >= 0 && held(store[p][found])) begin
+          held_writes++;
+          found = -1;
+          if (second >= 0 && held(store[p][second])) begin
+            both_held++;
+          end else if (second >= 0) begin
+            found = second;
+            second_writes++;
           end
         end
 
@@ -607,19 +633,25 @@ module xc_write_path_tb;
     end
   endtask
 
-  // Port 1 holds the first sample of a run behind four older writes for the
-  // same bank, while port 2 writes the next fifteen, so the run advances by
-  // 16 at once.
-  task automatic full_advance();
+  // Port 1 holds the first sample of a run behind five older writes for the
+  // same bank, while port 2 writes the next 35. The written mask fills, the
+  // last four are held past the write lead, and high water then climbs two
+  // a cycle. The bank is chosen against the slot so that port 2 finishes the
+  // 31 before port 1 reaches the first sample.
+  task automatic full_mask();
     logic [TS_BITS-1:0] ts;
     int bank;
+    int restarts;
+    restarts = restart_permille;
+    restart_permille = 0;
     auto_plan = '0;
     valid_percent = 100;
     while (beats[1].size() > 0 || beats[2].size() > 0) run_cycles(1);
     run_cycles(50);
-    ts = 28'($urandom);
-    bank = (ts + 5) % 8;
-    for (int i = 0; i < 4; i++) begin
+
+    bank = (slot + 3) % 8;
+    ts = {25'($urandom), 3'(bank - 5)};
+    for (int i = 0; i < 5; i++) begin
       logic [3:0] flow = 4'(9 + i);
       logic [TS_BITS-1:0] other = {25'($urandom), 3'(bank - flow)};
       beats[1].push_back('{1'b1, 1'b0, {flow, other}});
@@ -628,12 +660,51 @@ module xc_write_path_tb;
     beats[1].push_back('{1'b1, 1'b0, {4'd5, ts}});
     beats[1].push_back('{1'b0, 1'b1, $urandom});
     while (beats[1].size() > 0) run_cycles(1);
-    run_cycles(2);
+    run_cycles(1);
+
     beats[2].push_back('{1'b1, 1'b0, {4'd5, ts + 28'd1}});
-    for (int i = 1; i < 16; i++) begin
-      beats[2].push_back('{1'b0, i == 15, $urandom});
+    for (int i = 1; i < 36; i++) begin
+      beats[2].push_back('{1'b0, i == 35, $urandom});
+    end
+    run_cycles(120);
+    restart_permille = restarts;
+    auto_plan = '1;
+  endtask
+
+  // Port 4 runs a burst of flow 7 for 100 samples, a header cuts it, and the
+  // burst is sent again from next_ts, which high water has passed. That
+  // header must start a new run. As a continuation, its first write would
+  // lie 99 behind high water, which the low eight bits of the lead read as
+  // 157 past, and be held for good.
+  task automatic reached_header();
+    logic [TS_BITS-1:0] ts;
+    int restarts;
+    int first_count;
+    first_count = reached_headers;
+    restarts = restart_permille;
+    restart_permille = 0;
+    auto_plan = '0;
+    valid_percent = 100;
+    while (beats[4].size() > 0) run_cycles(1);
+    run_cycles(20);
+
+    ts = 28'($urandom);
+    beats[4].push_back('{1'b1, 1'b0, {4'd7, ts}});
+    for (int i = 0; i < 100; i++) begin
+      beats[4].push_back('{1'b0, 1'b0, $urandom});
+    end
+    beats[4].push_back('{1'b1, 1'b0, {4'd3, 28'($urandom)}});
+    beats[4].push_back('{1'b0, 1'b1, $urandom});
+    while (beats[4].size() > 0) run_cycles(1);
+    run_cycles(20);
+
+    beats[4].push_back('{1'b1, 1'b0, {4'd7, ts}});
+    for (int i = 0; i < 40; i++) begin
+      beats[4].push_back('{1'b0, i == 39, $urandom});
     end
     run_cycles(80);
+    if (reached_headers == first_count) fail("the resent header of flow 7 started no run");
+    restart_permille = restarts;
     auto_plan = '1;
   endtask
 
@@ -666,8 +737,9 @@ module xc_write_path_tb;
     rst_n = 1'b1;
     drive_cycle();
 
-    full_advance();
-    full_advance();
+    full_mask();
+    full_mask();
+    reached_header();
 
     // Steady runs, long enough to saturate the run length
     valid_percent = 60;
@@ -710,19 +782,26 @@ module xc_write_path_tb;
     restart_permille = 20;
     run_cycles(CYCLES_PER_PHASE);
 
-    $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d full_advances %0d wraps %0d", saturated, event_clashes, comp_clashes, multi_advances, full_advances, wraps);
+    $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d limited_advances %0d full_masks %0d wraps %0d",
+             saturated, event_clashes, comp_clashes, multi_advances, limited_advances, full_masks, wraps);
     $display("seen: samples %0d advances %0d new_runs %0d stale %0d reads %0d malformed %0d config %0d checks %0d",
              accepted_samples, advances, new_runs, stale_rejected, reads_checked, malformed_seen, cfg_seen, checks);
-    $display("seen: full_stores %0d held_writes %0d dropped_entries %0d discarded_completions %0d discarded_in_window %0d",
-             full_stores, held_writes, dropped_entries, discarded_completions, discarded_in_window);
+    $display("seen: full_stores %0d held_writes %0d second_writes %0d both_held %0d dropped_entries %0d discarded_completions %0d discarded_in_window %0d reached_headers %0d",
+             full_stores, held_writes, second_writes, both_held, dropped_entries, discarded_completions, discarded_in_window, reached_headers);
 
-    // Every rule of the pending store and the flow table must have been hit
+    // Every rule of the pending store and the flow table must have been hit.
+    // A port's two oldest writes for a bank both held needs two runs held up
+    // on one port in the same few cycles, which random traffic meets on some
+    // seeds only, so that count is printed but not required.
     if (full_stores == 0) fail("no store was ever full");
     if (held_writes == 0) fail("no write was held past the high water");
     if (dropped_entries == 0) fail("no pending write was dropped by a new run");
     if (discarded_in_window == 0) fail("no completion was discarded after a new run");
     if (saturated == 0) fail("no run length saturated");
-    if (full_advances == 0) fail("no advance of 16 at once");
+    if (full_masks == 0) fail("no written mask was ever full");
+    if (limited_advances == 0) fail("no high water step was limited while more was written");
+    if (second_writes == 0) fail("no second oldest write went in place of a held one");
+    if (reached_headers == 0) fail("no header at next_ts at or below high water started a run");
     if (wraps == 0) fail("no high water crossed the timestamp wrap");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
