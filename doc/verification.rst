@@ -209,7 +209,7 @@ Four testbenches in ``tests/unit/`` check parts of the design on their own, in c
      - Epoch edges (a level held through reset is no epoch), the restart cycle, time loads executed in either phase, an epoch that wins over a time load in the same cycle, every register rule with its refusals, unknown addresses and unused bits, counting, a clear that wins over a pulse in its cycle, saturation, malformed, cut and dropped packets, and the registers after a reset. About 70,000 cycles.
    * - ``xc_write_path_tb``
      - ingress aligners, write rotation, ring banks with the SRAM model, flow table
-     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port and holds back a write more than 16 timestamps past its started flow's high water. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these four limits as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, two advances of 16 at once, timestamp wraps, and a core reset in mid-traffic followed by time restarts. About 30,000 cycles.
+     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port. A write more than 32 timestamps past its started flow's high water is held, and the port then sends the next oldest write for its bank unless that one is held too. Completions up to 32 past high water enter the written mask, and high water and the run length advance by at most two a cycle. A header at next_ts that high water has already reached starts a new run, like any header that does not continue its run. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these five limits (store depth, write lead, step, run limit and discard window) as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, and timestamp wraps. In two directed cases a run's first sample waits on port 1 behind five older writes for its bank while port 2 writes the next 35, so the written mask fills and the last four writes are held. A third cuts a burst of flow 7 after 100 samples and sends it again from next_ts. A core reset in mid-traffic followed by time restarts ends the run. About 30,600 cycles.
    * - ``xc_read_path_tb``
      - time base, read crossbar, read-ahead buffers (depth 8), output sequencers, mixers, egress framers
      - Start values, every egress beat and its latency, answers on output 0 and overrun counts under random stalls on outputs 4 to 7, against a behavioural scheduler that grants the reads and supplies their data. Every crossbar arrival and cancel pulse is also checked in every cycle. From the stops and starts onward, the bench drives the flow table's new-run history with a new run of a random flow in 3% of cycles. A read whose flow has a new run in history entries 0 to 3, or in entry 4 when the grant is in the second frame cycle, must not arrive, is played as zero and gives its term a cancel pulse in the second cycle of the next tick (three cycles after a grant in the first frame cycle, two after one in the second). It covers every ratio and period, samples never fetched (played as zeros), stops and starts, time restarts in mid-traffic and near the 32-bit wrap, two restarts one tick apart, and a restart that cuts output 0. About 9,200 cycles.
@@ -217,7 +217,7 @@ Four testbenches in ``tests/unit/`` check parts of the design on their own, in c
      - scheduler arbiter and frame colouring
      - The grants and the colouring of 200,000 random frames against a reference, with uniform, clustered and ring patterns of banks.
 
-The write and read path benches count the cases of the run isolation rules that they meet, print the counts and fail if one of them is never met. With seed 1 they meet them this often:
+The write and read path benches count the cases of the run isolation rules that they meet, print the counts and fail if one of them is never met. The write path bench prints, but does not require, the cycles in which both oldest writes for a bank are held, because they need two runs held up on one port in the same few cycles and random traffic meets them on some seeds only (seeds 1, 2, 3, 8 and 9 of the first ten). With seed 1 the benches meet the cases this often:
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +228,31 @@ The write and read path benches count the cases of the run isolation rules that 
      - Count
    * - ``xc_write_path_tb``
      - port cycles that start with a full store
-     - 20,855
+     - 11,352
    * -
-     - writes held past the high water
-     - 10,926
+     - port cycles whose oldest write for the bank is held past the high water
+     - 5,262
+   * -
+     - next oldest writes sent in place of a held one
+     - 269
+   * -
+     - port cycles with both oldest writes held (printed, not required)
+     - 2
    * -
      - pending writes dropped by a new run
-     - 9,909
+     - 11,314
    * -
      - completions discarded after a new run (inside the mask window)
-     - 4,002 (298)
+     - 4,571 (402)
+   * -
+     - written masks with all 32 bits set
+     - 2
+   * -
+     - steps of high water limited to two while more was written
+     - 2,694
+   * -
+     - headers at next_ts at or below high water that start a run (one of them directed)
+     - 140
    * - ``xc_read_path_tb``
      - reads cancelled in the first and second frame cycles
      - 108 and 102
@@ -257,19 +272,19 @@ Every bench ties ``scan_en`` low and changes its inputs away from the rising clo
      - Build (s)
      - Run (s)
    * - ``xc_control_tb``
-     - 21
+     - 26
      - 0.2
    * - ``xc_write_path_tb``
-     - 32
+     - 43
      - 0.2
    * - ``xc_read_path_tb``
-     - 28
+     - 35
      - 0.1
    * - ``xc_sched_arbiter_tb``
-     - 28
-     - 2.0
+     - 35
+     - 2.3
 
-The times are from a clean build with all four side by side. The whole call took 32 s, and 2 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
+The times are from a clean build with all four side by side, on a machine shared with other jobs. The whole call took 43 s, and 3 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
 
 All four pass. The script was seen to fail on each of these inputs, in a copy of the repository:
 
@@ -277,7 +292,13 @@ All four pass. The script was seen to fail on each of these inputs, in a copy of
 - the write path bench connecting a port that does not exist (the build fails on ``PINNOTFOUND``)
 - the arbiter bench without its PASS line
 - the read path bench with ``scan_en`` left open and ``eg_ready`` changed at the edge (``BENCH FAIL 1515 errors``)
-- the write path bench with a store of five pending writes (``port 1 ready 1, store 5`` and ``BENCH FAIL 24895 errors``)
+- the write path bench with a store of five pending writes (``port 1 ready 1, store 5`` and ``BENCH FAIL 26406 errors``)
+- the write path bench on an aligner that holds writes more than 16 past high water (``port 2 offer valid 0`` and ``BENCH FAIL 4459 errors``)
+- the write path bench on an aligner that sends nothing when the oldest write is held (``port 2 offer valid 0`` and ``BENCH FAIL 9815 errors``)
+- the write path bench on an aligner that sends the next oldest write without its own check (``port 0 offer valid 1`` and ``BENCH FAIL 9 errors``)
+- the write path bench on a flow table with a 16-bit written mask (``flow 5 high water 35de6d9 run 16, expected 35de6db 18`` and ``BENCH FAIL 904 errors``)
+- the write path bench on a flow table whose high water moves by up to three a cycle (``flow 5 high water 35de6cc run 3, expected 35de6cb 2`` and ``BENCH FAIL 2694 errors``)
+- the write path bench on a flow table without the new run at or below high water (``new runs 0000, expected 0080`` and ``BENCH FAIL 14128 errors``)
 - the read path bench with its cancel window one history entry short (``cancel pulses 0080, expected 0000`` and ``BENCH FAIL 1219 errors``)
 - a time limit of 0.02 s (every bench, exit 124)
 
