@@ -29,7 +29,7 @@ module xc_write_path_tb;
   logic [NUM_PORTS-1:0][TS_BITS-1:0] evt_ts;
   logic [NUM_PORTS-1:0]              port_wr_valid;
   logic [NUM_PORTS-1:0][3:0]         port_wr_flow;
-  logic [NUM_PORTS-1:0][TS_BITS-1:0] port_wr_ts;
+  logic [NUM_PORTS-1:0][RING_BITS-1:0] port_wr_ts;
   logic [NUM_PORTS-1:0][31:0]        port_wr_data;
   logic [NUM_PORTS-1:0]              port_wr_gen;
   logic [NUM_PORTS-1:0]              cfg_valid;
@@ -40,7 +40,7 @@ module xc_write_path_tb;
 
   logic [NUM_BANKS-1:0]              bank_wr_valid;
   logic [NUM_BANKS-1:0][3:0]         bank_wr_flow;
-  logic [NUM_BANKS-1:0][TS_BITS-1:0] bank_wr_ts;
+  logic [NUM_BANKS-1:0][RING_BITS-1:0] bank_wr_ts;
   logic [NUM_BANKS-1:0][31:0]        bank_wr_data;
   logic [NUM_BANKS-1:0]              bank_wr_gen;
   logic [NUM_BANKS-1:0]              gnt_valid;
@@ -48,7 +48,7 @@ module xc_write_path_tb;
   logic [NUM_BANKS-1:0][31:0]        capture_q;
   logic [NUM_BANKS-1:0]              comp_valid;
   logic [NUM_BANKS-1:0][3:0]         comp_flow;
-  logic [NUM_BANKS-1:0][TS_BITS-1:0] comp_ts;
+  logic [NUM_BANKS-1:0][RING_BITS-1:0] comp_ts;
   logic [NUM_BANKS-1:0]              comp_gen;
 
   logic [NUM_FLOWS-1:0]              flow_started;
@@ -318,12 +318,13 @@ module xc_write_path_tb;
       end
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      logic [TS_BITS-1:0] distance;
+      logic [RING_BITS-1:0] distance;
       int f;
       if (!comps[b].valid) continue;
       f = comps[b].flow;
       if (fresh[f] || !ft_started[f] || comps[b].gen != gen) continue;
-      distance = comps[b].ts - ft_high_water[f] - 1;
+      // A completion carries the low eight bits of its timestamp
+      distance = comps[b].ts[RING_BITS-1:0] - ft_high_water[f][RING_BITS-1:0] - 1'b1;
 
       // Writes sent up to a new run complete in the cycles after it
       if (recent_run(f)) begin
@@ -517,7 +518,7 @@ module xc_write_path_tb;
         if (found >= 0) begin
           entry_t e;
           e = store[p][found];
-          if (port_wr_valid[p] && (port_wr_flow[p] !== e.flow || port_wr_ts[p] !== e.ts || port_wr_data[p] !== e.data || port_wr_gen[p] !== e.gen))
+          if (port_wr_valid[p] && (port_wr_flow[p] !== e.flow || port_wr_ts[p] !== e.ts[RING_BITS-1:0] || port_wr_data[p] !== e.data || port_wr_gen[p] !== e.gen))
             fail($sformatf("port %0d offer %h %h, expected %h %h", p, port_wr_flow[p], port_wr_ts[p], e.flow, e.ts));
           store[p].delete(found);
           now_comps[bank] = '{1'b1, e.flow, e.ts, e.gen};
