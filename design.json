@@ -71,13 +71,7 @@
       "+test=ref_reset",
       "+test=epoch",
       "+test=late",
-      "+test=random",
-      "+test=restart_stop",
-      "+test=full_rate",
-      "+test=rewind_pending",
-      "+test=gap_read",
-      "+test=port_move",
-      "+test=late_write"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -297,12 +297,12 @@ fixes are in the design as released.
      - serious
      - An epoch restart at the end of cycle 471 and a TIME_LOAD restart at the end of cycle 475 toggle output 1's read generation bit twice. Reads of the first time line arrive after the second start with a matching bit, so the model played old timestamp 166 as sample 1190 and its read-ahead half overflowed.
      - The RTL already takes arrivals only from the fourth tick after a start. The specification now states it (section Outputs and terms), and the model follows it.
-     - model tests; bench cases restart_stop and epoch
+     - model tests; bench cases config (its restart_stop phase) and epoch
    * - R2
      - serious
      - A flow that moves to another port at one sample a tick while its last write waits on a congested old port: with a write lead of 16, its new port's writes were held and ``ig_ready[4]`` fell in cycles 330, 332 and 333. The same came out of the random case with the lead of 16, where the bench refused a beat at one sample a tick that waited 3 cycles.
      - The write lead is 32 with a 32-bit written mask. The old port sends its last writes within 48 cycles, in which the new port takes at most 26 samples at one a tick. High water moves at most two a cycle, so writes in flight stay within 42 of the high water that allowed a read, inside the 48 timestamps left out of the ring (section Flow table).
-     - bench cases port_move and random; ``xc_write_path_tb``
+     - bench cases wrap (its port_move phase) and random; ``xc_write_path_tb``
    * - R3
      - serious
      - A held write of a moved flow at the head of its bank's queue on port 4 delayed another flow's write to the same bank by 31 cycles, and that flow's samples 108 to 126 played as zero.

@@ -100,7 +100,7 @@ We also mutated the model by hand (rounding constant, colouring, three grants pe
 Cases
 -----
 
-Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. All cases together are about 28,600 cycles, and the 12 runs take about 3 s in Verilator.
+Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. The last six cases are phases appended to another run after a core reset, and their cycles, from that reset to the end of the phase, are counted in that run. The 12 runs together are about 31,300 cycles and take about 3 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Every case configures its outputs with packets and then starts time, with an epo
      - Every ratio and period, flows of 1, 2, 4 and 8 ticks per sample, one flow split to four outputs, two-flow mixes, saturation both ways, a disabled term, burst lengths 2 to 16.
      -
    * - config
-     - 3,606
+     - 3,974
      - Every register before the epoch, CTRL, DELAY, TERM0 and TERM1 of every output written and read back with two complementary patterns (period codes 1 and 2, unused bits set in the first), unknown addresses, refused writes (read-only, period code 3, ratio codes 5 and 7, running output), unused bits, malformed packets of each length, four back-to-back packets while output 0 is inside a burst of 64 (three dropped and counted), answers between bursts of two, a gain change, a stop and restart, a time load.
      - R7, S5
    * - runs
@@ -131,11 +131,11 @@ Every case configures its outputs with packets and then starts time, with an epo
      - A gap of 24 (flow 9), a rewind of 40 and its return (flow 11), flow 15 moving from port 3 to port 4, gaps of 1 to 15 samples, each malformed beat, the burst boundary of R10 on port 0, and an epoch after which one flow starts late.
      - R4, R10, S2
    * - wrap
-     - 2,903
+     - 3,333
      - A time load to 2^28 - 300 with flows 0 to 7 crossing the timestamp wrap on all eight ports and repeat-2 and repeat-4 terms crossing 2^28 samples, then a load to 2^28 + 3940 and output 5 started at tick 2^28 + 4000 with a repeat-4 term at timestamp 2^26 + 1000.
      - R5, R6, S4
    * - stall
-     - 1,777
+     - 2,492
      - ``eg_ready`` low on ports 1 to 7 mid-burst and at burst boundaries, short stalls that fit in the framer and long ones that cut bursts and drop whole bursts, then OVERRUN read.
      -
    * - core_reset
@@ -143,7 +143,7 @@ Every case configures its outputs with packets and then starts time, with an epo
      - A core reset in mid-traffic while a new epoch level is high (lost, time not valid after), beats offered in the first cycle after each reset, a time load whose header is taken in that cycle, and resets released in 20 cycles around a stretched level.
      - R3, R9, S6
    * - ref_reset
-     - 1,011
+     - 1,611
      - A reference reset alone in mid-traffic (time runs on), an epoch at the first reference edge that counts after it, a reference reset during a level already seen (the epoch stands), and an epoch during a reference reset (lost).
      - R3
    * - epoch
@@ -151,35 +151,35 @@ Every case configures its outputs with packets and then starts time, with an epo
      - An epoch while flows are in mid-burst, flows following the new station time from their next header, a flow that stops before the epoch and is never played again, an output enabled between the epochs.
      - R4, R8, S3
    * - late
-     - 1,065
+     - 1,632
      - Bursts written 11 to 13 ticks late against a delay of 20, a forward jump, a flow that starts late, and the exact late and expired counts, on flows 8 to 15 from a time load to 0x0FFFFC00.
      - R11
    * - random
-     - 5,585
+     - 5,593
      - Bank contention in six phases separated by core resets. Output o reads flows o and o + 8 at one sample in two ticks (ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4) with delays of 13 + 2o or 12 + 2o, so that the requests of a tick meet on one bank and the odd delays bring last calls among first requests. Writes come in bursts of 2 to 7 with up to 12 ticks of jitter, close enough to their reads that the jitter chooses the requesting terms. The delay parity follows one bit of o, then its complement. In the first phase every flow moves over all eight ports (flow 15 never on port 0), and gains change and a stray beat arrives on port 0. All phases run from a time load to 0x1FFFF800.
      -
-   * - restart_stop
-     - 344
+   * - restart_stop, in config
+     - 346
      - Outputs 7 and 6 are started, stopped before their first fetch window opens and enabled again before the stopped run's first sample falls due. Output 7's start comes in the tick in which the stopped run would enter its window, and output 6's comes five ticks before that sample, after the entry has passed. Every sample of the new starts is played from the flow.
      -
-   * - full_rate
-     - 692
+   * - full_rate, in stall
+     - 694
      - One full-rate flow on each of ports 1 to 6 in bursts of 1 to 12 samples, whose headers take either the spare cycle before the first sample or the first cycle of its tick, which moves the sample to the second cycle. Flows 7 and 15 alternate in one-sample bursts on port 7, so two writes wait for each bank and the port's store holds five writes while it carries one sample a tick. Only port 7's beats are paced as the testbench counts them, so ``ig_ready`` is checked there.
      -
-   * - rewind_pending
-     - 236
+   * - rewind_pending, in late
+     - 238
      - A burst of six samples in consecutive cycles on flow 5 followed at once by a header that rewinds to its fifth sample, and a burst of five on flow 9 followed by a repeated header. Writes of the first bursts that still wait when the new run starts are dropped, so the timestamps that the new run does not write play as zero.
      -
-   * - gap_read
-     - 282
+   * - gap_read, in late
+     - 284
      - Output 3 fetches flow 6 six ticks ahead, and in the tick that fetches timestamp 20 a header 256 ahead starts a new run on a port that writes the same bank and row in the next cycle. The two reads in flight are dropped and counted, and LATE0 is read back.
      -
-   * - port_move
-     - 408
+   * - port_move, in wrap
+     - 410
      - Flow 7's sample 24 waits on port 2 behind four one-sample bursts of other flows in the same bank, while port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart. Writes more than 16 past high water wait in the store, and every sample plays.
      -
-   * - late_write
-     - 576
+   * - late_write, in ref_reset
+     - 578
      - Flow 11's sample 24 waits on port 1 as in port_move while port 2 sends timestamp 24 again with new data, and flow 12 does the same on ports 5 and 6 with an epoch between the two writes. The new run's sample plays in both.
      -
 

@@ -651,6 +651,7 @@ def case_config():
     cycle = case.packets(last + 1, [(TIME_LOAD, None), (TICK_COUNT, None), (STATUS, None)])
     assert case.tick_at(cycle) - 0x00123456 < 100
     case.end(cycle + 40)
+    append_phase(case, restart_stop, 12)
     return case
 
 
@@ -800,6 +801,7 @@ def case_wrap():
     cycle = case.packets(case.cycle_of((1 << 28) + 4130), [(TICK_COUNT, None)] + case.read_counters([5]))
     assert case.tick_at(cycle) < (1 << 28) + 4290, case.tick_at(cycle) - (1 << 28)
     case.end(cycle + 40)
+    append_phase(case, port_move, 15)
     return case
 
 
@@ -848,6 +850,7 @@ def case_stall():
                          case.read_counters(range(1, 8)))
     assert case.tick_at(cycle) < ticks - 20, case.tick_at(cycle)
     case.end(cycle + 40)
+    append_phase(case, full_rate, 31)
     return case
 
 
@@ -983,6 +986,7 @@ def case_ref_reset():
     case.ref_reset(edge, edge + 40)
     cycle = case.packets(case.cycle_of(140), [(TICK_COUNT, None), (STATUS, None)])
     case.end(cycle + 40)
+    append_phase(case, late_write, 17)
     return case
 
 
@@ -1071,6 +1075,8 @@ def case_late():
     cycle = case.packets(case.cycle_of(base + 220), reads)
     assert case.tick_at(cycle) < base + end - 10, case.tick_at(cycle) - base
     case.end(cycle + 40)
+    append_phase(case, rewind_pending, 13)
+    append_phase(case, gap_read, 14)
     return case
 
 
@@ -1192,21 +1198,50 @@ def case_random():
         seed += 1
 
 
+# PHASES AFTER A CORE RESET
 def execute_at(case, tick, phase, address, value):
     """A write that executes in the given cycle of a tick."""
     last = case.packet(case.cycle_of(tick) + phase - 3, address, value, exact=True)
     assert last + 1 == case.cycle_of(tick) + phase, (case.name, tick)
 
 
-def case_restart_stop():
-    case = Case("restart_stop", 12)
-    case.power_up()
+def append_phase(case, scenario, seed):
+    """Ends the case's stimulus at its end cycle, then resets the core and plays the scenario.
 
+    The scenario starts four cycles after the release, as it would after power-up.
+    """
+    end = case.stim.end
+    assert all(cycle <= end for cycle, _ in case.stim.eg_ready + case.stim.core_reset + case.stim.ref_reset)
+    assert not case.stim.eg_ready or case.stim.eg_ready[-1][1] == 0xFF
+    assert all(xc.first_core_edge_after(xc.ref_edge_time(k)) < end for k in case.stim.epochs)
+
+    # Beats after the end were never played
+    case.stim.beats = [beat for beat in case.stim.beats if beat.cycle <= end]
+    for cycles in case.port_cycles:
+        cycles.difference_update([cycle for cycle in cycles if cycle > end])
+    case.port0_busy = [(start, min(stop, end)) for start, stop in case.port0_busy if start <= end]
+
+    # The reset is asserted 16 cycles or more after the end, so that the window of samples
+    # it may cut opens after the end, and released at 4 modulo 15 cycles as at power-up.
+    # Two reference periods are 15 core cycles, so the scenario meets its epochs in the
+    # same cycles as a run of its own.
+    release = end + 22
+    release += (4 - release) % 15
+    case.core_reset(release - 6, release - 2)
+    case.out0 = None
+    case.config_free = 0
+
+    # Sample values from the scenario's own seed
+    case.rng = random.Random(seed)
+    case.end(scenario(case, case.release + 4))
+
+
+def restart_stop(case, start):
     # Outputs 6 and 7 play flow 5, which is written 40 ticks ahead of output 7
     off = term_word(0, 0, enable=0)
     items = case.configure_output(7, 66, [term_word(5, 128), off], 1, 4, enable=False)
     items += case.configure_output(6, 85, [term_word(5, 128), off], 1, 4, enable=False)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start, items)
     case.epoch_after(cycle + 4)
     case.stream(1, 5, 0, 64, 26, burst=8)
 
@@ -1222,8 +1257,7 @@ def case_restart_stop():
     execute_at(case, 66, 1, out_reg(6, CTRL), ctrl_word(1, 1, 4))
     execute_at(case, 73, 1, out_reg(6, CTRL), ctrl_word(0, 1, 4))
     execute_at(case, 80, 0, out_reg(6, CTRL), ctrl_word(1, 1, 4))
-    case.end(case.cycle_of(116))
-    return case
+    return case.cycle_of(116)
 
 
 def header_stream(case, port, flow, first_ts, count, first_tick):
@@ -1247,16 +1281,14 @@ def header_stream(case, port, flow, first_ts, count, first_tick):
         tick += size
 
 
-def case_full_rate():
-    case = Case("full_rate", 31)
-    case.power_up()
+def full_rate(case, start):
     ticks = 160
     off = term_word(0, 0, enable=0)
     items = []
     for output in range(1, 7):
         items += case.configure_output(output, 24, [term_word(output, 128), off], 1, 8)
     items += case.configure_output(7, 22, [term_word(7, 64), term_word(15, 64)], 2, 4)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start, items)
     case.epoch_after(cycle + 4)
 
     # Flow p on port p, with headers that move samples within their tick
@@ -1269,46 +1301,39 @@ def case_full_rate():
     for ts in range(ticks // 2):
         case.burst(7, 7, ts, [first + 4 * ts + 1])
         case.burst(7, 15, ts, [first + 4 * ts + 3])
-    case.end(case.cycle_of(ticks + 10))
-    return case
+    return case.cycle_of(ticks + 10)
 
 
-def case_rewind_pending():
-    case = Case("rewind_pending", 13)
-    case.power_up()
+def rewind_pending(case, start):
     delay = 40
     off = term_word(0, 0, enable=0)
     items = case.configure_output(5, delay, [term_word(5, 128), off], 1, 8)
     items += case.configure_output(6, delay, [term_word(9, 128), off], 1, 8)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start, items)
     case.epoch_after(cycle + 4)
 
     # Both flows start at a timestamp due 30 ticks ahead, with samples in every cycle so
     # that writes of the first burst still wait when the second header comes.
-    start = case.cycle_of(20)
-    first_ts = case.tick_at(start) - 10
-    samples = [start + 1 + i for i in range(6)]
+    first = case.cycle_of(20)
+    first_ts = case.tick_at(first) - 10
+    samples = [first + 1 + i for i in range(6)]
 
     # Flow 5 rewinds to the fifth sample of its burst
     case.burst(2, 5, first_ts, samples)
-    case.burst(2, 5, first_ts + 4, [start + 8])
+    case.burst(2, 5, first_ts + 4, [first + 8])
 
     # Flow 9 repeats its header after five samples
     case.burst(3, 9, first_ts, samples[:5])
-    case.burst(3, 9, first_ts, [start + 7, start + 8])
-    case.end(case.cycle_of(delay + first_ts + 12))
-    return case
+    case.burst(3, 9, first_ts, [first + 7, first + 8])
+    return case.cycle_of(delay + first_ts + 12)
 
 
-def case_gap_read():
-    case = Case("gap_read", 14)
-    case.power_up()
-
+def gap_read(case, start):
     # Output 3 plays flow 6, written 20 ticks ahead on port 1, and fetches each sample six
     # ticks before it falls due.
     delay = 60
     items = case.configure_output(3, delay, [term_word(6, 128), term_word(0, 0, enable=0)], 1, 8)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start, items)
     case.epoch_after(cycle + 4)
     ts = 20
     case.stream(1, 6, 0, ts + 8, delay - 20, burst=8)
@@ -1319,8 +1344,7 @@ def case_gap_read():
     port = (xc.ring_bank(6, ts) - (header + 2 - case.release)) % 8
     case.burst(port, 6, ts + 256, [header + 1])
     cycle = case.packets(header + 16, [(out_reg(3, LATE0), None)])
-    case.end(cycle + 40)
-    return case
+    return cycle + 40
 
 
 def crowd_bank(case, port, cycle, flow, ts):
@@ -1334,57 +1358,50 @@ def crowd_bank(case, port, cycle, flow, ts):
     case.burst(port, flow, ts, [cycle + 9])
 
 
-def case_port_move():
-    case = Case("port_move", 15)
-    case.power_up()
+def port_move(case, start):
     delay = 80
     items = case.configure_output(3, delay, [term_word(7, 128), term_word(0, 0, enable=0)], 1, 8)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start, items)
     case.epoch_after(cycle + 4)
 
     # Flow 7 runs on port 1 up to timestamp 23, then its sample 24 waits in the store of
     # port 2, due 40 ticks ahead.
     ts = 24
-    start = case.cycle_of(delay + ts - 40)
+    crowd = case.cycle_of(delay + ts - 40)
     case.stream(1, 7, 0, ts, delay - 41, burst=8)
-    crowd_bank(case, 2, start, 7, ts)
+    crowd_bank(case, 2, crowd, 7, ts)
 
     # Port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart
-    first = start + 13
+    first = crowd + 13
     cycles = [first + i for i in range(30)] + [first + 30 + 2 * i for i in range(30)]
     case.burst(3, 7, ts + 1, cycles)
-    case.end(case.cycle_of(delay + ts + 66))
-    return case
+    return case.cycle_of(delay + ts + 66)
 
 
-def case_late_write():
-    case = Case("late_write", 17)
-    case.power_up()
+def late_write(case, start):
     delay = 80
     off = term_word(0, 0, enable=0)
     items = case.configure_output(3, delay, [term_word(11, 128), off], 1, 8)
     items += case.configure_output(4, delay, [term_word(12, 128), off], 1, 8)
-    cycle = case.packets(8, items)
+    cycle = case.packets(start, items)
     case.epoch_after(cycle + 4)
 
     # Flow 11's sample 24 waits on port 1 while port 2 sends timestamp 24 again with new
     # data and three more samples.
     ts = 24
-    start = case.cycle_of(delay + ts - 40)
-    crowd_bank(case, 1, start, 11, ts)
-    case.burst(2, 11, ts, [start + 13 + i for i in range(4)])
+    crowd = case.cycle_of(delay + ts - 40)
+    crowd_bank(case, 1, crowd, 11, ts)
+    case.burst(2, 11, ts, [crowd + 13 + i for i in range(4)])
 
     # Flow 12 does the same on ports 5 and 6 with an epoch between the two writes
     restart = case.aligned_epoch(case.cycle_of(delay + ts + 4), 8, (delay + 7) % 8)
     crowd_bank(case, 5, restart - 22, 12, ts)
     case.burst(6, 12, ts, [restart + 4 + i for i in range(4)])
-    case.end(case.cycle_of(delay + ts + 8))
-    return case
+    return case.cycle_of(delay + ts + 8)
 
 
 CASES = [case_workload, case_clustered, case_ratios, case_config, case_runs, case_wrap, case_stall,
-         case_core_reset, case_ref_reset, case_epoch, case_late, case_random, case_restart_stop, case_full_rate,
-         case_rewind_pending, case_gap_read, case_port_move, case_late_write]
+         case_core_reset, case_ref_reset, case_epoch, case_late, case_random]
 
 
 def build(names=None):

@@ -301,7 +301,7 @@ def built_cases():
 
 
 def test_every_case_plays_the_written_data(built_cases):
-    assert len(built_cases) == 18
+    assert len(built_cases) == 12
     for case, model in built_cases:
         assert model.stale_reads == [] and model.conflicts == [] and model.overflows == [], case.name
         assert model.late_arrivals == [] and frame_problems(model.frames) == [], case.name
