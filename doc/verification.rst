@@ -17,21 +17,21 @@ Reference model
    * - Resets and time base
      - Both reset synchronisers, the epoch stretcher on the bench's ``clk_ref`` edges, the two-flop synchroniser with its reset value of 1, pending epochs and time loads, the tick count and every time restart (the cycle in which tick N0 starts).
    * - Ingress
-     - Acceptance and ``ig_ready`` per port and cycle, burst parsing, malformed beats, the five-entry pending store and the write rotation.
+     - Acceptance and ``ig_ready`` per port and cycle, burst parsing, malformed beats, the six-entry pending store with its write lead and the drop of a flow's writes at a new run, and the write rotation.
    * - Flow table
-     - Header and end events a cycle after acceptance, the highest port winning, completions counted from three cycles after the write is sent, the written mask, high water and run length.
+     - Header and end events a cycle after acceptance, the highest port winning, new runs (a header at or below high water among them), completions counted from three cycles after the write is sent and discarded for two cycles after a new run, the 32-bit written mask, high water moving at most two a cycle, and run length.
    * - Ring
      - Every SRAM write and read with its flow, timestamp and generation, so that a read of another run or lap is seen as stale.
    * - Scheduler
-     - The fetch state of the 16 terms, requests, two grants per bank, drops with their late or expired count, and the colouring of each frame (bank, cycle of the frame, output, term, flow, timestamp).
+     - The fetch state of the 16 terms, requests, two grants per bank, drops with their late or expired count, the colouring of each frame (bank, cycle of the frame, output, term, flow, timestamp), and the drop of a read that a new run of its flow overtakes, counted as late.
    * - Playout
-     - Read-ahead buffer entries from their arrival cycle, tags, repeat use, the output sequencer's starts and stops, burst boundaries and the mixer.
+     - Read-ahead buffer entries from their arrival cycle, taken from the fourth tick after a start, tags, repeat use, the output sequencer's starts and stops (a start while a stopped output's unplayed last sample waits among them), burst boundaries and the mixer.
    * - Configuration
      - Packet parsing, execution in the cycle after the last beat, every register, refusals, answers and dropped packets.
    * - Egress
      - Due ticks and values only. The framer is kept at its nominal timing to predict cut bursts and overruns while ``eg_ready`` is low.
 
-The model refuses a stimulus whose outcome the specification leaves open, with the reason, rather than guessing (see the last section). It also records its own hazards: stale reads, a read and a write on one row, a buffer half over ``READ_AHEAD_DEPTH / 2`` entries, an entry arriving after its due cycle and a frame that uses a bank or an output twice in a cycle. The generator fails when any of these occurs in a case.
+The model refuses a stimulus whose outcome the specification leaves open, with the reason, rather than guessing (see the last section). It also records its own hazards: stale reads, a read and a write on one row, a buffer half over ``READ_AHEAD_DEPTH / 2`` entries, an entry arriving after its due cycle and a frame that uses a bank or an output twice in a cycle. The generator fails when any of these occurs in a case, and also when a beat that the testbench judges as one sample a tick waits more than a cycle for ``ig_ready``, since the testbench fails on it.
 
 Case files
 ----------
@@ -49,7 +49,7 @@ The cases are generated and checked with:
 Model checks
 ------------
 
-``tests/test_model.py`` holds 15 checks that run in about 15 seconds. Each check is also given a bad input and must fail on it, as listed.
+``tests/test_model.py`` holds 15 checks that run in about 10 seconds. Each check is also given a bad input and must fail on it, as listed.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +381,7 @@ What is not covered
 - A time load and an epoch taking effect at the same edge.
 - Scan, ``test_mode`` and clock-gate test enables, which the model does not describe.
 - The random case starts time with time loads and reads no LATE or EXPIRED counter, because its drops never pause long enough for a read.
+- One full-rate flow alone on a port lowering ``ig_ready``: the testbench judges ``ig_ready`` only for beats offered at one sample a tick, and a single flow with its headers in the first cycle of a tick never holds more than four writes at such a beat, so the stall phase of the stall case observes the fault through two half-rate flows on port 7.
+- A start written two ticks after a stop with reads of the stopped run still in flight: the model refuses a packet header within eight cycles of the answer before it, so two CTRL writes are at least six ticks apart and the config case's restart phase starts before the stopped run's window opens.
+- Two held writes of different flows in front of a third write for the same bank on one port: the port then sends nothing for that bank until one of them is released, and no case drives it. The write path bench counts it when its random traffic reaches it.
+- A read that a new run of its flow overtakes is dropped even when no write of the new run reaches its row, so some samples that were fetched in time play as zero and are counted as late (reads of the runs and epoch cases).
