@@ -381,7 +381,7 @@ What is not covered
 - A time load and an epoch taking effect at the same edge.
 - Scan, ``test_mode`` and clock-gate test enables, which the model does not describe.
 - The random case starts time with time loads and reads no LATE or EXPIRED counter, because its drops never pause long enough for a read.
-- One full-rate flow alone on a port lowering ``ig_ready``: the testbench judges ``ig_ready`` only for beats offered at one sample a tick, and a single flow with its headers in the first cycle of a tick never holds more than four writes at such a beat, so the stall phase of the stall case observes the fault through two half-rate flows on port 7.
-- A start written two ticks after a stop with reads of the stopped run still in flight: the model refuses a packet header within eight cycles of the answer before it, so two CTRL writes are at least six ticks apart and the config case's restart phase starts before the stopped run's window opens.
+- One full-rate flow alone on a port lowering ``ig_ready``: the testbench judges ``ig_ready`` only for beats offered at one sample a tick, and a single flow with its headers in the first cycle of a tick never holds more than four writes at such a beat, so the full_rate phase of the stall run observes the fault through two half-rate flows on port 7.
+- A start written two ticks after a stop with reads of the stopped run still in flight: the model refuses a packet header within eight cycles of the answer before it, so two CTRL writes are at least six ticks apart and the restart_stop phase of the config run starts before the stopped run's window opens.
 - Two held writes of different flows in front of a third write for the same bank on one port: the port then sends nothing for that bank until one of them is released, and no case drives it. The write path bench counts it when its random traffic reaches it.
 - A read that a new run of its flow overtakes is dropped even when no write of the new run reaches its row, so some samples that were fetched in time play as zero and are counted as late (reads of the runs and epoch cases).
