@@ -307,7 +307,7 @@ The sign-off command's coverage and mutant figures below come from the top-level
 Mutants and coverage
 --------------------
 
-The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. The table compares the cases of commit 5735e84 with the present ones, both on the present RTL.
+The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. On the present RTL and cases its draw catches 28 of 30 and 19 of 20, with one more set aside as a change to an SRAM's idle pins or to scan mode alone. The table compares the cases of commit 5735e84 with those of release 1.2, both on release 1.2's RTL, over three seeds.
 
 .. list-table::
    :header-rows: 1
@@ -351,10 +351,10 @@ These survivors remain. No port can show the first five:
 
 Two more are within reach but not reached by the cases:
 
-- The flow table's run of written bits cut at bit 10 of flow 8. High water then advances by nine, and by the rest one cycle later. Advances of ten or more at once occur about 20 times over all cases, and the lag shows only if a read of that flow falls in that one cycle.
+- The arbiter's comparison bit ``ahead[183]`` stuck at 0, which changes the grant of output 3's term only when its request ties with another on one bank with a lead that the present cases never give it. It survives the present draw, and no case has yet been written for it.
 - The colouring link that puts outputs 2 and 5 in the same order, stuck open for one of its two term pairings. It shows only in a frame where output 2 reads in swapped order through a link to output 0 or 1 on another bank, and output 5 has no other link to a lower output.
 
-Coverage is 99.7% of lines (742 of 744) and 99.2% of branches (258 of 260), the same as before. The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
+Coverage is 99.7% of lines (757 of 759) and 99.2% of branches (261 of 263). The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
 
 Readings where the specification is open
 ----------------------------------------
