@@ -349,9 +349,9 @@ These survivors remain. No port can show the first five:
 - An output's read generation bit stuck at 1 never drops an arrival, but the read-ahead buffer takes arrivals only from the fourth tick after a start, by when every read granted before the start has landed.
 - The scheduler's window entry without its guard on ``near_q`` enters again only when the low 17 bits of the entry tick come round to the first due tick, 2^17 ticks (262,144 cycles) after a start, far beyond any run.
 
-Two more are within reach but not reached by the cases:
+Two more are not reached by the cases:
 
-- The arbiter's comparison bit ``ahead[183]`` stuck at 0, which changes the grant of output 3's term only when its request ties with another on one bank with a lead that the present cases never give it. It survives the present draw, and no case has yet been written for it.
+- The arbiter's comparison bit ``ahead[183]`` stuck at 0, in the logic of output 3's grant. It survives the present draw. It has not been traced to the frames that would show it, and no case has been written for it.
 - The colouring link that puts outputs 2 and 5 in the same order, stuck open for one of its two term pairings. It shows only in a frame where output 2 reads in swapped order through a link to output 0 or 1 on another bank, and output 5 has no other link to a lower output.
 
 Coverage is 99.7% of lines (757 of 759) and 99.2% of branches (261 of 263). The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
