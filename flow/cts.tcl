@@ -7,8 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
 # CLOCK GATES
-# Gates start at the size that drives a copy's small group; copies that come out slow are sized
-# up once the tree is built
+# Every gate and copy is an sdlclkp_4 and keeps that size through the tree. Where the tree
+# builder was left to size the copies, it gave a few of them size 2 and balanced their shorter
+# delay with a padded branch at the root of the tap, which put two more inverters on every
+# path below that tap
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
@@ -178,8 +180,8 @@ set_dont_touch [get_cells [lmap inst $trunk_insts {$inst getName}]]
 
 # TREES
 # One tree below each tap. The gate copies are sinks of these trees, and each drives its own
-# group without more cells. The tree builder sizes gates too, and the kit update bans size 1
-set_dont_use sky130_fd_sc_hd__sdlclkp_1
+# group without more cells. The tree builder sizes gates too, so the other sizes are barred
+set_dont_use {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 set clock_nets [concat $tap_nets [list [[[$block findBTerm clk_ref] getNet] getName]]]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_tree_cells -sink_clustering_buffer $clock_leaf_cell \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size
@@ -190,6 +192,155 @@ set ref_loads 0
 foreach iterm [$ref_net getITerms] { if {[[[$iterm getInst] getMaster] isSequential]} { incr ref_loads } }
 if {$ref_loads} {
     insert_buffer -net [$ref_net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name clk_ref_root -net_name clk_ref_root
+}
+
+# SPLITS NEAR THE LATEST SINKS
+# Below some taps the builder leaves one clkinv_16, or the tap inverter itself, driving four to
+# six clkinv_16 across the tap's region at 0.3 to 0.4 ns of slew. Such a cell gets a copy beside
+# it for half of its loads where its sinks end within the split window of the tap's latest,
+# since routing can reorder branches that close. A copy also loads the net above, so it is kept
+# only where its sinks come earlier by the split gain and no tap's latest sink comes later
+set_propagated_clock [all_clocks]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    error "net [$net getName] has no driver"
+}
+
+proc output_net {inst} { return [[$inst findITerm Y] getNet] }
+
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Latest register clock pin below a net, through the tree and the gate copies
+proc sinks_latest {net} {
+    set latest 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clkinv|clkbuf|sdlclkp)_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+                continue
+            }
+            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+        }
+    }
+    return $latest
+}
+
+# Every inverter of the tree below a net
+proc tree_cells_below {net} {
+    set cells {}
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {![string match *clkinv_* [[$inst getMaster] getName]]} continue
+        lappend cells $inst {*}[tree_cells_below [output_net $inst]]
+    }
+    return $cells
+}
+
+# Latest sink below every tap inverter on the same trunk net, copies included
+proc trunk_net_latest {tap_driver} {
+    set latest 0
+    foreach iterm [[[$tap_driver findITerm A] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set latest [expr {max($latest, [sinks_latest [output_net [$iterm getInst]]])}] }
+    }
+    return $latest
+}
+
+# The loads on the upper half along the longer side of their box move to the copy
+proc split_cell {inst} {
+    global block
+    set net [output_net $inst]
+    set loads {}
+    foreach iterm [input_loads $net] {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$inst getName]_copy_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach load [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+proc join_copy {inst copy} {
+    set copy_net [output_net $copy]
+    foreach iterm [input_loads $copy_net] {
+        $iterm disconnect
+        $iterm connect [output_net $inst]
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+}
+
+set splits 0
+set tap_copies {}
+foreach name $tap_nets {
+    set tap_net [$block findNet $name]
+    set tap_driver [driver_of $tap_net]
+    set tried {}
+    while {1} {
+        estimate_parasitics -placement
+        set tap_before [sinks_latest $tap_net]
+        set candidate ""
+        set candidate_slew $clock_max_slew
+        foreach inst [concat [list $tap_driver] [tree_cells_below $tap_net]] {
+            if {$inst in $tried || [llength [input_loads [output_net $inst]]] < 2} continue
+            set slew [get_property [get_pins [$inst getName]/Y] slew_max_rise]
+            if {$slew <= $candidate_slew || [sinks_latest [output_net $inst]] < $tap_before - $clock_split_window} continue
+            set candidate $inst
+            set candidate_slew $slew
+        }
+        if {$candidate eq ""} break
+        lappend tried $candidate
+        set below_before [sinks_latest [output_net $candidate]]
+        set trunk_before [trunk_net_latest $tap_driver]
+        set copy [split_cell $candidate]
+        estimate_parasitics -placement
+        set below_after [expr {max([sinks_latest [output_net $candidate]], [sinks_latest [output_net $copy]])}]
+        set tap_after [expr {$candidate eq $tap_driver ? $below_after : [sinks_latest $tap_net]}]
+        if {$below_after > $below_before - $clock_split_gain || $tap_after > $tap_before
+            || [trunk_net_latest $tap_driver] > $trunk_before} {
+            join_copy $candidate $copy
+            continue
+        }
+        puts [format "split %s below %s: its sinks %.3f to %.3f ns, the tap's %.3f to %.3f ns" \
+            [$candidate getName] $name $below_before $below_after $tap_before $tap_after]
+        incr splits
+        if {$candidate eq $tap_driver} { lappend tap_copies $copy }
+    }
+}
+
+# A copy of a tap inverter is a tap of its own, held and wired as the trunk
+detailed_placement
+foreach copy $tap_copies {
+    $copy setPlacementStatus FIRM
+    set net [[output_net $copy] getName]
+    lappend tap_nets $net
+    assign_ndr -ndr clock_trunk -net $net
+    set_net_routing -layers $clock_layers [get_nets $net]
+    set_dont_touch [get_cells [$copy getName]]
 }
 
 # SIZES BY LOAD
@@ -318,15 +469,6 @@ foreach height [lsort -integer [dict keys $levels]] {
 }
 puts [format "tree sizing: %d of %d cells sized down, latest register %.3f ns" $sized [dict size $tree_cells] $target]
 
-# Gate copies likewise, from the size that drives a small group to the next
-set strong_gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-    if {[load_slew [[$inst findITerm GCLK] getNet]] > $clock_size_slew} {
-        $inst swapMaster [$db findMaster $clock_gate_strong]
-        incr strong_gates
-    }
-}
 detailed_placement
 
 # CLOCK PIN SLEWS
@@ -345,7 +487,7 @@ close $report
 set summary [open $build/reports/cts_gates.txt w]
 puts $summary "clock_gates     $gates"
 puts $summary "gate_copies     $copies"
-puts $summary "strong_gates    $strong_gates"
+puts $summary "latest_splits   $splits"
 puts $summary "tree_cells      [dict size $tree_cells]"
 puts $summary "sized_down      $sized"
 puts $summary "trunk_cells     [llength $trunk_insts]"

@@ -66,8 +66,7 @@ set max_fanout          24
 set tie_padding 1
 
 # CLOCK TREE
-set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_2   ;# a copy drives at most six registers
-set clock_gate_strong sky130_fd_sc_hd__sdlclkp_4   ;# for a copy whose clock pins come out slow
+set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4   ;# every gate and copy, which drives at most six registers
 set clock_root_cell   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew    0.3
 set clock_max_slew    0.22   ;# at the slow corner, for 150 ps at the typical one
@@ -77,6 +76,9 @@ set clock_leaf_cell   sky130_fd_sc_hd__clkinv_16
 set clock_cell_sizes  {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_size_slew   0.18   ;# slew at the slow corner up to which tree cells are sized down, for
                              ;# 145 ps at the typical corner on the updated kit
+set clock_split_window 0.06  ;# tree cells over the slew aim whose sinks end this close to their
+                             ;# tap's latest sink are split, ns
+set clock_split_gain  0.02   ;# a kept copy brings those sinks this much earlier, ns
 set trunk_cell        sky130_fd_sc_hd__clkinv_16
 set trunk_half_cell   sky130_fd_sc_hd__clkinv_8   ;# tap drivers that balance early taps
 set trunk_reach       540.0   ;# longest trunk net, um
