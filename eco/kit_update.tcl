@@ -95,9 +95,15 @@ report_timing_state before
 # whose subtree holds late sinks gets a second driver of the same cell at the same place, each
 # driving half of the loads, split along the longer side. The early sinks that this brings
 # forward are then delayed by a buffer ahead of their last driver, which keeps the skew. The
-# trunk above the taps has one load pair a net and is left as built
+# trunk above the taps has one load pair a net and is left as built.
+# Each copy adds an input to the net above, and below a tap that net is driven by a trunk
+# inverter that is never split. Splitting every late net at once put up to 16 clkinv_16 inputs
+# on one tap net and made the latest sink later, so each split is tried alone, from the root
+# down, and kept only where the latest sink below the net above comes earlier by the split
+# gain on the placement's estimate
 set split_slew      0.18   ;# driver output slew at ss above which a net is split, ns
 set split_late      3.40   ;# latest sink below the net in the flow's timing, ns
+set split_gain      0.01   ;# ns, judged below the net above the split
 set split_min_depth 3      ;# the root and its first stage stay as they are
 set split_rounds    2
 set pad_spread      0.42   ;# sinks drivers earlier than the latest sink by more than this get a buffer
@@ -139,9 +145,32 @@ proc tree_arrivals {} {
     return [list $latest $depth $driver_of_sink]
 }
 
+# Latest sink arrival below a net of the tree
+proc latest_below {net} {
+    set latest 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clkinv|clkbuf|inv|buf|sdlclkp)_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+                continue
+            }
+            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne "" && $arrival < 1e3 && $arrival > $latest} { set latest $arrival }
+        }
+    }
+    return $latest
+}
+
 # Moves the loads of a net that lie on the far half of the longer side to a copy of its driver
 proc split_net {inst round} {
-    global block split_nets
+    global block
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set output $iterm }
@@ -154,7 +183,7 @@ proc split_net {inst round} {
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $iterm $x $y]
     }
-    if {[llength $loads] < 2} { return 0 }
+    if {[llength $loads] < 2} { return "" }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -173,8 +202,24 @@ proc split_net {inst round} {
     lassign [$inst getLocation] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    lappend split_nets [$input getNet] $net $copy_net
-    return 1
+    return $copy
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+    error "[$inst getName] has no output"
+}
+
+# Gives the copy's loads back to the cell it was made from
+proc join_split {inst copy} {
+    set copy_net [output_net $copy]
+    foreach iterm [$copy_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect [output_net $inst]
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
 }
 
 # Puts a buffer between a sink driver and the net that feeds it
@@ -230,8 +275,19 @@ for {set round 0} {$round < $split_rounds} {incr round} {
         if {[get_property [get_pins $name/[$output getName]] slew_max_rise] < $split_slew} continue
         lappend chosen [list $name [dict get $depth $name]]
     }
+    if {[llength $chosen]} { estimate_parasitics -placement }
     foreach entry [lsort -integer -index 1 $chosen] {
-        incr splits [split_net [$block findInst [lindex $entry 0]] $round]
+        set inst [$block findInst [lindex $entry 0]]
+        set above [[$inst findITerm A] getNet]
+        set before [latest_below $above]
+        set copy [split_net $inst $round]
+        if {$copy eq ""} continue
+        if {[latest_below $above] > $before - $split_gain} {
+            join_split $inst $copy
+            continue
+        }
+        lappend split_nets $above [output_net $inst] [output_net $copy]
+        incr splits
     }
     route_changes
 }
