@@ -295,12 +295,25 @@ took 33.2 mW on the workload (run 22). After the builder, the flow goes from the
 and gives each tree cell the smallest of clkinv_4, clkinv_8 and clkinv_16 whose load's slew
 stays within 0.18 ns at ss and whose tap's registers stay within the window of arrivals that
 the builder gave them. A lighter cell also lightens the level above it, so early branches
-slow down towards their tap's latest and no tap gets later. Gate copies start at sdlclkp_2
-and take sdlclkp_4 where their output slew would exceed 0.18 ns, and no clock cell of size 1
-is used anywhere in the tree, since the kit update bans them. The trunk keeps release 1.1's
-cells (clkinv_16 and clkinv_8). Release 1.2's trees below the taps are 627 clkinv_16, 266
-clkinv_8 and 92 clkinv_4, and take 27.3 mW; of the 1,617 gate copies, 1,297 are sdlclkp_4
-(run 25).
+slow down towards their tap's latest and no tap gets later. In release 1.2 gate copies started
+at sdlclkp_2 and took sdlclkp_4 where their output slew would exceed 0.18 ns. No clock cell
+of size 1 is used anywhere in the tree, since the kit update bans them. The trunk keeps
+release 1.1's cells (clkinv_16 and clkinv_8). Release 1.2's trees below the taps are 627
+clkinv_16, 266 clkinv_8 and 92 clkinv_4, and take 27.3 mW; of the 1,617 gate copies, 1,297
+are sdlclkp_4 (run 25).
+
+Every gate copy is now an sdlclkp_4, and the tree builder may not resize it. Left to size the
+copies, the builder gave some of them sdlclkp_2 and balanced their shorter delay with a padded
+branch at the root of the tap. That put two more inverters on every path below three taps of
+the six-entry RTL, whose trees grew to 8 and 9 levels (run 27).
+
+Below some taps the builder still leaves one inverter, or the tap inverter itself, driving
+four to six clkinv_16 across the tap's region with 0.3 to 0.4 ns of slew at ss. After the
+builder, such a cell gets a copy beside it for half of its loads where its sinks end within
+0.06 ns of the tap's latest sink, since routing can reorder branches that close. A copy also
+loads the net above, so it is kept only where its sinks come at least 20 ps earlier and no
+tap's latest sink comes later. A copy of a tap inverter is a tap of its own. On the six-entry
+RTL 16 cells are split, one of them a tap inverter (run 27).
 
 The routed tree reaches its latest sink at 3.192 ns with the late derate, with 0.433 ns of
 skew (run 25, on the sign-off run's extraction); release 1.1's reached 3.198 ns with 0.365 ns
@@ -333,7 +346,12 @@ judged on the ECO's own extraction and leave the trunk, whose cells are fixed, a
   a sink later than 3.40 ns gets a second driver of the same cell beside the first. The
   loads on the far half of the net's longer side move to the copy, so each driver carries
   half of the wire, and the net above gains one input pin. The root and its first stage
-  stay as they are. Two rounds are made, the second on the timing after the first.
+  stay as they are. Each split is tried alone, from the root down, and kept only where the
+  latest sink below the net above comes at least 10 ps earlier on the placement's estimate.
+  Two rounds are made, the second on the timing after the first. The trunk's cells are never
+  split, so a split below a tap loads the tap inverter's net. Made all at once, as they were
+  until run 27, the splits put up to 16 clkinv_16 inputs on one tap's net and moved the latest
+  sink from 3.601 to 3.956 ns.
 - The split upper nets bring early sinks forward as well, which widens the skew. Every
   sink driver whose latest sink is more than 0.42 ns earlier than the latest sink of all
   then gets a clkbuf_4 ahead of it, in two rounds.
@@ -342,6 +360,8 @@ On release 1.0 these steps touched about 750 of the 101,879 standard cells. On r
 they found nothing to do. On release 1.2 no tree net is split, and 29 early sink drivers get a
 clkbuf_4 ahead of them, which brings the skew from 0.459 to 0.416 ns and leaves the latest
 sink at 3.315 ns (run 25).
+On the six-entry RTL the frozen tree reaches 3.364 ns on the updated kit in the ECO's own
+timing, and neither step finds anything to do (run 27).
 
 Where the insertion delay goes
 ------------------------------

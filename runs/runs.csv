@@ -44,3 +44,7 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 25,98ff790 + kit update,sign-off parts,0.622,0.000,0.064,not measured,not run,1071555,46.78,ECO on the sized tree: 29 sink drivers padded; changed cells 0.05%; power 196.6 mW (clock 35.0); latest sink 3.315 ns skew 0.416 ns
 26,98ff790,sign-off,0.974,0.000,0.060,80,0,1071296,46.78,release 1.2; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 112.7 min 28.8 GiB; every own check and view check passed
 26,98ff790 + kit update,sign-off,0.622,0.000,0.064,not measured,0,1071555,46.78,release 1.2; same make call; ECO SIGNOFF PASS 112.8 min 33.5 GiB; every own check and the ECO bounds passed
+27,e2ab328 with 1.2 scripts,routed design,1.171,0.000,0.052,79,0,1136854,46.61,six-entry RTL on release 1.2's layout scripts; trees of 8 and 9 levels below three taps; tap target 3.341 ns; frozen 3.420 ns skew 0.435 ns on extraction
+27,e2ab328 with 1.2 scripts + kit update,routed ECO,0.356,0.000,0.115,not measured,0,not measured,46.61,frozen tree on the updated kit 3.601 ns; 122 tree nets split and 2810 sink drivers padded; latest sink 3.957 ns skew 0.559 ns
+27,e2ab328,routed design,1.059,0.000,0.093,96,0,1134195,46.61,gate copies held at sdlclkp_4 and 16 splits near the taps' latest sinks; tap target 3.177 ns; frozen 3.189 ns skew 0.362 ns on extraction
+27,e2ab328 + kit update,routed ECO,0.405,0.000,0.105,not measured,0,1134195,46.61,splits tried one at a time; frozen tree on the updated kit 3.364 ns skew 0.395 ns; no split and no pad
