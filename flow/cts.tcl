@@ -183,8 +183,13 @@ set_dont_touch [get_cells [lmap inst $trunk_insts {$inst getName}]]
 # group without more cells. The tree builder sizes gates too, so the other sizes are barred
 set_dont_use {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 set clock_nets [concat $tap_nets [list [[[$block findBTerm clk_ref] getNet] getName]]]
+
+# The builder is kept from the data paths. Where it saw setup to gain, it kept 525 ps of the
+# skew limit back for skew on purpose and then built for 2.6 times the slew and load limits,
+# with 0.7 ns slews on nets of 16 leaves. The trees are balanced by the steps below and at
+# global route instead
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_tree_cells -sink_clustering_buffer $clock_leaf_cell \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size -no_timing
 
 # The tree builder leaves a clock of a few registers without a tree; clk_ref has four
 set ref_net [[$block findBTerm clk_ref] getNet]
