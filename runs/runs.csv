@@ -48,3 +48,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 27,e2ab328 with 1.2 scripts + kit update,routed ECO,0.356,0.000,0.115,not measured,0,not measured,46.61,frozen tree on the updated kit 3.601 ns; 122 tree nets split and 2810 sink drivers padded; latest sink 3.957 ns skew 0.559 ns
 27,e2ab328,routed design,1.059,0.000,0.093,96,0,1134195,46.61,gate copies held at sdlclkp_4 and 16 splits near the taps' latest sinks; tap target 3.177 ns; frozen 3.189 ns skew 0.362 ns on extraction
 27,e2ab328 + kit update,routed ECO,0.405,0.000,0.105,not measured,0,1134195,46.61,splits tried one at a time; frozen tree on the updated kit 3.364 ns skew 0.395 ns; no split and no pad
+28,4a6178e,routed design,0.048,0.000,0.107,156,0,not measured,45.00,repaired RTL (six pending writes; run isolation; eight-bit write timestamps); run 27's tree changes and the tree builder kept from the data paths; tap target 3.261 ns; latest sink 3.14 ns at CTS; worst paths reset synchroniser to ig_ready
+28,4a6178e + kit update,routed ECO,-0.461,-13.932,0.085,not measured,0,not measured,45.00,6 tree nets split and 14 pads; latest sink 3.515 ns skew 0.419 ns; configuration terms to scheduler requests fail on the updated kit
