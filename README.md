@@ -6,7 +6,9 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 ## Status
 
-Release 1.2 is commit 98ff790. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 26, run record Run 26: release 1.2). The frozen half took 112.7 minutes (peak memory 28.8 GiB) and the ECO half 112.8 minutes (33.5 GiB), 3 h 45 min in all. Commits after 98ff790 add only the manifest of the views from that run and its generator's header, and change the README, the documents and the run records. Release 1.1 is commit 97ae869 (run 21), release 1.0.1 commit ca23fac (run 18). The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze); release 1.2 changes it only to add clock gates (commit 4152f7d), with the testbench and its cases unchanged.
+Release 1.2 is commit 98ff790. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 26, run record Run 26: release 1.2). The frozen half took 112.7 minutes (peak memory 28.8 GiB) and the ECO half 112.8 minutes (33.5 GiB), 3 h 45 min in all. Release 1.1 is commit 97ae869 (run 21), release 1.0.1 commit ca23fac (run 18). The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze); release 1.2 changes it only to add clock gates (commit 4152f7d).
+
+The head of the repository is not signed off. After release 1.2 it repairs three faults of the RTL with legal input (run 28, run record Run 28: functional repairs of release 1.2): a start written while a stopped output still had its last sample to play, ``ig_ready`` falling under one full-rate flow, and writes, completions and reads in flight that were not kept to their run. The specification, the interface specification and the reference model state the repaired rules, every bench run and unit testbench passes on the repaired RTL, and the function checks of the sign-off command pass (lock, design, bench, coverage, mutants). Its layout is not closed: in the flow's estimates the frozen design keeps +0.048 ns of setup, and on the updated kit the ECO design misses setup by 0.461 ns and the 3.5 ns insertion limit by 15 ps (run 28). The table below describes release 1.2, and its figures are not those of the head. Commits from 98ff790 to 42bac62 add only release 1.2's manifest, records and documents.
 
 Release 1.2 recovers the power that release 1.1 spent on its clock, on both designs:
 
@@ -14,7 +16,7 @@ Release 1.2 recovers the power that release 1.1 spent on its clock, on both desi
 - Clock gates in the RTL now also cover the event counters, the egress framer FIFO entries, the flow table's next timestamps and high water, and the output sequencers' term and header timestamps: 5,288 of 15,265 registers sit behind a gate (release 1.1: 1,848), and the registers' clock pins and internals take 39.1 mW in place of 51.0 mW (Dargaville-XC specification, section Clocks, resets and modes; runs 22 and 25).
 - Repair at global route aims at 1.1 ns on failing paths alone; calibrating the flow's parasitics to sign-off's extraction made them more pessimistic and was dropped (run 23).
 
-Figures come from run 26, which repeated run 25's, unless a row names another run. Bench figures come from the twelve bench cases, locked and unchanged since commit 45e3aab. The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
+Figures come from run 26, which repeated run 25's, unless a row names another run. Release 1.2's bench figures come from its twelve bench runs; the head's twelve runs, with the repair scenarios added as phases, give the same bench figures (run 28). The Dargaville-XC integration notes give the pin map, the clock arrivals at every corner, the port budgets, the resets, the scan chains, power and IR for both feed models, and which views go with which kit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -69,6 +71,11 @@ The frozen design's column comes from its layout extracted with the updated kit'
 
 ## Open and weak items
 
+- The head's repaired RTL is not signed off. Its layout misses setup on the updated kit (configuration terms to the scheduler's requests, the flow table's high water to the requests, the write rotation into the banks, and the core reset synchroniser to ``ig_ready``, by up to 0.461 ns in the flow's estimate) and the ECO design's latest clock sink is 3.515 ns against the 3.5 ns limit (run 28). The frozen design's reset-to-``ig_ready`` paths keep only 0.05 to 0.11 ns in the flow's estimate. No sign-off run beyond the function checks was made on it.
+- A read that a new run of its flow overtakes is dropped and counted as late even when no write of the new run reaches its row, so a flow whose headers often start new runs loses a few samples that were fetched in time.
+- Two held writes of different flows in front of a third write for the same bank on one port hold that write back until one of them is released; no case drives it.
+- A flow sent faster than a sample a tick, for example just after it moved from a port whose writes of it still wait, can fill its port's pending writes and lower ``ig_ready``.
+- The mutant survivor 91 (an arbiter comparison bit) is not traced, and no case has been written for it (Dargaville-XC verification notes, section Mutants and coverage).
 - The power aims of 185 mW (frozen) and 195 mW (ECO) are missed at 192.6 and 196.6 mW, though both designs are below release 1.0's 199.9 and 210.5 mW. The aligner entries, clocked every cycle with their enable high on 8.7% of cycles, hold about 10.5 mW of clock-pin power, and gating them as well would take the starting utilization below its check's floor on the fixed outline. 1,297 of the 1,617 gate copies need sdlclkp_4 for their slew (4.8 mW in all), and each tap's latest branch keeps clkinv_16 (run 25). One attempt was built.
 - The frozen tree on the updated kit, before the ECO, has 0.459 ns of skew, over the 0.45 ns aim; the ECO brings it to 0.416 ns. Skew on the frozen design rose from 0.365 to 0.433 ns, and the cause of its earlier earliest sink was not traced.
 - The ECO design's latest clock sink, 3.315 ns, misses the 3.2 ns aim.
