@@ -159,12 +159,14 @@ equiv: $(NETLIST)
 # gives a difference at a port, where a gate deep in a register's cone leaves the proof undecided
 # for a quarter of an hour, which fails too but shows less. Register by register, the checker
 # names ig_ready[0] as the output that differs but leaves the verdict open, so a failure that
-# names it counts as the catch
+# names it counts as the catch. Where that gate also feeds the store's registers, the checker
+# names the register whose data differs instead, and that counts too, since `make equiv` proves
+# the unchanged netlist equal
 equiv-bad: $(NETLIST)
 	python3 scripts/change_gate.py $< 'ig_ready[0]' $(C)/placed_bad.v --lib $(word 1,$(SLOW_LIBS))
 	@if $(EQUIV_NETLIST) --netlist $(C)/placed_bad.v --out $(C)/equiv_bad $(EQUIV_ARGS) > $(C)/equiv_bad.txt 2>&1; then \
 	    cat $(C)/equiv_bad.txt; echo "the equivalence check passed a netlist with one gate changed"; exit 1; \
-	elif grep -qE "^FAIL equivalence: (not equivalent|.*ig_ready\[0\] differs)" $(C)/equiv_bad.txt; then \
+	elif grep -qE "^FAIL equivalence: (not equivalent|.*ig_ready\[0\] differs|.*:data differs)" $(C)/equiv_bad.txt; then \
 	    grep -E "^(FAIL|  difference)" $(C)/equiv_bad.txt; echo "the equivalence check caught the changed gate"; \
 	else cat $(C)/equiv_bad.txt; echo "the equivalence check failed for another reason than the changed gate"; exit 1; fi
 
