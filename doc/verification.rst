@@ -176,7 +176,7 @@ Every case configures its outputs with packets and then starts time, with an epo
      -
    * - port_move, in wrap
      - 410
-     - Flow 7's sample 24 waits on port 2 behind four one-sample bursts of other flows in the same bank, while port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart. Writes more than 16 past high water wait in the store, and every sample plays.
+     - Flow 7's sample 24 waits on port 2 behind four one-sample bursts of other flows in the same bank, while port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart. Every completion falls inside the flow table's mask, and every sample plays.
      -
    * - late_write, in ref_reset
      - 578
