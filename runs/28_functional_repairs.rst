@@ -117,6 +117,12 @@ reset synchroniser to ``ig_ready[2]`` to ``[4]``, have 0.05 to 0.11 ns, against 
 scheduler's requests, the flow table's high water and the write rotation into the banks fail
 by up to 0.461 ns. The ECO design's latest sink misses the 3.5 ns limit by 15 ps.
 
-Not run: the sign-off command beyond the function checks, the own clock, scan, equivalence and
+The sign-off command's slack check on the frozen layout (``--only slack``, every mode and
+corner on its own extraction) passed with setup +0.164 ns and hold +0.095 ns::
+
+   PASS  slack        45 of 45 items passed, 387 s
+   figures: period_ns=13.333 setup_slack_ns=0.16393 hold_slack_ns=0.09459
+
+Not run: the sign-off command beyond the function checks and that slack check, the own clock, scan, equivalence and
 IR checks on the new layout, power, and the hand-off views. The repaired RTL is therefore not
 signed off, and release 1.2 (commit 98ff790) stays the signed-off design.
