@@ -310,10 +310,13 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 report_timing_state clock
 
 # REPAIR
-# Repair runs only where the heavier wires or the tree's new skew broke a slack or a limit,
-# and reroutes what it changed
-set eco_hold_margin 0.05
-repair_after_route $eco_hold_margin $rules
+# Repair runs where the heavier wires or the tree's new skew took a slack below its margin or
+# broke a limit, and reroutes what it changed. The updated kit leaves the flow table and
+# scheduler paths only tens of picoseconds of setup, so the repair keeps a setup margin of
+# its own for the difference between this extraction and sign-off's
+set eco_hold_margin  0.05
+set eco_setup_margin 0.15
+repair_after_route $eco_hold_margin $rules $eco_setup_margin
 
 # FILL
 filler_placement $fill_cells
