@@ -93,11 +93,90 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set routed [dict create]
 foreach name $tap_nets { dict set routed $name [tap_latest [$block findNet $name]] }
-set target [tcl::mathfunc::max {*}[dict values $routed]]
 
 set trunk_cells [get_cells -quiet {clock_trunk_* trunk*}]
 unset_dont_touch $trunk_cells
 global_route -start_incremental
+
+# LATEST TAP
+# The tree stage sizes cells down on the placement's estimate. On routed wires the cells that
+# it sized down at the foot of one tap's padded branch held the latest sink of the clock, 0.05 ns
+# after the next tap and 0.14 ns or more after the others, and the balance below then delays
+# every other tap to that sink. Before the balance, each cell on the way to the latest tap's
+# latest sink therefore goes back up a size, from the sink up, where that brings the tap's
+# latest earlier on the routed wires, and the next latest tap is taken while any cell is kept
+proc latest_sink {net} {
+    set latest 0
+    set sink ""
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clkinv|clkbuf|sdlclkp)_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+                continue
+            }
+            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne "" && $arrival > $latest} {
+                set latest $arrival
+                set sink $iterm
+            }
+        }
+    }
+    return $sink
+}
+
+# Tree inverters between a tap net and one of its sinks, from the sink up
+proc path_cells {tap_net sink} {
+    set cells {}
+    set net [$sink getNet]
+    while {$net ne $tap_net} {
+        set driver [[net_driver $net] getInst]
+        if {[string match *clkinv_* [[$driver getMaster] getName]]} { lappend cells $driver }
+        set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+proc size_above {master} {
+    set sizes $::clock_cell_sizes
+    return [lindex $sizes [expr {min([llength $sizes] - 1, [lsearch $sizes $master] + 1)}]]
+}
+
+set sized_up 0
+set tried_taps {}
+while {1} {
+    set name [lindex [lsort -real -decreasing -stride 2 -index 1 $routed] 0]
+    if {$name in $tried_taps} break
+    lappend tried_taps $name
+    set net [$block findNet $name]
+    set kept 0
+    foreach cell [path_cells $net [latest_sink $net]] {
+        set master [[$cell getMaster] getName]
+        if {[size_above $master] eq $master} continue
+        $cell swapMaster [$db findMaster [size_above $master]]
+        estimate_parasitics -global_routing
+        set arrival [tap_latest $net]
+        if {$arrival < [dict get $routed $name] - 0.005} {
+            puts [format "tap %s: %s up to %s, latest %.3f to %.3f ns" $name [$cell getName] [size_above $master] \
+                [dict get $routed $name] $arrival]
+            dict set routed $name $arrival
+            incr kept
+            incr sized_up
+        } else {
+            $cell swapMaster [$db findMaster $master]
+        }
+    }
+    if {!$kept} break
+    set tried_taps [lrange $tried_taps 0 end-1]
+}
+set target [tcl::mathfunc::max {*}[dict values $routed]]
 set pads {}
 set halved 0
 set roots_down 0
@@ -139,6 +218,7 @@ puts $summary [format "tap_target_ns   %.3f" $target]
 puts $summary "tap_pads        [llength $pads]"
 puts $summary "taps_halved     $halved"
 puts $summary "roots_down      $roots_down"
+puts $summary "latest_sized_up $sized_up"
 close $summary
 
 # REPAIR ON ROUTED WIRES
