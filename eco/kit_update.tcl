@@ -260,6 +260,13 @@ remove_fillers
 set split_nets {}
 set splits 0
 
+# Splits are made only where the frozen tree ends past the specification's limit on the updated
+# kit. Routing the split nets again moves their sinks by tens of picoseconds that the estimate
+# does not see: on layouts that ended near the limit, 6 to 8 splits from 3.40 ns brought the
+# latest sink 1 ps earlier at best and 51 ps later at worst, and one split alone 50 ps later
+set clock_limit 3.5
+if {[tcl::mathfunc::max {*}[dict values [lindex [tree_arrivals] 0]]] <= $clock_limit} { set split_rounds 0 }
+
 # The nets to split are chosen on the timing of the round's start, from the root down, and a
 # second round takes the nets that are still late after the first
 for {set round 0} {$round < $split_rounds} {incr round} {

@@ -94,7 +94,8 @@ set hold_margin       0.1
 # own detours; met5 carries only the grid
 set route_adjustments {met1 0.45 met2 0.3 met3 0.05 met4 0.15}
 set route_setup_margin 1.1   ;# global routes read up to 0.2 ns either side of sign-off; the kit update takes 0.5 ns
-set tap_margin        0.03   ;# a balanced tap ends this far ahead of the latest, ns
+set tap_margin        0.10   ;# a balanced tap ends this far ahead of the latest, ns; its delay
+                             ;# grew up to 0.075 ns more than the latest tap's on the updated kit
 set diode_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin    30
 
