@@ -1,13 +1,14 @@
 source flow/common.tcl
 load_stage 3_2_scan_stitch
 
-# RESET DATA LOADS
-# The synchronised core reset is also data: it gates ig_ready and accept in every aligner and
-# the enables of the configuration decoder's clock gates. Sharing one net with the reset pins,
-# those loads ended behind up to 22 repair buffers that wind across the core, and ig_ready
-# came 6 ns after the synchroniser. Each side of the synchroniser's bypass mux therefore gets
-# a copy of the mux for its data loads, with an inverter for the loads that take the reset
-# inverted, so that repair buffers them on short nets of their own
+# RESET NET
+# The synchronised core reset drives 2,556 reset pins and is data too: it gates ig_ready and
+# accept in every aligner and the enables of the configuration decoder's clock gates. On one
+# net, synthesis buffered it 11 deep and repair took that to 29 buffers that wind across the
+# core, so ig_ready came 6 ns after the synchroniser and in shift mode the reset reached a pin
+# after 9.98 ns of its 10 ns. The synthesis buffers are therefore taken out. The reset pins get
+# a net of their own, and so do each side's data loads, from a copy of the synchroniser's
+# bypass mux, so that repair buffers every one of them afresh
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -30,10 +31,11 @@ while {1} {
 }
 set bypass $next
 set reset_root [output_net $bypass]
+lassign [$bypass getLocation] bypass_x bypass_y
 
-# Data loads below the root, each with whether an odd number of inverters lies on its way
+# Loads below the root, each with whether an odd number of inverters lies on its way
 set reset_repeaters {}
-proc reset_data_loads {net inverted} {
+proc reset_loads {net inverted} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -41,54 +43,64 @@ proc reset_data_loads {net inverted} {
         if {[is_repeater $inst]} {
             lappend ::reset_repeaters $inst
             set flip [regexp {__(clk)?inv_} [[$inst getMaster] getName]]
-            lappend loads {*}[reset_data_loads [output_net $inst] [expr {$inverted ^ $flip}]]
-        } elseif {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+            lappend loads {*}[reset_loads [output_net $inst] [expr {$inverted ^ $flip}]]
+        } else {
             lappend loads [list $iterm $inverted]
         }
     }
     return $loads
 }
-
-set data_loads [reset_data_loads $reset_root 0]
-lassign [$bypass getLocation] bypass_x bypass_y
-set inverter_master [$db findMaster sky130_fd_sc_hd__inv_4]
-foreach side {west east} {
-    set copy [odb::dbInst_create $block [$bypass getMaster] "[$bypass getName]_${side}_data"]
-    foreach iterm [$bypass getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
-    }
-    set direct [odb::dbNet_create $block "reset_${side}_data"]
-    [$copy findITerm [[[$reset_root getFirstOutput] getMTerm] getName]] connect $direct
-    $copy setLocation $bypass_x $bypass_y
-    $copy setPlacementStatus PLACED
-    set inverter [odb::dbInst_create $block $inverter_master "reset_${side}_data_inverter"]
-    [$inverter findITerm A] connect $direct
-    set inverted [odb::dbNet_create $block "reset_${side}_data_inverted"]
-    [$inverter findITerm Y] connect $inverted
-    $inverter setLocation $bypass_x $bypass_y
-    $inverter setPlacementStatus PLACED
-    set moved 0
-    foreach load $data_loads {
-        lassign $load iterm flip
-        lassign [$iterm getAvgXY] found x y
-        if {($x < $bypass_x) != ($side eq "west")} continue
-        $iterm disconnect
-        $iterm connect [expr {$flip ? $inverted : $direct}]
-        incr moved
-    }
-    puts "reset data loads on the $side side: $moved"
-}
-
-# Repeaters of the reset tree that now drive nothing, from the leaves up
-set removed 0
-foreach inst [lreverse $reset_repeaters] {
+set reset_loads [reset_loads $reset_root 0]
+foreach inst $reset_repeaters {
     set net [output_net $inst]
-    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} continue
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
-    incr removed
 }
-puts "reset repeaters left without loads: $removed"
+
+proc new_driver {master name input x y} {
+    set inst [odb::dbInst_create $::block $master $name]
+    foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
+    }
+    set net [odb::dbNet_create $::block $name]
+    [$inst getFirstOutput] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# Drivers for one group of loads: the root or a copy of the mux, and an inverter behind it
+set inverter_master [$db findMaster sky130_fd_sc_hd__inv_4]
+set groups [dict create pins $reset_root]
+foreach side {west east} {
+    dict set groups $side [new_driver [$bypass getMaster] reset_${side}_data $bypass $bypass_x $bypass_y]
+}
+set counts [dict create]
+foreach load $reset_loads {
+    lassign $load iterm inverted
+    lassign [$iterm getAvgXY] found x y
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        set group pins
+    } else {
+        set group [expr {$x < $bypass_x ? "west" : "east"}]
+    }
+    set net [dict get $groups $group]
+    if {$inverted} {
+        if {![dict exists $groups $group,inverted]} {
+            set inverter [odb::dbInst_create $block $inverter_master reset_${group}_inverter]
+            [$inverter findITerm A] connect $net
+            dict set groups $group,inverted [odb::dbNet_create $block reset_${group}_inverted]
+            [$inverter findITerm Y] connect [dict get $groups $group,inverted]
+            $inverter setLocation $bypass_x $bypass_y
+            $inverter setPlacementStatus PLACED
+        }
+        set net [dict get $groups $group,inverted]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict incr counts $group
+}
+puts "reset loads: $counts, [llength $reset_repeaters] synthesis repeaters taken out"
 
 # ELECTRICAL
 # scan_en now reaches every flop, so the fanout bound also gives it a buffer tree
