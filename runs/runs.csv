@@ -48,3 +48,13 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 27,e2ab328 with 1.2 scripts + kit update,routed ECO,0.356,0.000,0.115,not measured,0,not measured,46.61,frozen tree on the updated kit 3.601 ns; 122 tree nets split and 2810 sink drivers padded; latest sink 3.957 ns skew 0.559 ns
 27,e2ab328,routed design,1.059,0.000,0.093,96,0,1134195,46.61,gate copies held at sdlclkp_4 and 16 splits near the taps' latest sinks; tap target 3.177 ns; frozen 3.189 ns skew 0.362 ns on extraction
 27,e2ab328 + kit update,routed ECO,0.405,0.000,0.105,not measured,0,1134195,46.61,splits tried one at a time; frozen tree on the updated kit 3.364 ns skew 0.395 ns; no split and no pad
+29,d5360b4 at 4a6178e,routed design,0.048,0.000,0.107,156,0,not measured,not measured,reset data loads behind up to 22 repair buffers on the reset net; ig_ready 0.048 ns; tap target 3.261 ns
+29,d5360b4 at 4a6178e + kit update,routed ECO,-0.461,-13.932,0.085,not measured,0,not measured,not measured,repair round taken back on ig_ready; 6 splits 14 pads; latest sink 3.515 ns skew 0.419 ns
+29,d5360b4 at aa588a5,routed design,0.790,0.000,0.108,133,0,not measured,not measured,data loads of the reset on two mux copies; ig_ready 2.52 ns; tap target 3.289 ns
+29,d5360b4 at aa588a5 + kit update,routed ECO,0.168,0.000,0.112,not measured,0,not measured,not measured,ECO repair margin 0.15 ns; 7 splits 2 pads; latest sink 3.525 ns skew 0.421 ns
+29,d5360b4 at 6225ccb,routed design,0.820,0.000,0.108,133,0,not measured,not measured,latest tap's cells a size up at global route; tap target 3.257 ns
+29,d5360b4 at 6225ccb + kit update,routed ECO,0.153,0.000,0.102,not measured,0,not measured,not measured,8 splits 137 pads; latest sink 3.500 ns before the splits and 3.552 ns after; skew 0.429 ns
+29,d5360b4 at 876452e,routed design,0.016,0.000,0.111,133,0,not measured,not measured,tap margin 0.10 ns; a diode on the reset pins' chain at 9.984 ns of the 10 ns shift bound; clk_core 0.810 ns
+29,d5360b4 at 876452e + kit update,routed ECO,-0.145,-0.145,0.112,not measured,0,not measured,not measured,no split 19 pads; latest sink 3.489 ns skew 0.441 ns; clk_core 0.151 ns
+29,d5360b4 at 9f77e27,routed design,0.808,0.000,0.072,124,0,not measured,not measured,reset pins on their own net without synthesis buffers; ig_ready 2.69 ns; tap target 3.221 ns; placed netlist equal to the RTL
+29,d5360b4 at 9f77e27 + kit update,routed ECO,0.159,0.000,0.113,not measured,0,not measured,not measured,no split no pad; latest sink 3.463 ns skew 0.397 ns
