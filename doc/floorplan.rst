@@ -351,7 +351,10 @@ judged on the ECO's own extraction and leave the trunk, whose cells are fixed, a
   Two rounds are made, the second on the timing after the first. The trunk's cells are never
   split, so a split below a tap loads the tap inverter's net. Made all at once, as they were
   until run 27, the splits put up to 16 clkinv_16 inputs on one tap's net and moved the latest
-  sink from 3.601 to 3.956 ns.
+  sink from 3.601 to 3.956 ns. The step runs only where the frozen tree ends past 3.5 ns on the
+  updated kit. Routed again, the split nets moved their sinks by tens of picoseconds that the
+  estimate does not see, and on the layouts of run 29 the splits made the latest sink up to
+  51 ps later.
 - The split upper nets bring early sinks forward as well, which widens the skew. Every
   sink driver whose latest sink is more than 0.42 ns earlier than the latest sink of all
   then gets a clkbuf_4 ahead of it, in two rounds.
