@@ -101,6 +101,7 @@ foreach load $reset_loads {
     dict incr counts $group
 }
 puts "reset loads: $counts, [llength $reset_repeaters] synthesis repeaters taken out"
+global_connect
 
 # ELECTRICAL
 # scan_en now reaches every flop, so the fanout bound also gives it a buffer tree
