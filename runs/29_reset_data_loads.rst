@@ -141,3 +141,20 @@ Open
   sign-off extraction's. Scan shift, the unknown-output run and the hold-buffer count were
   not repeated on the new netlist. E's placed netlist was proved equal to the RTL over 1,366
   compare points (58 s).
+
+Sign-off timing
+---------------
+
+On commit f11de81 with the supply fix of the next commit, whose layout repeats column E's
+figures exactly, the sign-off command's slack check passed on both designs::
+
+   dargaville_xc       PASS  slack  45 of 45 items passed, 370 s
+                       figures: setup_slack_ns=0.69656 hold_slack_ns=0.065389
+   dargaville_xc_eco   PASS  slack  45 of 45 items passed, 336 s
+                       figures: setup_slack_ns=0.46813 hold_slack_ns=0.098843
+
+On the same layout the own scan shift check passed (9 chains, 14,961 flops), no control
+output was unknown after reset, and the routed netlist proved equal to the RTL (1,366 compare
+points). The placed design's flow check first found the 20 supply pins of the reset net's new
+cells unconnected, which the next commit mends. The rest of the sign-off was not run.
+

@@ -8,7 +8,7 @@ Dargaville-XC is the IF sample cross-connect of a satellite gateway switch chip.
 
 Release 1.2 is commit 98ff790. On a clean checkout of it, one call of `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt both designs from the RTL and gave SIGNOFF PASS for the frozen design (`dargaville_xc`) and for the ECO design on the updated kit (`dargaville_xc_eco`), with the release bars and nothing pending, and every one of the project's own checks passed on the same builds (run 26, run record Run 26: release 1.2). The frozen half took 112.7 minutes (peak memory 28.8 GiB) and the ECO half 112.8 minutes (33.5 GiB), 3 h 45 min in all. Release 1.1 is commit 97ae869 (run 21), release 1.0.1 commit ca23fac (run 18). The RTL was frozen at commit 5709c1e (run record Run 09: RTL freeze); release 1.2 changes it only to add clock gates (commit 4152f7d).
 
-The head of the repository is not signed off. After release 1.2 it repairs three faults of the RTL with legal input (run 28, run record Run 28: functional repairs of release 1.2): a start written while a stopped output still had its last sample to play, ``ig_ready`` falling under one full-rate flow, and writes, completions and reads in flight that were not kept to their run. The specification, the interface specification and the reference model state the repaired rules, every bench run and unit testbench passes on the repaired RTL, and the function checks of the sign-off command pass (lock, design, bench, coverage, mutants). Its layout is not closed: in the flow's estimates the frozen design keeps +0.048 ns of setup, and on the updated kit the ECO design misses setup by 0.461 ns and the 3.5 ns insertion limit by 15 ps (run 28). The table below describes release 1.2, and its figures are not those of the head. Commits from 98ff790 to 42bac62 add only release 1.2's manifest, records and documents.
+The head of the repository is not signed off. After release 1.2 it repairs three faults of the RTL with legal input (run 28, run record Run 28: functional repairs of release 1.2): a start written while a stopped output still had its last sample to play, ``ig_ready`` falling under one full-rate flow, and writes, completions and reads in flight that were not kept to their run. The specification, the interface specification and the reference model state the repaired rules, every bench run and unit testbench passes on the repaired RTL, and the function checks of the sign-off command pass (lock, design, bench, coverage, mutants). Its layout, with the clock tree and reset net changes of runs 27 and 29, meets timing in the sign-off command's slack check on both designs (setup +0.697 ns frozen and +0.468 ns ECO, hold +0.065 and +0.099 ns, run 29), and the kit-update ECO needs no tree split, with its latest clock sink at 3.463 ns in the ECO's own timing. The full sign-off, the own clock, IR and hold-buffer checks, power and the hand-off views have not been run on it. The table below describes release 1.2, and its figures are not those of the head. Commits from 98ff790 to 42bac62 add only release 1.2's manifest, records and documents.
 
 Release 1.2 recovers the power that release 1.1 spent on its clock, on both designs:
 
@@ -71,7 +71,7 @@ The frozen design's column comes from its layout extracted with the updated kit'
 
 ## Open and weak items
 
-- The head's repaired RTL is not signed off. Its layout misses setup on the updated kit (configuration terms to the scheduler's requests, the flow table's high water to the requests, the write rotation into the banks, and the core reset synchroniser to ``ig_ready``, by up to 0.461 ns in the flow's estimate) and the ECO design's latest clock sink is 3.515 ns against the 3.5 ns limit (run 28). The frozen design's reset-to-``ig_ready`` paths keep only 0.05 to 0.11 ns in the flow's estimate. No sign-off run beyond the function checks was made on it.
+- The head's repaired RTL is not signed off. Only the function checks and the slack check of the sign-off command were run on it (runs 28 and 29). The ECO design's latest clock sink, 3.463 ns in the ECO's own timing, misses the 3.2 ns aim and leaves 37 ps to the limit; it was not measured on sign-off's extraction. Repair still buffers the 2,556 reset pins as a chain, whose arrival moves by tenths of a nanosecond from build to build against the 10 ns reset bound in shift mode (0.808 ns of slack frozen, 0.391 ns on the ECO in the flow's estimate).
 - A read that a new run of its flow overtakes is dropped and counted as late even when no write of the new run reaches its row, so a flow whose headers often start new runs loses a few samples that were fetched in time.
 - Two held writes of different flows in front of a third write for the same bank on one port hold that write back until one of them is released; no case drives it.
 - A flow sent faster than a sample a tick, for example just after it moved from a port whose writes of it still wait, can fill its port's pending writes and lower ``ig_ready``.
