@@ -145,16 +145,18 @@ Open
 Sign-off timing
 ---------------
 
-On commit f11de81 with the supply fix of the next commit, whose layout repeats column E's
-figures exactly, the sign-off command's slack check passed on both designs::
+On commit c648ce0, whose layout repeats column E's figures exactly, the sign-off command's
+slack check passed on both designs::
 
    dargaville_xc       PASS  slack  45 of 45 items passed, 370 s
                        figures: setup_slack_ns=0.69656 hold_slack_ns=0.065389
    dargaville_xc_eco   PASS  slack  45 of 45 items passed, 336 s
                        figures: setup_slack_ns=0.46813 hold_slack_ns=0.098843
 
-On the same layout the own scan shift check passed (9 chains, 14,961 flops), no control
-output was unknown after reset, and the routed netlist proved equal to the RTL (1,366 compare
-points). The placed design's flow check first found the 20 supply pins of the reset net's new
-cells unconnected, which the next commit mends. The rest of the sign-off was not run.
+On commit f11de81, whose layout differs from it only in the supply pins of the reset net's
+five new cells, the own scan shift check passed (9 chains, 14,961 flops), no control output
+was unknown after reset, and the routed netlist proved equal to the RTL (1,366 compare
+points). The flow check of that commit's placed design found those 20 supply pins
+unconnected, which c648ce0 mends, and CI then passed on it. The rest of the sign-off was not
+run.
 
