@@ -51,7 +51,7 @@ The outline at RTL freeze is a die of 3444.48 x 2162.40 um with a core of 3424.2
 
 ## Kit update
 
-The update bans five small cells and raises wire capacitance by 12% on met1 to met3 and 8% on met4 and met5. `eco/derive_kit.py` writes the updated kit from the installed one into `build/kit_update`, and `eco/kit_update.tcl` takes the routed design of the frozen flow onto it: banned cells would be replaced in place (the frozen flow never used them), clock tree nets that come late would be split in place and early sink drivers padded, and timing is repaired where the heavier wires broke it. On release 1.2's tree no net is split and 29 early sink drivers are padded; the trunk's cells are left as built. `signoff/dargaville_xc_eco.toml` signs the result off at the same limits, with a `[frozen]` table against the frozen layout, and `eco/check_eco.py` holds SRAM placement, pins and grid unchanged and the changed cells under 8%.
+The update bans five small cells and raises wire capacitance by 12% on met1 to met3 and 8% on met4 and met5. `eco/derive_kit.py` writes the updated kit from the installed one into `build/kit_update`, and `eco/kit_update.tcl` takes the routed design of the frozen flow onto it: banned cells would be replaced in place (the frozen flow never used them), where the frozen tree ends past 3.5 ns on the updated kit, late clock tree nets would be split in place one at a time and kept only where they help, early sink drivers are padded, and timing is repaired where the heavier wires broke it, keeping 0.15 ns of setup in hand. Release 1.2's ECO padded 29 early sink drivers and split no net; on the head's layout the ECO splits and pads nothing (run 29). The trunk's cells are left as built. `signoff/dargaville_xc_eco.toml` signs the result off at the same limits, with a `[frozen]` table against the frozen layout, and `eco/check_eco.py` holds SRAM placement, pins and grid unchanged and the changed cells under 8%.
 
 | Target on the updated kit | Limit | Frozen design, updated kit | ECO design | Source |
 |---|---|---|---|---|
