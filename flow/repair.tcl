@@ -57,12 +57,14 @@ foreach inst $reset_repeaters {
     odb::dbNet_destroy $net
 }
 
-proc new_driver {master name input x y} {
-    set inst [odb::dbInst_create $::block $master $name]
+# A new cell and its output net take different names, since a netlist or a SPEF can't give one
+# name to both
+proc new_driver {master inst_name net_name input x y} {
+    set inst [odb::dbInst_create $::block $master $inst_name]
     foreach iterm [$input getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
     }
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block $net_name]
     [$inst getFirstOutput] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -73,7 +75,7 @@ proc new_driver {master name input x y} {
 set inverter_master [$db findMaster sky130_fd_sc_hd__inv_4]
 set groups [dict create pins $reset_root]
 foreach side {west east} {
-    dict set groups $side [new_driver [$bypass getMaster] reset_${side}_data $bypass $bypass_x $bypass_y]
+    dict set groups $side [new_driver [$bypass getMaster] reset_${side}_mux reset_${side}_data $bypass $bypass_x $bypass_y]
 }
 set counts [dict create]
 foreach load $reset_loads {
