@@ -60,3 +60,6 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 29,d5360b4 at 876452e + kit update,routed ECO,-0.145,-0.145,0.112,not measured,0,not measured,not measured,no split 19 pads; latest sink 3.489 ns skew 0.441 ns; clk_core 0.151 ns
 29,d5360b4 at 9f77e27,routed design,0.808,0.000,0.072,124,0,not measured,not measured,reset pins on their own net without synthesis buffers; ig_ready 2.69 ns; tap target 3.221 ns; placed netlist equal to the RTL
 29,d5360b4 at 9f77e27 + kit update,routed ECO,0.159,0.000,0.113,not measured,0,not measured,not measured,no split no pad; latest sink 3.463 ns skew 0.397 ns
+30,d5360b4 at 29d0232,sign-off parts,0.697,0.000,0.065,not measured,not run,not measured,not measured,record run stopped: a cell and a net both named reset_east_data; power check's netlist reader refused it and the net had no parasitics
+30,d5360b4 at ad84b5a,sign-off parts,0.697,0.000,0.065,not measured,not run,1134626,not measured,mux copies renamed; record renewed; power 192.1 mW; func setup 0.859 ns; shift recovery 0.697 ns; latest sink 3.259 ns skew 0.386 ns; hold buffers 0.11%
+30,d5360b4 at ad84b5a + kit update,sign-off parts,0.468,0.000,0.099,not measured,not run,1135819,not measured,record renewed; power 196.1 mW; changed cells 0.39% (own 0.30%); latest sink 3.383 ns skew 0.397 ns; frozen tree on updated kit 3.383 ns 128.0 ps
