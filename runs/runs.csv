@@ -63,3 +63,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 30,d5360b4 at 29d0232,sign-off parts,0.697,0.000,0.065,not measured,not run,not measured,not measured,record run stopped: a cell and a net both named reset_east_data; power check's netlist reader refused it and the net had no parasitics
 30,d5360b4 at ad84b5a,sign-off parts,0.697,0.000,0.065,not measured,not run,1134626,not measured,mux copies renamed; record renewed; power 192.1 mW; func setup 0.859 ns; shift recovery 0.697 ns; latest sink 3.259 ns skew 0.386 ns; hold buffers 0.11%
 30,d5360b4 at ad84b5a + kit update,sign-off parts,0.468,0.000,0.099,not measured,not run,1135819,not measured,record renewed; power 196.1 mW; changed cells 0.39% (own 0.30%); latest sink 3.383 ns skew 0.397 ns; frozen tree on updated kit 3.383 ns 128.0 ps
+31,81c79bc,sign-off,0.859,0.000,0.065,not measured,0,1134626,46.67,release 1.3; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 51.0 min 31.5 GiB; every own check and view check passed
+31,81c79bc + kit update,sign-off,0.468,0.000,0.099,not measured,0,1135819,46.67,release 1.3; same make call; ECO SIGNOFF PASS 54.6 min 32.9 GiB; every own check and the ECO bounds passed; own changes 0.30%
