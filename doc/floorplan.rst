@@ -38,10 +38,12 @@ The core then measures 44.94% at the floorplan, with 64,844 taps.
 The plan expected about 0.48 mm2 of cells and a core near 3,170 x 1,980 um. Synthesis
 measures 0.84 mm2 before the scan swap (80,991 cells with the SRAMs), so the core is
 larger and the gaps between SRAMs are wider than planned. The outline is fixed at RTL freeze from the
-measured areas of that day. Release 1.2's RTL puts more registers behind clock gates, so
-fewer of them need an enable flop or an enable multiplexer, and the same outline measures
-44.57% at the floorplan (81,285 cells synthesized; run 25), within the check's 0.5 points of
-45%.
+measured areas of that day. Release 1.2's RTL put more registers behind clock gates, so
+fewer of them needed an enable flop or an enable multiplexer, and the outline measured
+44.57% at the floorplan (81,285 cells synthesized; run 25). Release 1.3's repairs add a
+pending write to each port and wider masks to the flow table, and carry eight timestamp bits
+in each write, and the same outline measures 45.00% (88,096 cells synthesized; run 28),
+within the check's 0.5 points of 45%.
 
 SRAM rows
 ---------
@@ -235,8 +237,9 @@ the tree is built, the flow therefore copies each gate once for every group of a
 of its registers within 60 um, and places each copy at its group's centre. A sdlclkp_4 drives
 such a group at about the slew aim of the tree, so no buffer is needed behind it. The 65 gates
 of releases 1.0 and 1.1 became 551. Release 1.2 gates more register groups in the RTL
-(Dargaville-XC specification, section Clocks, resets and modes), and its 202 gates become
-1,617 copies in front of 5,288 of the 15,265 registers (run 25).
+(Dargaville-XC specification, section Clocks, resets and modes), and its 202 gates became
+1,617 copies in front of 5,288 of the 15,265 registers (run 25). In release 1.3 they are
+1,519 copies in front of 5,288 of the 14,961 registers (run 30).
 
 Release 1.0 left the tree to the tree builder on the two clock ports' nets. Its upper nets
 were 0.9 to 1.4 mm long with several branches on one inverter, and the latest sink arrived at
@@ -286,7 +289,12 @@ later than that estimate once routed (run 19). In release 1.1, nine taps take th
 buffer. Since release 1.2 a tap may also take its tree's first cells a size down, a finer step
 than the driver's. In release 1.2 seven taps take the half-size driver, seven their first
 cells a size down (five of them with the half-size driver too) and one the buffer, and seven
-keep the full-size driver alone (run 25).
+keep the full-size driver alone (run 25). Since release 1.3 the cells on the way to the latest
+tap's latest sink are first tried a size up, each kept where that tap comes earlier on the
+routed wires, and the others aim 0.10 ns ahead of it in place of 30 ps. In release 1.3 one
+such cell went a size up (3.232 to 3.221 ns), and of the 18 taps, two of them copies of a
+tap inverter, six take the half-size driver, four the buffer and nine their first cells a
+size down, and five keep the full-size driver alone (run 30).
 
 Since release 1.2 the trees below the taps are sized to their loads. The tree builder drives
 every net with its largest inverter, whatever it is offered (run 24), so release 1.1's trees
@@ -300,7 +308,8 @@ at sdlclkp_2 and took sdlclkp_4 where their output slew would exceed 0.18 ns. No
 of size 1 is used anywhere in the tree, since the kit update bans them. The trunk keeps
 release 1.1's cells (clkinv_16 and clkinv_8). Release 1.2's trees below the taps are 627
 clkinv_16, 266 clkinv_8 and 92 clkinv_4, and take 27.3 mW; of the 1,617 gate copies, 1,297
-are sdlclkp_4 (run 25).
+are sdlclkp_4 (run 25). Release 1.3's are 653 clkinv_16, 185 clkinv_8 and 34 clkinv_4, and
+take 26.3 mW (run 30).
 
 Every gate copy is now an sdlclkp_4, and the tree builder may not resize it. Left to size the
 copies, the builder gave some of them sdlclkp_2 and balanced their shorter delay with a padded
@@ -315,9 +324,9 @@ loads the net above, so it is kept only where its sinks come at least 20 ps earl
 tap's latest sink comes later. A copy of a tap inverter is a tap of its own. On the six-entry
 RTL 16 cells are split, one of them a tap inverter (run 27).
 
-The routed tree reaches its latest sink at 3.192 ns with the late derate, with 0.433 ns of
-skew (run 25, on the sign-off run's extraction); release 1.1's reached 3.198 ns with 0.365 ns
-(run 19). ``runs/clock.png`` shows the clock's routed
+The routed tree reaches its latest sink at 3.259 ns with the late derate, with 0.386 ns of
+skew (runs 30 and 31, on the sign-off run's extraction); release 1.2's reached 3.192 ns with
+0.433 ns (run 25) and release 1.1's 3.198 ns with 0.365 ns (run 19). ``runs/clock.png`` shows the clock's routed
 wires. The designed trunk of run 06 was slower than the tree builder alone. It used clkbuf_16 in
 every stage, about 0.4 ns each, and ended at eight taps with about 1,700 sinks each, whose
 trees took 1.3 to 1.5 ns more. Release 1.1's inverters reach the taps' nets at 1.81 ns, and
@@ -337,7 +346,8 @@ reaches 3.312 ns on the updated kit before any ECO, with 0.368 ns of skew and at
 each, so the heavier wires add 0.11 ns to the latest sink where release 1.0's tree took
 0.19 ns. Release 1.2's sized tree reaches 3.315 ns on the updated kit before any ECO, with
 0.459 ns of skew and at most 120.0 ps of clock pin slew at the typical corner (run 25): the
-sizing's slew aim of 0.18 ns at ss leaves room for the update's heavier wires.
+sizing's slew aim of 0.18 ns at ss leaves room for the update's heavier wires. Release 1.3's
+reaches 3.383 ns with 0.397 ns of skew and at most 128.0 ps (run 30).
 
 The ECO keeps two steps for a tree that the update would push past the limit. Both are
 judged on the ECO's own extraction and leave the trunk, whose cells are fixed, as built:
@@ -364,73 +374,74 @@ they found nothing to do. On release 1.2 no tree net is split, and 29 early sink
 clkbuf_4 ahead of them, which brings the skew from 0.459 to 0.416 ns and leaves the latest
 sink at 3.315 ns (run 25).
 On the six-entry RTL the frozen tree reaches 3.364 ns on the updated kit in the ECO's own
-timing, and neither step finds anything to do (run 27).
+timing, and neither step finds anything to do (run 27). Since run 29 the split step runs only
+where the frozen tree ends past 3.5 ns on the updated kit. On release 1.3 it does not run, no
+sink driver is padded, and the latest sink stays at 3.383 ns on the sign-off extraction
+(3.463 ns in the ECO's own timing; runs 29 and 30).
 
 Where the insertion delay goes
 ------------------------------
 
 We split the clock path of the latest ``clk_core`` sink at the slow corner, pin by pin, with
-the constraints' late derate of 5%. Release 1.2's figures come from run 25, on the sign-off
-extraction of each design (OpenRCX with the kit's rules, as the sign-off command extracts),
-and for the frozen tree on the updated kit from its layout extracted with the updated kit's
-rules and timed with its Liberty (``make kit-frozen-clock``). Release 1.1's come from run 19,
-extracted the same way. ``make clock-table`` writes the path stage by stage for any routed
-design.
+the constraints' late derate of 5%. Release 1.3's figures come from run 30, on the sign-off
+extraction of each design (OpenRCX with the kit's rules, as the sign-off command extracts);
+the frozen tree on the updated kit, extracted with the updated kit's rules and timed with its
+Liberty (``make kit-frozen-clock``), reaches the same 3.383 ns as the ECO design, since the
+ECO leaves the tree as it is. Release 1.2's come from run 25, extracted the same way.
+``make clock-table`` writes the path stage by stage for any routed design.
 
-======================================  =========  =========  ============  =========
-Part of the latest sink's arrival (ns)  1.1        1.2        1.2 frozen,   1.2 ECO,
-                                        frozen     frozen     updated kit   updated kit
-======================================  =========  =========  ============  =========
-Clock port, its drive and wire          0.074      0.073      0.074         0.074
-Root buffer (clkbuf_16) and its wire    0.373      0.368      0.377         0.377
-Upper tree, cells                       1.247      1.292      1.355         1.355
-Upper tree, wires                       0.119      0.134      0.140         0.140
-Lower tree, cells                       0.914      1.267      1.309         1.309
-Lower tree, wires                       0.039      0.058      0.060         0.060
-Clock gate copy                         0.432      0          0             0
-Total                                   3.198      3.192      3.315         3.315
-======================================  =========  =========  ============  =========
+======================================  =========  =========  ============
+Part of the latest sink's arrival (ns)  1.2        1.3        1.3 ECO,
+                                        frozen     frozen     updated kit
+======================================  =========  =========  ============
+Clock port, its drive and wire          0.073      0.078      0.080
+Root buffer (clkbuf_16) and its wire    0.368      0.368      0.377
+Upper tree, cells                       1.292      1.440      1.505
+Upper tree, wires                       0.134      0.155      0.161
+Lower tree, cells                       1.267      0.734      0.763
+Lower tree, wires                       0.058      0.027      0.027
+Clock gate copy                         0          0.457      0.470
+Total                                   3.192      3.259      3.383
+======================================  =========  =========  ============
 
 The upper tree is the trunk below the root: six inverters, to the driver of the tap's net.
-The lower tree is the tap's tree, four levels, with the leaf wire. Release 1.0's tree (3.469
-ns, run 14) had no trunk of its own; its split is in release 1.1's records (run 19).
+The lower tree is the tap's tree, with the leaf wire: four levels on release 1.2's latest
+path, two and a gate copy on release 1.3's. Release 1.1's split (3.198 ns) is in run 19's
+record, and release 1.0's tree (3.469 ns, run 14) had no trunk of its own.
 
-Release 1.2's latest sink is an aligner timestamp register of port 7, clocked every cycle,
-at the west end of the core on the north tap of column 0. The latest sink behind a gate copy
-arrives at 3.147 ns. The ECO changes nothing on the path. The path by stage, with the kit
-update's change to each stage's cell and wire delay together:
+Release 1.3's latest sink is a read-ahead entry register of output 0, behind a gate copy
+east of the core's centre. The ECO changes nothing on the path. The path by stage, with the kit update's change to each
+stage's cell and wire delay together:
 
-=====  =========  ========  =========  =========  =========  ===========
-Stage  Cell       Net (um)  Load (pF)  Cell (ns)  Wire (ns)  Kit update
-                                                             (ns)
-=====  =========  ========  =========  =========  =========  ===========
-port   buf_2      21        0.010                 0.073      +0.001
-root   clkbuf_16  534       0.114      0.355      0.013      +0.009
-1      clkinv_16  534       0.172      0.242      0.021      +0.010
-2      clkinv_16  441       0.117      0.198      0.020      +0.011
-3      clkinv_16  461       0.178      0.215      0.030      +0.014
-4      clkinv_16  453       0.174      0.235      0.031      +0.014
-5      clkinv_16  280       0.134      0.216      0.010      +0.009
-6      clkinv_16  484       0.131      0.186      0.022      +0.011
-7      clkinv_16  810       0.267      0.290      0.027      +0.015
-8      clkinv_16  765       0.319      0.385      0.013      +0.015
-9      clkinv_16  292       0.252      0.357      0.009      +0.011
-leaf   clkinv_16  388       0.115      0.235      0.009      +0.003
-=====  =========  ========  =========  =========  =========  ===========
+=====  ==========  ========  =========  =========  =========  ===========
+Stage  Cell        Net (um)  Load (pF)  Cell (ns)  Wire (ns)  Kit update
+                                                              (ns)
+=====  ==========  ========  =========  =========  =========  ===========
+port   buf_2       26        0.011                 0.078      +0.002
+root   clkbuf_16   538       0.111      0.354      0.014      +0.009
+1      clkinv_16   535       0.172      0.240      0.021      +0.010
+2      clkinv_16   450       0.127      0.204      0.022      +0.012
+3      clkinv_16   482       0.175      0.218      0.029      +0.013
+4      clkinv_16   455       0.171      0.230      0.033      +0.015
+5      clkinv_16   282       0.124      0.208      0.010      +0.007
+6      clkinv_16   862       0.398      0.340      0.040      +0.014
+7      clkinv_16   586       0.313      0.438      0.016      +0.016
+8      clkinv_16   416       0.166      0.296      0.010      +0.013
+gate   sdlclkp_4   122       0.030      0.457      0.001      +0.013
+=====  ==========  ========  =========  =========  =========  ===========
 
-- The trunk is release 1.1's. Its six inverters take 1.43 ns with their wires on this path,
-  against 1.37 ns on release 1.1's latest path, which ran to another tap.
-- The latest sink's own branch kept clkinv_16 at every level: its three lower levels drive
-  0.25 to 0.32 pF over nets of up to 0.81 mm and take 0.29 to 0.39 ns each, so a smaller cell
-  there would break the sizing's slew aim. The earliest sink, a mixer register, arrives
-  74 ps earlier than release 1.1's earliest, so skew rose from 0.365 to 0.433 ns; where the
-  earlier arrival comes from was not traced.
-- No gate copy lies on the latest path any more. Gate copies are sdlclkp_4 where a sdlclkp_2
-  would exceed the slew aim, and the tree builder starts gated branches earlier.
-- The kit update adds 0.123 ns to the path (release 1.1: 0.114 ns), 0.069 ns of it in the
+- The trunk is release 1.1's. Its six inverters take 1.595 ns with their wires on this path,
+  against 1.43 ns on release 1.2's latest path, which ran to another tap. The tap's net
+  (stage 6) is 862 um long and carries 0.398 pF, so its slew of 0.39 ns at ss slows the next
+  level to 0.438 ns.
+- The gate copy, an sdlclkp_4, takes 0.457 ns at the end of the path, where the tap's tree
+  has two levels above it. The earliest sink, a flow table register, arrives 0.386 ns
+  earlier.
+- The kit update adds 0.124 ns to the path (release 1.2: 0.123 ns), 0.071 ns of it in the
   trunk's six inverters and 0.009 ns at the root.
 
-The 3.2 ns aim is met by 8 ps on the installed kit and missed by 115 ps on the updated kit,
-where release 1.1 reached 3.312 ns. The next gains would come from the latest branch of
-column 0, whose lower levels carry long nets, from a trunk that reaches the inner columns'
-taps directly, and from the root buffer, which takes 0.36 ns for 0.11 pF.
+The 3.2 ns aim is missed by 59 ps on the installed kit and by 183 ps on the updated kit,
+where release 1.2 met it by 8 ps and missed it by 115 ps. The next gains would come from the
+tap nets that run 0.8 mm and more, which a tap inverter's copy could halve, from a trunk
+that reaches the inner columns' taps directly, and from the root buffer, which takes
+0.35 ns for 0.11 pF.

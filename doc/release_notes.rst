@@ -1,6 +1,106 @@
 Dargaville-XC release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 81c79bc. One ``make -j4 signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of it gave SIGNOFF PASS for ``dargaville_xc`` (31 passed, 51.0 min,
+31.5 GiB) and ``dargaville_xc_eco`` (32 passed, 54.6 min, 32.9 GiB), and every
+own check passed, in 1 h 46 min (run 31). The testbench and its SRAM model are those of
+release 1.2, unchanged; the twelve bench cases keep their stimulus up to the phases that
+release 1.3 appends, except the random case (below).
+
+Release 1.3 repairs three faults of release 1.2's RTL with legal input, which lost or
+misplayed samples or lowered ``ig_ready`` where the interface promises that it stays high.
+The outline, the pins, the SRAM places, the power grid and the clock trunk's plan are those
+of release 1.2. The RTL, the netlists, SPEF, Liberty views, SDCs and GDS of both designs
+change, and so do the abstracts' antenna figures.
+
+What changed
+~~~~~~~~~~~~
+
+- A start written while a stopped output still has its last sample to play starts the new
+  run cleanly: ``running`` stays low while the start is pending, so the stopped run's fetch
+  state no longer takes part in selection under the new read generation.
+- Each ingress port holds six pending writes, where release 1.2 held five, so one full-rate
+  flow whose headers move a sample to the second cycle of its tick never lowers
+  ``ig_ready``.
+- Writes, completions and reads in flight are kept to their run. A new run drops its flow's
+  pending writes on every port and discards its completions for two more cycles; a write
+  more than 32 timestamps past its flow's high water is held and the port tries the next
+  oldest write for the bank; the written mask is 32 wide and high water moves at most two a
+  cycle; a header at or below high water starts a new run; a read that a new run of its flow
+  overtakes is dropped at the crossbar and counted as late. RUN_MAX is 208, 48 timestamps
+  short of the ring, of which writes in flight reach 42. Writes carry the low eight bits of
+  their timestamp. The specification (sections Ingress, Flow table and Read path), the
+  interface specification and the reference model state these rules.
+- Six scenarios, one for each fault, run as phases after a core reset at the end of five
+  bench runs. Each fails on release 1.2's RTL and passes on release 1.3's. The random case
+  takes the stimulus of seed 20 in place of seed 16, which the repaired model can no longer
+  decide, and the case generator refuses a seed whose stimulus waits on a paced beat, as the
+  testbench does. The expected files of clustered, epoch, runs, the random case and the five
+  runs with phases changed (run 28).
+- The four unit testbenches run in ``make verify`` and so in CI.
+- Clock tree: every gate copy is an sdlclkp_4 that the tree builder may not resize; a tree
+  cell that drives several clkinv_16 with a slow slew near its tap's latest sinks gets a copy
+  for half of its loads; the tree builder no longer repairs data paths; at global route, the
+  latest tap's cells are tried a size up before the balance, and a balanced tap ends 0.10 ns
+  ahead of the latest (runs 27 to 29).
+- Reset net: the synchronised core reset's synthesis buffers are taken out before the
+  placement's repair, and its reset pins and each side's data loads (``ig_ready``, accept,
+  the configuration decoder's gate enables) get nets of their own, so repair buffers each
+  afresh (run 29).
+- Kit-update ECO: the routed repair keeps 0.15 ns of setup in hand, and tree nets are split
+  only where the frozen tree ends past 3.5 ns on the updated kit. On release 1.3 it splits and
+  pads nothing.
+
+Figures beside releases 1.2 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ============  ============  ============
+Figure                                            1.1           1.2           1.3
+================================================  ============  ============  ============
+Power, frozen and ECO (mW)                        209.3, 213.3  192.6, 196.6  192.1, 196.1
+Clock power, frozen and ECO (mW)                  36.7, 38.0    33.7, 35.0    32.5, 33.6
+Latest clock sink, frozen, ss (ns)                3.198         3.192         3.259
+Skew, frozen (ns)                                 0.365         0.433         0.386
+Latest clock sink, frozen tree, updated kit (ns)  3.312         3.315         3.383
+Clock pin slew, same, tt (ps)                     136.3         120.0         128.0
+Latest clock sink, ECO design (ns)                3.312         3.315         3.383
+Skew, ECO design (ns)                             0.368         0.416         0.397
+Worst setup, func, ss, frozen and ECO (ns)        1.190, 0.699  0.974, 0.622  0.859, 0.468
+Worst recovery, shift, ss, frozen and ECO (ns)    not listed    not listed    0.697, 0.471
+Worst hold, ff, frozen and ECO (ns)               0.067, 0.072  0.060, 0.064  0.065, 0.099
+ECO's changed cells besides banned ones           0.01%         0.04%         0.30%
+Hold buffers, share of cell area                  0.09%         0.14%         0.11%
+Cells synthesized                                 81,663        81,285        88,096
+Starting utilization                              44.94%        44.57%        45.00%
+================================================  ============  ============  ============
+
+The 1.3 figures come from run 31, which repeated run 30's.
+
+Open items
+~~~~~~~~~~
+
+- The 3.2 ns insertion aim is missed on both designs: the frozen design's latest sink, a
+  read-ahead entry behind a gate copy in column 6, arrives at 3.259 ns, and the ECO design's
+  at 3.383 ns, 117 ps inside the limit. On that path the gate copy takes 0.46 ns, behind
+  the root, the trunk's six inverters and two levels of the tap's tree.
+- The reset pins' recovery in shift mode, where the reset bypasses its synchroniser, is now
+  the worst setup-side figure of both designs (0.697 and 0.471 ns): repair still buffers the
+  2,556 reset pins as a chain.
+- The ECO changes 0.30% of the standard cells (release 1.2: 0.04%), most of them the 288
+  hold buffers that its hold repair adds on the updated kit.
+- The power aims of 185 mW (frozen) and 195 mW (ECO) are missed by 7.1 and 1.1 mW.
+- A read that a new run of its flow overtakes is dropped even when no write of the new run
+  reaches its row; two held writes of other flows can hold back a third on the same port; a
+  flow sent faster than a sample a tick can still lower ``ig_ready``; mutant 91 (an arbiter
+  comparison bit) survives and is not traced.
+- Release 1.0's other open items stand: SRAM timing, power and IR from a typical-only view,
+  DRC with the SRAMs as black boxes and no density rules, the equivalence check's clock
+  gate and pulse assumptions, and Liberty views for functional mode only.
+
 Release 1.2
 -----------
 
