@@ -89,6 +89,7 @@ module dargaville_xc #(
   logic [NUM_PORTS-1:0]              evt_header;
   logic [NUM_PORTS-1:0][3:0]         evt_flow;
   logic [NUM_PORTS-1:0][TS_BITS-1:0] evt_ts;
+  logic [NUM_PORTS-1:0]              evt_taken;
   logic [NUM_PORTS-1:0]              port_wr_valid;
   logic [NUM_PORTS-1:0][3:0]         port_wr_flow;
   logic [NUM_PORTS-1:0][RING_BITS-1:0] port_wr_ts;
@@ -129,6 +130,7 @@ module dargaville_xc #(
       .flow_started        (flow_started),
       .flow_high_water_low (flow_high_water_low),
       .new_run             (new_run_flows),
+      .evt_taken           (evt_taken[p]),
       .evt_valid       (evt_valid[p]),
       .evt_header      (evt_header[p]),
       .evt_flow        (evt_flow[p]),
@@ -193,6 +195,7 @@ module dargaville_xc #(
     .evt_header      (evt_header),
     .evt_flow        (evt_flow),
     .evt_ts          (evt_ts),
+    .evt_taken       (evt_taken),
     .comp_valid      (comp_valid),
     .comp_flow       (comp_flow),
     .comp_ts         (comp_ts),

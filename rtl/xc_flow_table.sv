@@ -15,6 +15,7 @@ module xc_flow_table
   input  logic [NUM_PORTS-1:0]                 evt_header,
   input  logic [NUM_PORTS-1:0][3:0]            evt_flow,
   input  logic [NUM_PORTS-1:0][TS_BITS-1:0]    evt_ts,
+  output logic [NUM_PORTS-1:0]                 evt_taken,      // the port's event takes effect
 
   // COMPLETIONS FROM THE RING BANKS
   input  logic [NUM_BANKS-1:0]                 comp_valid,
@@ -218,6 +219,7 @@ module xc_flow_table
     end
   end
 
+  assign evt_taken = event_win;
   assign new_run_flows = new_run_now;
   assign new_run_history = history_q;
   assign flow_started = started_q;

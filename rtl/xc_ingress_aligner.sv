@@ -22,6 +22,7 @@ module xc_ingress_aligner
   input  logic [NUM_FLOWS-1:0]        flow_started,
   input  logic [NUM_FLOWS-1:0][7:0]   flow_high_water_low,
   input  logic [NUM_FLOWS-1:0]        new_run,        // flows whose pending writes are dropped
+  input  logic               evt_taken,      // this port's event takes effect in this cycle
 
   // EVENTS TO THE FLOW TABLE
   output logic               evt_valid,
@@ -56,6 +57,7 @@ module xc_ingress_aligner
   logic                            evt_valid_q;
   logic                            evt_header_q;
   logic                            malformed_q;
+  logic                            run_own_q;
 
   logic [DEPTH-1:0]                entry_valid_q;
   logic [DEPTH-1:0][2:0]           entry_slot_q;   // slot that gives this port the entry's bank
@@ -63,6 +65,7 @@ module xc_ingress_aligner
   logic [DEPTH-1:0][RING_BITS-1:0] entry_ts_q;      // low bits of the timestamp
   logic [DEPTH-1:0][31:0]          entry_data_q;
   logic [DEPTH-1:0]                entry_gen_q;
+  logic [DEPTH-1:0]                entry_own_q;    // write of its flow's current run
   logic [PAIRS-1:0]                pair_older_q;   // lower entry of the pair came first
 
   logic                            store_full;
@@ -74,6 +77,8 @@ module xc_ingress_aligner
   logic                            sample_in_burst;
   logic                            sample_to_store;
   logic                            malformed;
+  logic                            header_event;
+  logic                            run_own;
   logic [TS_BITS-1:0]              next_ts_plus_one;
   logic [2:0]                      entry_slot;
   logic [DEPTH-1:0]                alloc;
@@ -86,6 +91,8 @@ module xc_ingress_aligner
   logic [7:0]                      first_ts;
   logic [3:0]                      second_flow;
   logic [7:0]                      second_ts;
+  logic                            first_own;
+  logic                            second_own;
   logic [7:0]                      first_lead;
   logic [7:0]                      second_lead;
   logic                            first_held;
@@ -123,8 +130,25 @@ module xc_ingress_aligner
       end else if (sample_in_burst && ig_last) begin
         burst_open_q <= 1'b0;
       end
-      evt_valid_q <= (header_ok & ~header_config) | (sample_to_store & ig_last);
+      evt_valid_q <= (header_ok & ~header_config) | (sample_to_store & ig_last & run_own);
       malformed_q <= malformed;
+    end
+  end
+
+  // RUN OWNERSHIP
+  // The samples of a burst belong to their flow's current run from the cycle
+  // in which the burst's header event takes effect, and stop belonging to it
+  // when another port starts a new run of the flow. A burst whose header
+  // event does not take effect belongs to no run. The writes of such a burst
+  // are never held, and its end does not move the flow's next timestamp.
+  assign header_event = evt_valid_q & evt_header_q;
+  assign run_own = header_event ? evt_taken : (run_own_q & ~new_run[flow_q]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_own_q <= 1'b0;
+    end else begin
+      run_own_q <= run_own;
     end
   end
 
@@ -235,7 +259,11 @@ module xc_ingress_aligner
     first_ts = '0;
     second_flow = '0;
     second_ts = '0;
+    first_own = 1'b0;
+    second_own = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
+      first_own = first_own | (entry_own_q[i] & pick[i]);
+      second_own = second_own | (entry_own_q[i] & second_pick[i]);
       first_flow = first_flow | (entry_flow_q[i] & {4{pick[i]}});
       first_ts = first_ts | (entry_ts_q[i] & {8{pick[i]}});
       second_flow = second_flow | (entry_flow_q[i] & {4{second_pick[i]}});
@@ -244,17 +272,18 @@ module xc_ingress_aligner
   end
 
   // WRITE LEAD
-  // A write more than WRITE_LEAD past its flow's high water waits for its
-  // bank to come round again, so completions stay inside the flow table's
-  // mask and writes in flight stay clear of the rows that reads may use.
-  // The next oldest write for the bank goes in its place unless it is held
-  // too, so a flow held back does not hold up the others. The low eight
-  // bits decide, which is exact for writes from 95 behind to 160 past the
-  // high water.
+  // A write of its flow's current run more than WRITE_LEAD past the flow's
+  // high water waits for its bank to come round again, so completions stay
+  // inside the flow table's mask and writes in flight stay clear of the rows
+  // that reads may use. The next oldest write for the bank goes in its place
+  // unless it is held too, so a flow held back does not hold up the others.
+  // The low eight bits decide, which is exact for writes from 95 behind to
+  // 160 past the high water. A write that belongs to no run is never held,
+  // since no high water would ever release it.
   assign first_lead = flow_high_water_low[first_flow] + 8'(WRITE_LEAD) - first_ts;
   assign second_lead = flow_high_water_low[second_flow] + 8'(WRITE_LEAD) - second_ts;
-  assign first_held = flow_started[first_flow] & (first_lead > 8'd127);
-  assign second_held = flow_started[second_flow] & (second_lead > 8'd127);
+  assign first_held = flow_started[first_flow] & first_own & (first_lead > 8'd127);
+  assign second_held = flow_started[second_flow] & second_own & (second_lead > 8'd127);
   assign sent = first_held ? (second_pick & {DEPTH{~second_held}}) : pick;
 
   always_comb begin
@@ -298,6 +327,7 @@ module xc_ingress_aligner
         entry_ts_q[i] <= next_ts_q[RING_BITS-1:0];
         entry_data_q[i] <= ig_data;
         entry_gen_q[i] <= write_gen;
+        entry_own_q[i] <= run_own;
       end
     end
   end
