@@ -44,7 +44,7 @@ header flow ID in bits 31:28, timestamp of the first sample in bits 27:0
 sample I in bits 31:16 and Q in bits 15:0, both signed
 ====== ===================================================================
 
-The samples of a burst have consecutive timestamps. A full-rate flow carries one sample a tick. A port may offer a beat in every cycle, and ``ig_ready`` only falls when its six pending writes are full, which one full-rate flow never causes. A write more than 32 timestamps past what its flow has written waits in the port, so a flow sent faster than a sample a tick can fill the pending writes, for example just after it moved from a port whose writes still wait.
+The samples of a burst have consecutive timestamps. A full-rate flow carries one sample a tick. A port may offer a beat in every cycle, and ``ig_ready`` only falls when its six pending writes are full, which one full-rate flow never causes. A write of its flow's current run more than 32 timestamps past what the run has written waits in the port, so a flow sent faster than a sample a tick can fill the pending writes, for example just after it moved from a port whose writes still wait. Every such write is sent once the run's earlier samples are written, and no write waits in a port for good.
 
 Malformed ingress beats are dropped and counted in the port's MALFORMED register:
 
@@ -138,7 +138,7 @@ Case                                                Outcome
 =================================================== =====================================================================
 a read and a write on one SRAM row                  never happens: a read is allowed at most 207 timestamps below high water and no write in flight lies more than 42 above it, so the two never share a row; a read that a new run of its flow overtakes is dropped and counted as late
 two writes to one bank in one cycle                 never happens: the write rotation gives each bank to one port a cycle
-two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a flow that moves to another port in a cycle after its last beat on the old port is read cleanly
+two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a burst whose run another port has started again, or whose header event lost to a higher port's, belongs to no run: its writes reach the ring without waiting for the lead, its end leaves the flow's next timestamp alone, and its port goes on taking beats; a flow that moves to another port in a cycle after its last beat on the old port is read cleanly
 two terms reading one sample                        each reads it separately, in separate bank slots
 a configuration write to an output while it plays   as described above; gains change at the next tick, other changes need the output stopped
 answers against sample bursts on egress port 0      an answer waits until output 0 is between bursts and never splits a burst; its two beats enter the FIFO in a cycle in which output 0 writes nothing and the FIFO is empty once that cycle's beat has left, and a dropped burst counts until its last sample has passed

@@ -412,7 +412,9 @@ class Model:
         self.outputs = [Output(o) for o in range(NUM_OUTPUTS)]
         self.flows = [dict(started=False, next_ts=0, high_water=0, run_length=0, mask=0)
                       for _ in range(NUM_FLOWS)]
-        self.aligners = [dict(in_burst=False, flow=0, ts=0, config=False) for _ in range(NUM_PORTS)]
+        # own: the port's burst belongs to its flow's current run
+        self.aligners = [dict(in_burst=False, flow=0, ts=0, config=False, own=False) for _ in range(NUM_PORTS)]
+        self.taken = {}            # cycle -> list of (port, entry, end event) of samples taken then
         self.pending = [[] for _ in range(NUM_PORTS)]
         self.events = {}           # cycle -> list of (port, kind, flow, ts)
         self.completions = {}      # cycle -> list of (flow, ts, gen)
@@ -889,8 +891,9 @@ class Model:
             entry = self.pending[port][index]
             flow = self.flows[entry["flow"]]
             lead = (flow["high_water"] + WRITE_LEAD - entry["ts"]) & 0xFF
-            if flow["started"] and lead >= 128:
-                # Held: the next oldest write for the bank may go in its place
+            if flow["started"] and entry["own"] and lead >= 128:
+                # Held: the next oldest write for the bank may go in its place. A write that
+                # belongs to no run is never held.
                 continue
             self.pending[port].pop(index)
             self.sram_writes.setdefault(c + 1, []).append(
@@ -933,11 +936,17 @@ class Model:
             self.config_beats[c + 1] = beat
         else:
             flow, ts = aligner["flow"], aligner["ts"]
-            self.pending[port].append(dict(bank=ring_bank(flow, ts), row=ring_row(flow, ts), flow=flow,
-                                           ts=ts, gen=self.write_gen, data=beat.data, available=c + 1))
+            entry = dict(bank=ring_bank(flow, ts), row=ring_row(flow, ts), flow=flow, ts=ts,
+                         gen=self.write_gen, data=beat.data, available=c + 1, own=None)
+            self.pending[port].append(entry)
             aligner["ts"] = (ts + 1) & TS_MASK
+            end = None
             if beat.last:
-                self.events.setdefault(c + 1, []).append((port, "end", flow, aligner["ts"]))
+                end = (port, "end", flow, aligner["ts"])
+                self.events.setdefault(c + 1, []).append(end)
+            # Whether the sample belongs to its flow's run is known once the flow table has
+            # taken this cycle's events
+            self.taken.setdefault(c, []).append((port, entry, end))
         if beat.last:
             aligner["in_burst"] = False
 
@@ -947,11 +956,21 @@ class Model:
         completions = self.completions.pop(c, [])
         for port in self.malformed_pulses.pop(c, []):
             self.ops_at_end.append(("count", f"MALFORMED[{port}]", 1))
-        if restart:
-            return
         winner = {}
+        winner_port = {}
         for port, kind, flow, ts in sorted(events):
             winner[flow] = (kind, ts)
+            winner_port[flow] = port
+        # A header event that takes effect gives its port's burst the flow's run, one that
+        # does not leaves the burst outside every run
+        header_ports = set()
+        for port, kind, flow, ts in events:
+            if kind == "header":
+                header_ports.add(port)
+                self.aligners[port]["own"] = winner_port[flow] == port
+        if restart:
+            self._own_taken(c, header_ports, set())
+            return
         new_run = set()
         recent = {f for f in range(NUM_FLOWS) if c - 1 in self.new_runs[f] or c - 2 in self.new_runs[f]}
         for flow_index, (kind, ts) in winner.items():
@@ -966,6 +985,7 @@ class Model:
                 flow["next_ts"] = ts
         for flow_index in new_run:
             self.new_runs[flow_index] = {cycle for cycle in self.new_runs[flow_index] if cycle > c - 8} | {c}
+        self._own_taken(c, header_ports, new_run)
         for port in range(NUM_PORTS):
             self.pending[port] = [entry for entry in self.pending[port]
                                   if entry["flow"] not in new_run or entry["available"] > c]
@@ -992,6 +1012,17 @@ class Model:
                 advance += 1
             flow["high_water"] = (flow["high_water"] + advance) & TS_MASK
             flow["run_length"] = min(RUN_MAX, flow["run_length"] + advance)
+
+    def _own_taken(self, c, header_ports, new_run):
+        """Another port's new run takes a burst's flow from it, then this cycle's samples learn their run."""
+        for port, aligner in enumerate(self.aligners):
+            if port not in header_ports and aligner["flow"] in new_run:
+                aligner["own"] = False
+        for port, entry, end in self.taken.pop(c, []):
+            entry["own"] = self.aligners[port]["own"]
+            if end is not None and not entry["own"]:
+                # The end of a burst outside every run leaves the flow's next timestamp alone
+                self.events[c + 1].remove(end)
 
     # CONFIGURATION
     def _dangling_end(self):
