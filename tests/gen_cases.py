@@ -739,6 +739,7 @@ def case_runs():
     cycle = case.packets(case.cycle_of(120), reads[:-1])
     assert case.tick_at(cycle) < 190, case.tick_at(cycle)
     case.end(cycle + 40)
+    append_phase(case, shared_flow, 18)
     return case
 
 
@@ -1398,6 +1399,40 @@ def late_write(case, start):
     crowd_bank(case, 5, restart - 22, 12, ts)
     case.burst(6, 12, ts, [restart + 4 + i for i in range(4)])
     return case.cycle_of(delay + ts + 8)
+
+
+def shared_flow(case, start):
+    # Outputs 5, 6 and 7 play flows 3, 12 and 10, each written 30 ticks before it falls due
+    delay = 60
+    off = term_word(0, 0, enable=0)
+    items = case.configure_output(5, delay, [term_word(3, 128), off], 1, 8)
+    items += case.configure_output(6, delay, [term_word(12, 128), off], 1, 8)
+    items += case.configure_output(7, delay, [term_word(10, 128), off], 1, 8)
+    cycle = case.packets(start, items)
+    case.epoch_after(cycle + 4)
+
+    # Port 5 starts a new run of flow 6 three cycles into a burst of flow 6 on port 6, 128
+    # above it. The rest of port 6's burst belongs to no run and goes to the ring, and
+    # port 6 then carries flow 3.
+    header = case.cycle_of(12)
+    case.burst(6, 6, 0x9245DBF, [header + 1 + i for i in range(14)])
+    case.burst(5, 6, 0x9245DBF + 128, [header + 4])
+    case.stream(6, 3, 0, 120, delay - 30)
+
+    # Ports 2 and 4 send headers of flow 10 in one cycle, so only port 4's takes effect,
+    # and port 2's burst, 100 above it, belongs to no run. Its end leaves the next timestamp
+    # alone, so port 4's next header, where that burst ended, starts a new run. Port 2
+    # then carries flow 12.
+    first = (-105) & xc.TS_MASK
+    case.burst(4, 10, first, [header + 1 + i for i in range(4)])
+    case.burst(2, 10, first + 100, [header + 1 + 2 * i for i in range(5)])
+    case.stream(4, 10, 0, 120, delay - 30)
+    case.stream(2, 12, 0, 120, delay - 30)
+
+    reads = [(out_reg(output, register), None) for output in (5, 6, 7) for register in (LATE0, EXPIRED0)]
+    cycle = case.packets(case.cycle_of(delay + 36), reads)
+    assert case.tick_at(cycle) < delay + 110, case.tick_at(cycle)
+    return cycle + 40
 
 
 CASES = [case_workload, case_clustered, case_ratios, case_config, case_runs, case_wrap, case_stall,

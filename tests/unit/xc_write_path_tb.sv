@@ -27,6 +27,7 @@ module xc_write_path_tb;
   logic [NUM_PORTS-1:0]              evt_header;
   logic [NUM_PORTS-1:0][3:0]         evt_flow;
   logic [NUM_PORTS-1:0][TS_BITS-1:0] evt_ts;
+  logic [NUM_PORTS-1:0]              evt_taken;
   logic [NUM_PORTS-1:0]              port_wr_valid;
   logic [NUM_PORTS-1:0][3:0]         port_wr_flow;
   logic [NUM_PORTS-1:0][RING_BITS-1:0] port_wr_ts;
@@ -73,6 +74,7 @@ module xc_write_path_tb;
       .flow_started        (flow_started),
       .flow_high_water_low (flow_high_water_low),
       .new_run             (new_run_flows),
+      .evt_taken           (evt_taken[p]),
       .evt_valid       (evt_valid[p]),
       .evt_header      (evt_header[p]),
       .evt_flow        (evt_flow[p]),
@@ -135,6 +137,7 @@ module xc_write_path_tb;
     .evt_header      (evt_header),
     .evt_flow        (evt_flow),
     .evt_ts          (evt_ts),
+    .evt_taken       (evt_taken),
     .comp_valid      (comp_valid),
     .comp_flow       (comp_flow),
     .comp_ts         (comp_ts),
@@ -156,6 +159,7 @@ module xc_write_path_tb;
     logic [TS_BITS-1:0] ts;
     logic [31:0]        data;
     logic               gen;
+    logic               own;      // write of its flow's current run
   } entry_t;
 
   typedef struct {
@@ -174,6 +178,7 @@ module xc_write_path_tb;
 
   entry_t      store [NUM_PORTS][$];
   logic        burst_open [NUM_PORTS];
+  logic        burst_own [NUM_PORTS];        // the burst belongs to its flow's current run
   logic        config_open;
   logic [3:0]  burst_flow [NUM_PORTS];
   logic [TS_BITS-1:0] burst_ts [NUM_PORTS];
@@ -222,6 +227,12 @@ module xc_write_path_tb;
   int discarded_completions = 0;
   int discarded_in_window = 0;
   int full_stores = 0;
+  int lost_headers = 0;
+  int taken_bursts = 0;
+  int orphan_samples = 0;
+  int orphan_writes = 0;
+  int orphan_far_writes = 0;
+  int orphan_ends = 0;
 
   task automatic fail(string what);
     errors++;
@@ -232,6 +243,8 @@ module xc_write_path_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       store[p].delete();
       burst_open[p] = 1'b0;
+      burst_own[p] = 1'b0;
+      burst_flow[p] = '0;
       expect_event[p].valid = 1'b0;
       expect_malformed[p] = 1'b0;
     end
@@ -261,6 +274,13 @@ module xc_write_path_tb;
 
   // WRITE LEAD
   function automatic logic held(entry_t entry);
+    logic [7:0] lead;
+    lead = ft_high_water[entry.flow][7:0] + 8'(WRITE_LEAD_MAX) - entry.ts[7:0];
+    return ft_started[entry.flow] && entry.own && lead >= 8'd128;
+  endfunction
+
+  // The same lead, whether or not the write belongs to the run
+  function automatic logic far(entry_t entry);
     logic [7:0] lead;
     lead = ft_high_water[entry.flow][7:0] + 8'(WRITE_LEAD_MAX) - entry.ts[7:0];
     return ft_started[entry.flow] && lead >= 8'd128;
@@ -520,6 +540,8 @@ module xc_write_path_tb;
           e = store[p][found];
           if (port_wr_valid[p] && (port_wr_flow[p] !== e.flow || port_wr_ts[p] !== e.ts[RING_BITS-1:0] || port_wr_data[p] !== e.data || port_wr_gen[p] !== e.gen))
             fail($sformatf("port %0d offer %h %h, expected %h %h", p, port_wr_flow[p], port_wr_ts[p], e.flow, e.ts));
+          if (!e.own) orphan_writes++;
+          if (!e.own && far(e)) orphan_far_writes++;
           store[p].delete(found);
           now_comps[bank] = '{1'b1, e.flow, e.ts, e.gen};
           offer_data[bank] = e.data;
@@ -553,6 +575,24 @@ module xc_write_path_tb;
       if (new_run_flows !== fresh) fail($sformatf("new runs %h, expected %h", new_run_flows, fresh));
       for (int k = 4; k > 0; k--) ft_history[k] = ft_history[k-1];
       ft_history[0] = fresh;
+
+      // A header event that takes effect gives its burst the flow's run, one beaten by a
+      // higher port's event of the same flow leaves it outside every run, and another
+      // port's new run of the flow takes the run from it. Time restarts change neither.
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (now_events[p].valid && now_events[p].header) begin
+          logic win;
+          win = 1'b1;
+          for (int q = p + 1; q < NUM_PORTS; q++) begin
+            if (now_events[q].valid && now_events[q].flow == now_events[p].flow) win = 1'b0;
+          end
+          burst_own[p] = win;
+          if (win) taken_bursts++;
+          else lost_headers++;
+        end else if (fresh[burst_flow[p]]) begin
+          burst_own[p] = 1'b0;
+        end
+      end
 
       // A new run drops its flow's pending writes on every port, but not a sample taken in this cycle
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -595,12 +635,15 @@ module xc_write_path_tb;
           expect_cfg_data = ig_data[p];
           if (ig_last[p]) burst_open[p] = 1'b0;
         end else begin
-          store[p].push_back('{burst_flow[p], burst_ts[p], ig_data[p], write_gen});
+          store[p].push_back('{burst_flow[p], burst_ts[p], ig_data[p], write_gen, burst_own[p]});
           accepted_samples++;
+          if (!burst_own[p]) orphan_samples++;
           burst_ts[p] = burst_ts[p] + 1;
           if (ig_last[p]) begin
             burst_open[p] = 1'b0;
-            expect_event[p] = '{1'b1, 1'b0, burst_flow[p], burst_ts[p]};
+            // The end of a burst outside every run sends no event
+            if (burst_own[p]) expect_event[p] = '{1'b1, 1'b0, burst_flow[p], burst_ts[p]};
+            else orphan_ends++;
           end
         end
       end
@@ -647,7 +690,7 @@ module xc_write_path_tb;
     restart_permille = 0;
     auto_plan = '0;
     valid_percent = 100;
-    while (beats[1].size() > 0 || beats[2].size() > 0) run_cycles(1);
+    take_beats("write lead");
     run_cycles(50);
 
     bank = (slot + 3) % 8;
@@ -660,7 +703,7 @@ module xc_write_path_tb;
     end
     beats[1].push_back('{1'b1, 1'b0, {4'd5, ts}});
     beats[1].push_back('{1'b0, 1'b1, $urandom});
-    while (beats[1].size() > 0) run_cycles(1);
+    take_beats("write lead");
     run_cycles(1);
 
     beats[2].push_back('{1'b1, 1'b0, {4'd5, ts + 28'd1}});
@@ -668,6 +711,91 @@ module xc_write_path_tb;
       beats[2].push_back('{1'b0, i == 35, $urandom});
     end
     run_cycles(120);
+    restart_permille = restarts;
+    auto_plan = '1;
+  endtask
+
+  // The same start with six older writes on port 1, so that the first sample
+  // enters a full store and waits five turns of the rotation after port 2
+  // starts. Port 2 writes the next 32, the last of them held, and then a
+  // sample of flow 13 for the same bank, which goes in its place.
+  task automatic held_second();
+    logic [TS_BITS-1:0] ts;
+    int bank;
+    int restarts;
+    int first_count;
+    first_count = second_writes;
+    restarts = restart_permille;
+    restart_permille = 0;
+    auto_plan = '0;
+    valid_percent = 100;
+    take_beats("write lead");
+    run_cycles(50);
+
+    bank = (slot + 3) % 8;
+    ts = {25'($urandom), 3'(bank - 5)};
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] flow = (i == 4) ? 4'd15 : 4'(9 + i);
+      logic [TS_BITS-1:0] other = {25'($urandom), 3'(bank - flow)};
+      beats[1].push_back('{1'b1, 1'b0, {flow, other}});
+      beats[1].push_back('{1'b0, 1'b1, $urandom});
+    end
+    beats[1].push_back('{1'b1, 1'b0, {4'd5, ts}});
+    beats[1].push_back('{1'b0, 1'b1, $urandom});
+    take_beats("write lead");
+    run_cycles(1);
+
+    beats[2].push_back('{1'b1, 1'b0, {4'd5, ts + 28'd1}});
+    for (int i = 1; i < 33; i++) begin
+      beats[2].push_back('{1'b0, i == 32, $urandom});
+    end
+    beats[2].push_back('{1'b1, 1'b0, {4'd13, 25'($urandom), 3'(bank - 13)}});
+    beats[2].push_back('{1'b0, 1'b1, $urandom});
+    run_cycles(120);
+    if (second_writes == first_count) fail("no write went in place of a held one in held_second");
+    restart_permille = restarts;
+    auto_plan = '1;
+  endtask
+
+  // Two ports carry one flow at once. Port 5 starts a new run of flow 6, 128
+  // above the burst that port 6 has open, and the rest of that burst belongs
+  // to no run. Ports 2 and 4 then send headers of flow 10 in one cycle, port
+  // 2's 100 above port 4's, and port 4 sends its next header where port 2's
+  // burst ended. No write may be left in a store.
+  task automatic shared_bursts();
+    logic [TS_BITS-1:0] ts;
+    int restarts;
+    restarts = restart_permille;
+    restart_permille = 0;
+    auto_plan = '0;
+    valid_percent = 100;
+    take_beats("shared flows");
+    run_cycles(20);
+
+    ts = 28'($urandom);
+    beats[6].push_back('{1'b1, 1'b0, {4'd6, ts}});
+    for (int i = 0; i < 14; i++) begin
+      beats[6].push_back('{1'b0, i == 13, $urandom});
+    end
+    run_cycles(3);
+    beats[5].push_back('{1'b1, 1'b0, {4'd6, ts + 28'd128}});
+    beats[5].push_back('{1'b0, 1'b1, $urandom});
+    drain_check("a new run on another port");
+
+    ts = 28'($urandom);
+    beats[4].push_back('{1'b1, 1'b0, {4'd10, ts}});
+    beats[2].push_back('{1'b1, 1'b0, {4'd10, ts + 28'd100}});
+    for (int i = 0; i < 5; i++) begin
+      beats[2].push_back('{1'b0, i == 4, $urandom});
+      if (i < 4) beats[4].push_back('{1'b0, i == 3, $urandom});
+    end
+    take_beats("a header beaten by a higher port");
+    run_cycles(4);
+    beats[4].push_back('{1'b1, 1'b0, {4'd10, ts + 28'd105}});
+    for (int i = 0; i < 12; i++) begin
+      beats[4].push_back('{1'b0, i == 11, $urandom});
+    end
+    drain_check("a header beaten by a higher port");
     restart_permille = restarts;
     auto_plan = '1;
   endtask
@@ -686,7 +814,7 @@ module xc_write_path_tb;
     restart_permille = 0;
     auto_plan = '0;
     valid_percent = 100;
-    while (beats[4].size() > 0) run_cycles(1);
+    take_beats("header at or below high water");
     run_cycles(20);
 
     ts = 28'($urandom);
@@ -696,7 +824,7 @@ module xc_write_path_tb;
     end
     beats[4].push_back('{1'b1, 1'b0, {4'd3, 28'($urandom)}});
     beats[4].push_back('{1'b0, 1'b1, $urandom});
-    while (beats[4].size() > 0) run_cycles(1);
+    take_beats("header at or below high water");
     run_cycles(20);
 
     beats[4].push_back('{1'b1, 1'b0, {4'd7, ts}});
@@ -707,6 +835,47 @@ module xc_write_path_tb;
     if (reached_headers == first_count) fail("the resent header of flow 7 started no run");
     restart_permille = restarts;
     auto_plan = '1;
+  endtask
+
+  // Runs until every queued beat is taken, failing if a port holds a beat for
+  // 1,000 cycles
+  task automatic take_beats(string phase);
+    int waited;
+    waited = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      while (beats[p].size() > 0 && waited < 1000) begin
+        run_cycles(1);
+        waited++;
+      end
+    end
+    if (waited >= 1000) begin
+      fail($sformatf("%s: a port took no beat for 1000 cycles", phase));
+      for (int p = 0; p < NUM_PORTS; p++) beats[p].delete();
+    end
+  endtask
+
+  // With no more beats and no time restart, every write leaves its store: it is sent or a
+  // new run drops it. A write still there after 1,000 idle cycles would wait for good.
+  task automatic drain_check(string phase);
+    int restarts;
+    logic [NUM_PORTS-1:0] plan;
+    plan = auto_plan;
+    restarts = restart_permille;
+    restart_permille = 0;
+    auto_plan = '0;
+    take_beats(phase);
+    run_cycles(1000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      checks++;
+      if (store[p].size() != 0) fail($sformatf("%s: port %0d still holds %0d writes after 1000 idle cycles", phase, p, store[p].size()));
+    end
+    if (|{g_port[0].u_aligner.entry_valid_q, g_port[1].u_aligner.entry_valid_q,
+          g_port[2].u_aligner.entry_valid_q, g_port[3].u_aligner.entry_valid_q,
+          g_port[4].u_aligner.entry_valid_q, g_port[5].u_aligner.entry_valid_q,
+          g_port[6].u_aligner.entry_valid_q, g_port[7].u_aligner.entry_valid_q})
+      fail($sformatf("%s: a pending store of the design is not empty after 1000 idle cycles", phase));
+    restart_permille = restarts;
+    auto_plan = plan;
   endtask
 
   task automatic core_reset(int cycles);
@@ -740,6 +909,8 @@ module xc_write_path_tb;
 
     full_mask();
     full_mask();
+    held_second();
+    shared_bursts();
     reached_header();
 
     // Steady runs, long enough to saturate the run length
@@ -758,11 +929,14 @@ module xc_write_path_tb;
     max_length = 24;
     run_cycles(CYCLES_PER_PHASE);
 
+    drain_check("full-rate traffic");
+
     // Sparse traffic with more shared flows and malformed beats
     valid_percent = 40;
     share_percent = 40;
     odd_percent = 15;
     run_cycles(CYCLES_PER_PHASE);
+    drain_check("sparse traffic");
 
     // All ports take turns on two flows, so that writes of one flow complete
     // far out of order
@@ -771,6 +945,7 @@ module xc_write_path_tb;
     continue_percent = 100;
     max_length = 6;
     run_cycles(CYCLES_PER_PHASE);
+    drain_check("two crowded flows");
     crowd_flows = 0;
     continue_percent = 70;
     max_length = 24;
@@ -783,6 +958,8 @@ module xc_write_path_tb;
     restart_permille = 20;
     run_cycles(CYCLES_PER_PHASE);
 
+    $display("seen: lost_headers %0d taken_bursts %0d orphan_samples %0d orphan_writes %0d orphan_far_writes %0d orphan_ends %0d",
+             lost_headers, taken_bursts, orphan_samples, orphan_writes, orphan_far_writes, orphan_ends);
     $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d limited_advances %0d full_masks %0d wraps %0d",
              saturated, event_clashes, comp_clashes, multi_advances, limited_advances, full_masks, wraps);
     $display("seen: samples %0d advances %0d new_runs %0d stale %0d reads %0d malformed %0d config %0d checks %0d",
@@ -804,6 +981,9 @@ module xc_write_path_tb;
     if (second_writes == 0) fail("no second oldest write went in place of a held one");
     if (reached_headers == 0) fail("no header at next_ts at or below high water started a run");
     if (wraps == 0) fail("no high water crossed the timestamp wrap");
+    if (lost_headers == 0) fail("no header event was beaten by a higher port's event of its flow");
+    if (orphan_far_writes == 0) fail("no write outside every run was sent from past the write lead");
+    if (orphan_ends == 0) fail("no burst outside every run ended");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
