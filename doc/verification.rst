@@ -17,9 +17,9 @@ Reference model
    * - Resets and time base
      - Both reset synchronisers, the epoch stretcher on the bench's ``clk_ref`` edges, the two-flop synchroniser with its reset value of 1, pending epochs and time loads, the tick count and every time restart (the cycle in which tick N0 starts).
    * - Ingress
-     - Acceptance and ``ig_ready`` per port and cycle, burst parsing, malformed beats, the six-entry pending store with its write lead and the drop of a flow's writes at a new run, and the write rotation.
+     - Acceptance and ``ig_ready`` per port and cycle, burst parsing, malformed beats, whether each burst belongs to its flow's run, the six-entry pending store with its write lead for writes of the run and the drop of a flow's writes at a new run, and the write rotation.
    * - Flow table
-     - Header and end events a cycle after acceptance, the highest port winning, new runs (a header at or below high water among them), completions counted from three cycles after the write is sent and discarded for two cycles after a new run, the 32-bit written mask, high water moving at most two a cycle, and run length.
+     - Header and end events a cycle after acceptance (no end event from a burst that belongs to no run), the highest port winning, new runs (a header at or below high water among them), completions counted from three cycles after the write is sent and discarded for two cycles after a new run, the 32-bit written mask, high water moving at most two a cycle, and run length.
    * - Ring
      - Every SRAM write and read with its flow, timestamp and generation, so that a read of another run or lap is seen as stale.
    * - Scheduler
@@ -100,7 +100,7 @@ We also mutated the model by hand (rounding constant, colouring, three grants pe
 Cases
 -----
 
-Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. The last six cases are phases appended to another run after a core reset, and their cycles, from that reset to the end of the phase, are counted in that run. The 12 runs together are about 31,300 cycles and take about 3 s in Verilator.
+Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. The last eight cases are phases appended to another run after a core reset, and their cycles, from that reset to the end of the phase, are counted in that run. The 12 runs together are 32,224 cycles and take about 3 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ Every case configures its outputs with packets and then starts time, with an epo
      - Every register before the epoch, CTRL, DELAY, TERM0 and TERM1 of every output written and read back with two complementary patterns (period codes 1 and 2, unused bits set in the first), unknown addresses, refused writes (read-only, period code 3, ratio codes 5 and 7, running output), unused bits, malformed packets of each length, four back-to-back packets while output 0 is inside a burst of 64 (three dropped and counted), answers between bursts of two, a gain change, a stop and restart, a time load.
      - R7, S5
    * - runs
-     - 1,666
+     - 2,159
      - A gap of 24 (flow 9), a rewind of 40 and its return (flow 11), flow 15 moving from port 3 to port 4, gaps of 1 to 15 samples, each malformed beat, the burst boundary of R10 on port 0, and an epoch after which one flow starts late.
      - R4, R10, S2
    * - wrap
@@ -147,7 +147,7 @@ Every case configures its outputs with packets and then starts time, with an epo
      - A reference reset alone in mid-traffic (time runs on), an epoch at the first reference edge that counts after it, a reference reset during a level already seen (the epoch stands), and an epoch during a reference reset (lost).
      - R3
    * - epoch
-     - 1,103
+     - 1,501
      - An epoch while flows are in mid-burst, flows following the new station time from their next header, a flow that stops before the epoch and is never played again, an output enabled between the epochs.
      - R4, R8, S3
    * - late
@@ -155,8 +155,8 @@ Every case configures its outputs with packets and then starts time, with an epo
      - Bursts written 11 to 13 ticks late against a delay of 20, a forward jump, a flow that starts late, and the exact late and expired counts, on flows 8 to 15 from a time load to 0x0FFFFC00.
      - R11
    * - random
-     - 5,593
-     - Bank contention in six phases separated by core resets. Output o reads flows o and o + 8 at one sample in two ticks (ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4) with delays of 13 + 2o or 12 + 2o, so that the requests of a tick meet on one bank and the odd delays bring last calls among first requests. Writes come in bursts of 2 to 7 with up to 12 ticks of jitter, close enough to their reads that the jitter chooses the requesting terms. The delay parity follows one bit of o, then its complement. In the first phase every flow moves over all eight ports (flow 15 never on port 0), and gains change and a stray beat arrives on port 0. All phases run from a time load to 0x1FFFF800.
+     - 5,601
+     - Bank contention in six phases separated by core resets. Output o reads flows o and o + 8 at one sample in two ticks (ratio 1 at period 2, repeat 2 at period 1 or skip 2 at period 4) with delays of 13 + 2o or 12 + 2o, so that the requests of a tick meet on one bank and the odd delays bring last calls among first requests. Writes come in bursts of 2 to 7 with up to 12 ticks of jitter, close enough to their reads that the jitter chooses the requesting terms. The delay parity follows one bit of o, then its complement. In the first phase every flow moves over all eight ports (flow 15 never on port 0), and gains change and a stray beat arrives on port 0. All phases run from a time load to 0x1FFFF800. Each port's round of flows runs on its own timing, so around a move a flow's bursts on its old and new port overlap: in seed 12, the first seed whose case the specification fully decides, 68 samples belong to no run.
      -
    * - restart_stop, in config
      - 346
@@ -177,6 +177,14 @@ Every case configures its outputs with packets and then starts time, with an epo
    * - port_move, in wrap
      - 410
      - Flow 7's sample 24 waits on port 2 behind four one-sample bursts of other flows in the same bank, while port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart. Every completion falls inside the flow table's mask, and every sample plays.
+     -
+   * - shared_flow, in runs
+     - 466
+     - Two ports carry one flow at once. Port 5 starts a new run of flow 6 three cycles into a burst of 14 on port 6, 128 above it, and ports 2 and 4 send headers of flow 10 in one cycle, port 2's burst 100 above port 4's. Port 6's and port 2's later samples belong to no run and reach the ring, port 2's end leaves flow 10's next timestamp alone, so port 4's next header, where port 2's burst ended, starts a new run. Ports 6, 2 and 4 then carry flows 3, 12 and 10, which outputs 5, 6 and 7 play 30 ticks after they are written, and their LATE0 and EXPIRED0 read back as 0. On release 1.3's RTL the run fails: port 2 waits for ``ig_ready`` and ports 2, 4 and 6 stop taking beats.
+     -
+   * - fast_move, in epoch
+     - 378
+     - Flow 9's sample 24 waits on port 2 behind five one-sample bursts of other flows in its bank while port 3 continues the run with 60 samples in consecutive cycles, faster than a sample a tick. Port 3's writes more than 32 past high water are held (six times) and its store fills until sample 24 is written, and every sample plays. Without the hold, the run fails.
      -
    * - late_write, in ref_reset
      - 578
@@ -209,7 +217,7 @@ Four testbenches in ``tests/unit/`` check parts of the design on their own, in c
      - Epoch edges (a level held through reset is no epoch), the restart cycle, time loads executed in either phase, an epoch that wins over a time load in the same cycle, every register rule with its refusals, unknown addresses and unused bits, counting, a clear that wins over a pulse in its cycle, saturation, malformed, cut and dropped packets, and the registers after a reset. About 70,000 cycles.
    * - ``xc_write_path_tb``
      - ingress aligners, write rotation, ring banks with the SRAM model, flow table
-     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port. A write more than 32 timestamps past its started flow's high water is held, and the port then sends the next oldest write for its bank unless that one is held too. Completions up to 32 past high water enter the written mask, and high water and the run length advance by at most two a cycle. A header at next_ts that high water has already reached starts a new run, like any header that does not continue its run. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these five limits (store depth, write lead, step, run limit and discard window) as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, and timestamp wraps. In two directed cases a run's first sample waits on port 1 behind five older writes for its bank while port 2 writes the next 35, so the written mask fills and the last four writes are held. A third cuts a burst of flow 7 after 100 samples and sends it again from next_ts. A core reset in mid-traffic followed by time restarts ends the run. About 30,600 cycles.
+     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port. A burst takes its flow's run when its header event takes effect, none when a higher port's event of the flow beats it, and loses the run when another port starts a new run of the flow; a burst without a run sends no end event. A write of the run more than 32 timestamps past its started flow's high water is held, and the port then sends the next oldest write for its bank unless that one is held too. Completions up to 32 past high water enter the written mask, and high water and the run length advance by at most two a cycle. A header at next_ts that high water has already reached starts a new run, like any header that does not continue its run. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these five limits (store depth, write lead, step, run limit and discard window) as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, and timestamp wraps. In two directed cases a run's first sample waits on port 1 behind five older writes for its bank while port 2 writes the next 35, so the written mask fills and the last four writes are held. In a third, the first sample waits behind six, port 2 writes the next 32, and a sample of flow 13 for the bank of the last, which is held, goes in its place. A fourth plays the two overlaps of the shared_flow phase: a new run of flow 6 on port 5 three cycles into a burst on port 6, and headers of flow 10 on ports 2 and 4 in one cycle followed by port 4's header where port 2's burst ended. A fifth cuts a burst of flow 7 after 100 samples and sends it again from next_ts. After the two overlaps and after three of the random phases, the bench stops its traffic and time restarts and fails if a port holds a queued beat for 1,000 cycles or if any pending store, in its model or in the design, is not empty after 1,000 idle cycles. A core reset in mid-traffic followed by time restarts ends the run. About 36,000 cycles.
    * - ``xc_read_path_tb``
      - time base, read crossbar, read-ahead buffers (depth 8), output sequencers, mixers, egress framers
      - Start values, every egress beat and its latency, answers on output 0 and overrun counts under random stalls on outputs 4 to 7, against a behavioural scheduler that grants the reads and supplies their data. Every crossbar arrival and cancel pulse is also checked in every cycle. From the stops and starts onward, the bench drives the flow table's new-run history with a new run of a random flow in 3% of cycles. A read whose flow has a new run in history entries 0 to 3, or in entry 4 when the grant is in the second frame cycle, must not arrive, is played as zero and gives its term a cancel pulse in the second cycle of the next tick (three cycles after a grant in the first frame cycle, two after one in the second). It covers every ratio and period, samples never fetched (played as zeros), stops and starts, time restarts in mid-traffic and near the 32-bit wrap, two restarts one tick apart, and a restart that cuts output 0. About 9,200 cycles.
@@ -217,7 +225,7 @@ Four testbenches in ``tests/unit/`` check parts of the design on their own, in c
      - scheduler arbiter and frame colouring
      - The grants and the colouring of 200,000 random frames against a reference, with uniform, clustered and ring patterns of banks.
 
-The write and read path benches count the cases of the run isolation rules that they meet, print the counts and fail if one of them is never met. The write path bench prints, but does not require, the cycles in which both oldest writes for a bank are held, because they need two runs held up on one port in the same few cycles and random traffic meets them on some seeds only (seeds 1, 2, 3, 8 and 9 of the first ten). With seed 1 the benches meet the cases this often:
+The write and read path benches count the cases of the run isolation rules that they meet, print the counts and fail if one of them is never met. The write path bench prints, but does not require, the cycles in which both oldest writes for a bank are held, because they need two runs held up on one port in the same few cycles. Only writes of a run are held, and only the directed cases hold them, so none of seeds 1 to 10 meets such a cycle. With seed 1 the benches meet the cases this often:
 
 .. list-table::
    :header-rows: 1
@@ -228,31 +236,43 @@ The write and read path benches count the cases of the run isolation rules that 
      - Count
    * - ``xc_write_path_tb``
      - port cycles that start with a full store
-     - 11,352
+     - 5,296
    * -
      - port cycles whose oldest write for the bank is held past the high water
-     - 5,262
+     - 9
    * -
-     - next oldest writes sent in place of a held one
-     - 269
+     - next oldest writes sent in place of a held one (directed)
+     - 1
    * -
      - port cycles with both oldest writes held (printed, not required)
-     - 2
+     - 0
+   * -
+     - header events beaten by a higher port's event of the same flow
+     - 721
+   * -
+     - samples of bursts that belong to no run
+     - 17,671
+   * -
+     - writes of no run sent from more than 32 past high water
+     - 581
+   * -
+     - bursts of no run ended without an end event
+     - 4,158
    * -
      - pending writes dropped by a new run
-     - 11,314
+     - 11,708
    * -
      - completions discarded after a new run (inside the mask window)
-     - 4,571 (402)
+     - 4,512 (547)
    * -
      - written masks with all 32 bits set
-     - 2
+     - 3
    * -
      - steps of high water limited to two while more was written
-     - 2,694
+     - 2,792
    * -
      - headers at next_ts at or below high water that start a run (one of them directed)
-     - 140
+     - 131
    * - ``xc_read_path_tb``
      - reads cancelled in the first and second frame cycles
      - 108 and 102
@@ -272,19 +292,19 @@ Every bench ties ``scan_en`` low and changes its inputs away from the rising clo
      - Build (s)
      - Run (s)
    * - ``xc_control_tb``
-     - 26
-     - 0.2
-   * - ``xc_write_path_tb``
-     - 43
-     - 0.2
-   * - ``xc_read_path_tb``
-     - 35
+     - 33
      - 0.1
+   * - ``xc_write_path_tb``
+     - 66
+     - 0.3
+   * - ``xc_read_path_tb``
+     - 40
+     - 0.2
    * - ``xc_sched_arbiter_tb``
-     - 35
-     - 2.3
+     - 39
+     - 2.1
 
-The times are from a clean build with all four side by side, on a machine shared with other jobs. The whole call took 43 s, and 3 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
+The times are from a build of all four side by side after their sources changed, on a machine running a layout sign-off at the same time. The whole call took 66 s, and 3 s when nothing had to be rebuilt. A bench is rebuilt when the sum of its sources changes.
 
 All four pass. The script was seen to fail on each of these inputs, in a copy of the repository:
 
@@ -299,6 +319,8 @@ All four pass. The script was seen to fail on each of these inputs, in a copy of
 - the write path bench on a flow table with a 16-bit written mask (``flow 5 high water 35de6d9 run 16, expected 35de6db 18`` and ``BENCH FAIL 904 errors``)
 - the write path bench on a flow table whose high water moves by up to three a cycle (``flow 5 high water 35de6cc run 3, expected 35de6cb 2`` and ``BENCH FAIL 2694 errors``)
 - the write path bench on a flow table without the new run at or below high water (``new runs 0000, expected 0080`` and ``BENCH FAIL 14128 errors``)
+- the write path bench and its model holding writes that belong to no run, as release 1.3 did (``a new run on another port: port 6 still holds 6 writes after 1000 idle cycles``, the same for the header beaten by a higher port, and ``a port took no beat for 1000 cycles``)
+- the write path bench and its model sending the end event of a burst that belongs to no run (``a header beaten by a higher port: port 4 still holds 6 writes after 1000 idle cycles``)
 - the read path bench with its cancel window one history entry short (``cancel pulses 0080, expected 0000`` and ``BENCH FAIL 1219 errors``)
 - a time limit of 0.02 s (every bench, exit 124)
 
@@ -307,7 +329,7 @@ The sign-off command's coverage and mutant figures below come from the top-level
 Mutants and coverage
 --------------------
 
-The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. On the present RTL and cases its draw catches 28 of 30 and 19 of 20, with one more set aside as a change to an SRAM's idle pins or to scan mode alone. The table compares the cases of commit 5735e84 with those of release 1.2, both on release 1.2's RTL, over three seeds.
+The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. On the present RTL and cases its draw catches 27 of 30 and 19 of 20; the survivors are 19, 22 and 26 of the first draw and 91 of the second, all listed below. The table compares the cases of commit 5735e84 with those of release 1.2, both on release 1.2's RTL, over three seeds.
 
 .. list-table::
    :header-rows: 1
@@ -341,12 +363,13 @@ Most survivors before were units that no case used: flows 9, 11, 12 and 15, flow
 - Outputs 1 to 7 are all stalled (stall), and outputs 1 to 7 run bursts of over 1,024 samples (workload).
 - The random case puts every request of a tick on one bank and mixes last calls with first requests over every pair of outputs. On the reference model's selection ticks, 89% of the single stuck gates and inputs of the arbiter now give a third grant on a bank or change the grant of a last call, against 50% before.
 
-These survivors remain. No port can show the first five:
+These survivors remain. No port can show the first six:
 
 - The epoch stretcher's delay register stuck at 0 leaves the epoch level high for one reference cycle instead of two. The core synchroniser samples a level of 100 ns on at least seven core edges, and a core reset that ends in the level's second reference cycle finds no rising edge either way, because the synchroniser flops and their previous value leave reset at 1. Only two epochs two reference cycles apart, which the specification forbids, would restart time twice.
 - The header due register of an output loading whenever a burst has not started (the due condition inverted in its load) loads the same due tick in the cycles before the burst's first sample and keeps it after, since the burst index leaves 0 at that sample. A start can change the due tick at the earliest in the third cycle after the sample, and the framer reads the header in the fourth, when the register still holds the right value.
 - The epoch synchroniser's second flop and the output sequencer's start stage without reset take their reset values from their inputs, which reset holds at 1 and 0, and every reset lasts at least two core edges.
 - An output's read generation bit stuck at 1 never drops an arrival, but the read-ahead buffer takes arrivals only from the fourth tick after a start, by when every read granted before the start has landed.
+- An output sequencer's abandon term stuck at 0 (survivor 22, output 4) never closes a burst that a time restart or a start cuts. Only port 0's framer reads the close, to let answers through between bursts; on outputs 1 to 7 the next burst's header starts the framer's next burst either way. The read path bench catches the same change on output 0 (``answers stopped after output 0 was cut by a restart``).
 - The scheduler's window entry without its guard on ``near_q`` enters again only when the low 17 bits of the entry tick come round to the first due tick, 2^17 ticks (262,144 cycles) after a start, far beyond any run.
 
 Two more are not reached by the cases:
@@ -354,7 +377,7 @@ Two more are not reached by the cases:
 - The arbiter's comparison bit ``ahead[183]`` stuck at 0, in the logic of output 3's grant. It survives the present draw. It has not been traced to the frames that would show it, and no case has been written for it.
 - The colouring link that puts outputs 2 and 5 in the same order, stuck open for one of its two term pairings. It shows only in a frame where output 2 reads in swapped order through a link to output 0 or 1 on another bank, and output 5 has no other link to a lower output.
 
-Coverage is 99.7% of lines (757 of 759) and 99.2% of branches (261 of 263). The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
+Coverage is 99.7% of lines (768 of 770) and 99.3% of branches (265 of 267). The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
 
 Readings where the specification is open
 ----------------------------------------
@@ -376,12 +399,12 @@ What is not covered
 - Egress cycle timing beyond the due tick. The testbench measures latency itself.
 - Stalls on period-1 and period-2 outputs and on port 0, and answers delayed by a stall.
 - Flow 14 on port 7 at high timestamps, since the random case's rotation moves flow 14 to port 0 in the round where flow 15 would land there.
-- Two ports carrying one flow at the same time.
+- Two ports carrying one flow at the same time, beyond the overlaps of the shared_flow phase and those of the random case's moves: reads of the flow that two ports write, whose values the interface specification leaves to either port.
 - The tick count passing 2^32, and epochs closer than four reference cycles.
 - A time load and an epoch taking effect at the same edge.
 - Scan, ``test_mode`` and clock-gate test enables, which the model does not describe.
 - The random case starts time with time loads and reads no LATE or EXPIRED counter, because its drops never pause long enough for a read.
 - One full-rate flow alone on a port lowering ``ig_ready``: the testbench judges ``ig_ready`` only for beats offered at one sample a tick, and a single flow with its headers in the first cycle of a tick never holds more than four writes at such a beat, so the full_rate phase of the stall run observes the fault through two half-rate flows on port 7.
 - A start written two ticks after a stop with reads of the stopped run still in flight: the model refuses a packet header within eight cycles of the answer before it, so two CTRL writes are at least six ticks apart and the restart_stop phase of the config run starts before the stopped run's window opens.
-- Two held writes of different flows in front of a third write for the same bank on one port: the port then sends nothing for that bank until one of them is released, and no case drives it. The write path bench counts it when its random traffic reaches it.
+- Two held writes of different flows in front of a third write for the same bank on one port: the port then sends nothing for that bank until one of them is released, which the specification shows always comes, and no case drives it. The write path bench counts it, and none of its seeds 1 to 10 reaches it.
 - A read that a new run of its flow overtakes is dropped even when no write of the new run reaches its row, so some samples that were fetched in time play as zero and are counted as late (reads of the runs and epoch cases).

@@ -1028,6 +1028,7 @@ def case_epoch():
     cycle = case.packets(case.cycle_of(140), reads)
     assert case.tick_at(cycle) < 330, case.tick_at(cycle)
     case.end(cycle + 40)
+    append_phase(case, fast_move, 19)
     return case
 
 
@@ -1358,6 +1359,28 @@ def crowd_bank(case, port, cycle, flow, ts):
         case.burst(port, other, (bank - other) % 8 + 8 * index, [cycle + 2 * index + 1])
     case.burst(port, flow, ts, [cycle + 9])
 
+
+def fast_move(case, start):
+    delay = 80
+    items = case.configure_output(3, delay, [term_word(9, 128), term_word(0, 0, enable=0)], 1, 8)
+    cycle = case.packets(start, items)
+    case.epoch_after(cycle + 4)
+
+    # Flow 9 runs on port 1 up to timestamp 23, then its sample 24 waits in the store of
+    # port 2 behind five one-sample bursts of other flows for its bank, due 40 ticks
+    # ahead. Port 3 continues the run with 60 samples in consecutive cycles, faster than
+    # a sample a tick, so its writes past the lead of 32 are held until sample 24 is
+    # written, and the port's store fills.
+    ts = 24
+    crowd = case.cycle_of(delay + ts - 40)
+    case.stream(1, 9, 0, ts, delay - 41, burst=8)
+    bank = xc.ring_bank(9, ts)
+    for index, other in enumerate((1, 2, 4, 5, 6)):
+        case.burst(2, other, (bank - other) % 8 + 8 * index, [crowd + 2 * index + 1])
+    case.burst(2, 9, ts, [crowd + 11])
+    first = crowd + 13
+    case.burst(3, 9, ts + 1, [first + i for i in range(60)])
+    return case.cycle_of(delay + ts + 50)
 
 def port_move(case, start):
     delay = 80
