@@ -98,6 +98,10 @@ set tap_margin        0.10   ;# a balanced tap ends this far ahead of the latest
                              ;# grew up to 0.075 ns more than the latest tap's on the updated kit
 set diode_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin    30
+set routed_long_wire  1200           ;# um from a driver to its nearest load that makes a long wire
+set routed_slew_aim   0.9            ;# ns at the slow corner on the router's extraction; sign-off
+                                     ;# read 1.35 times as much on the worst long wire
+set routed_wire_buffer sky130_fd_sc_hd__buf_8
 
 # DETAILED ROUTE
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
