@@ -65,3 +65,7 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 30,d5360b4 at ad84b5a + kit update,sign-off parts,0.468,0.000,0.099,not measured,not run,1135819,not measured,record renewed; power 196.1 mW; changed cells 0.39% (own 0.30%); latest sink 3.383 ns skew 0.397 ns; frozen tree on updated kit 3.383 ns 128.0 ps
 31,81c79bc,sign-off,0.859,0.000,0.065,not measured,0,1134626,46.67,release 1.3; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 51.0 min 31.5 GiB; every own check and view check passed
 31,81c79bc + kit update,sign-off,0.468,0.000,0.099,not measured,0,1135819,46.67,release 1.3; same make call; ECO SIGNOFF PASS 54.6 min 32.9 GiB; every own check and the ECO bounds passed; own changes 0.30%
+32,3caf127 (synthesized from a test copy),sign-off parts,not measured,not measured,not measured,not measured,not run,not measured,not measured,run ownership; first record stopped: gatesim failed on runs and random (test copy of the aligner in the netlist)
+32,180ce6f,sign-off parts,not measured,not measured,not measured,not measured,not run,not measured,not measured,synthesis redone; record stopped: electrical failed (two crossbar pins 1.6 ns on a 2.7 mm wire)
+32,9921cd7,sign-off,0.557,0.000,0.102,not measured,0,1145283,46.60,release 1.4; long-wire buffers (3); record renewed; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 64.3 min 29.9 GiB; every own check and view check passed
+32,9921cd7 + kit update,sign-off,0.361,0.000,0.104,not measured,0,1146593,46.60,release 1.4; same make call; ECO SIGNOFF PASS; every own check and the ECO bounds passed; own changes 0.47%
