@@ -1,6 +1,95 @@
 Dargaville-XC release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 9921cd7. One ``make -j4 signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of it gave SIGNOFF PASS for ``dargaville_xc`` (30 passed, 64.3 min,
+29.9 GiB) and ``dargaville_xc_eco`` (31 passed, 62.9 min, 33.7 GiB), and every
+own check passed, in 2 h 7 min (run 32). The testbench and its SRAM model are those of
+release 1.3, unchanged.
+
+Release 1.4 repairs one fault of release 1.3's RTL: a port stopped taking beats for good
+after another port started a new run of a flow whose burst it had open. Its later writes of
+that flow were judged against a run they did not belong to, were held with nothing to
+release them, filled the pending store and kept ``ig_ready`` low, so every flow on the port
+stopped. The outline, the pins, the SRAM places, the power grid, the clock trunk's plan and
+the flow's stages are those of release 1.3. The RTL, the netlists, SPEF, Liberty views,
+SDCs and GDS of both designs change, and so do the abstracts' antenna figures.
+
+What changed
+~~~~~~~~~~~~
+
+- A burst belongs to its flow's run from the cycle in which its header event takes effect
+  until another port starts a new run of the flow. A burst whose header event a higher
+  port's event of the same flow beats belongs to no run. Only writes of the run are held by
+  the write lead, and the end of a burst that belongs to no run sends no end event, so it
+  never moves the flow's next timestamp. The flow table tells each port whether its event
+  took effect, and each pending write records whether it belongs to the run. Only two ports
+  carrying one flow at once bring a burst outside every run about, and no write waits in a
+  store for good. The specification (sections Ingress and Flow table), the interface
+  specification (section Where requests meet) and the reference model state these rules.
+- Bench cases: a phase ``shared_flow`` after the runs case plays the two overlaps (a new run
+  on another port three cycles into a burst, and two headers of one flow in one cycle), and
+  fails on release 1.3's RTL; a phase ``fast_move`` after the epoch case holds writes of a
+  run that moved to a faster port, since no other case holds a write now. The random case
+  takes seed 12, which release 1.3's model could not decide, and fails on release 1.3's RTL.
+  The write path bench models run ownership and fails when any store is not empty after
+  1,000 idle cycles.
+- Routed ECO stage of the frozen flow: a net whose nearest load lies over 1,200 um from its
+  driver and whose slowest load sees over 0.9 ns at the slow corner on the router's
+  extraction gets a buffer halfway to its loads. Three nets get one; the worst of them had
+  broken the slow corner's transition limit at sign-off (1.6 ns against 1.5 ns).
+
+Figures beside releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ============  ============  ============
+Figure                                            1.2           1.3           1.4
+================================================  ============  ============  ============
+Power, frozen and ECO (mW)                        192.6, 196.6  192.1, 196.1  194.6, 198.5
+Clock power, frozen and ECO (mW)                  33.7, 35.0    32.5, 33.6    33.6, 34.7
+Latest clock sink, frozen, ss (ns)                3.192         3.259         3.296
+Skew, frozen (ns)                                 0.433         0.386         0.432
+Latest clock sink, frozen tree, updated kit (ns)  3.315         3.383         3.413
+Clock pin slew, same, tt (ps)                     120.0         128.0         126.0
+Latest clock sink, ECO design (ns)                3.315         3.383         3.413
+Skew, ECO design (ns)                             0.416         0.397         0.433
+Worst setup, func, ss, frozen and ECO (ns)        0.974, 0.622  0.859, 0.468  0.557, 0.361
+Worst recovery, shift, ss, frozen and ECO (ns)    not listed    0.697, 0.471  0.883, 0.577
+Worst hold, ff, frozen and ECO (ns)               0.060, 0.064  0.065, 0.099  0.102, 0.104
+ECO's changed cells besides banned ones           0.04%         0.30%         0.47%
+Hold buffers, share of cell area                  0.14%         0.11%         0.37%
+Cells synthesized                                 81,285        88,096        87,312
+Starting utilization                              44.57%        45.00%        44.93%
+================================================  ============  ============  ============
+
+The 1.4 figures come from run 32.
+
+Open items
+~~~~~~~~~~
+
+- The 3.2 ns insertion aim is missed on both designs: 3.296 ns on the frozen design, whose
+  latest sink lies behind ten levels of the east tap's tree, and 3.413 ns on the ECO design.
+- Worst setup fell to 0.557 ns (frozen) and 0.361 ns (ECO), on the path from the time base's
+  slot counter to a ring bank's write data register; the reset pins' recovery in shift mode,
+  still buffered as a chain, follows at 0.883 and 0.577 ns.
+- The ECO changes 0.47% of the standard cells (release 1.3: 0.30%), most of them 327
+  resized cells; the frozen design's hold buffers grew to 0.37% of cell area (release 1.3:
+  0.11%).
+- The power aims of 185 mW (frozen) and 195 mW (ECO) are missed by 9.6 and 3.5 mW.
+- The hand-off SDCs lie 3.4 ps below sign-off's own timing on the frozen design's functional
+  setup at ss (release 1.3: 6.3 ps above); not traced.
+- Two ports carrying one flow at once remain unsupported; a read that a new run of its flow
+  overtakes is dropped even when no write of the new run reaches its row; two held writes of
+  other flows can hold back a third on the same port until one is released; a flow sent
+  faster than a sample a tick can still lower ``ig_ready``; mutant 91 (an arbiter comparison
+  bit) survives and is not traced, and survivor 22 cannot show at its port.
+- Release 1.0's other open items stand: SRAM timing, power and IR from a typical-only view,
+  DRC with the SRAMs as black boxes and no density rules, the equivalence check's clock
+  gate and pulse assumptions, and Liberty views for functional mode only.
+
 Release 1.3
 -----------
 
