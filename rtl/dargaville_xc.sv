@@ -95,6 +95,7 @@ module dargaville_xc #(
   logic [NUM_PORTS-1:0][RING_BITS-1:0] port_wr_ts;
   logic [NUM_PORTS-1:0][31:0]        port_wr_data;
   logic [NUM_PORTS-1:0]              port_wr_gen;
+  logic [NUM_PORTS-1:0]              port_wr_own;
   logic [NUM_PORTS-1:0]              malformed_pulse;
   logic [NUM_FLOWS-1:0]              flow_started;
   logic [NUM_FLOWS-1:0][TS_BITS-1:0] flow_high_water;
@@ -140,6 +141,7 @@ module dargaville_xc #(
       .wr_ts           (port_wr_ts[p]),
       .wr_data         (port_wr_data[p]),
       .wr_gen          (port_wr_gen[p]),
+      .wr_own          (port_wr_own[p]),
       .cfg_valid       (port_cfg_valid),
       .cfg_first       (port_cfg_first),
       .cfg_last        (port_cfg_last),
@@ -161,6 +163,7 @@ module dargaville_xc #(
   logic [NUM_BANKS-1:0][RING_BITS-1:0] bank_wr_ts;
   logic [NUM_BANKS-1:0][31:0]        bank_wr_data;
   logic [NUM_BANKS-1:0]              bank_wr_gen;
+  logic [NUM_BANKS-1:0]              bank_wr_own;
 
   xc_write_rotation u_write_rotation (
     .clk           (clk_core),
@@ -171,11 +174,13 @@ module dargaville_xc #(
     .port_wr_ts    (port_wr_ts),
     .port_wr_data  (port_wr_data),
     .port_wr_gen   (port_wr_gen),
+    .port_wr_own   (port_wr_own),
     .bank_wr_valid (bank_wr_valid),
     .bank_wr_flow  (bank_wr_flow),
     .bank_wr_ts    (bank_wr_ts),
     .bank_wr_data  (bank_wr_data),
-    .bank_wr_gen   (bank_wr_gen)
+    .bank_wr_gen   (bank_wr_gen),
+    .bank_wr_own   (bank_wr_own)
   );
 
   // FLOW TABLE
@@ -229,6 +234,7 @@ module dargaville_xc #(
       .wr_ts      (bank_wr_ts[b]),
       .wr_data    (bank_wr_data[b]),
       .wr_gen     (bank_wr_gen[b]),
+      .wr_own     (bank_wr_own[b]),
       .gnt_valid  (gnt_valid[b]),
       .gnt_row    (gnt_row[b]),
       .capture_q  (capture[b]),

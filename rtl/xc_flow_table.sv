@@ -17,7 +17,7 @@ module xc_flow_table
   input  logic [NUM_PORTS-1:0][TS_BITS-1:0]    evt_ts,
   output logic [NUM_PORTS-1:0]                 evt_taken,      // the port's event takes effect
 
-  // COMPLETIONS FROM THE RING BANKS
+  // COMPLETIONS FROM THE RING BANKS, WRITES OF A RUN ONLY
   input  logic [NUM_BANKS-1:0]                 comp_valid,
   input  logic [NUM_BANKS-1:0][3:0]            comp_flow,
   input  logic [NUM_BANKS-1:0][RING_BITS-1:0]  comp_ts,
@@ -38,6 +38,7 @@ module xc_flow_table
 
   logic [NUM_FLOWS-1:0]                        started_q;
   logic [NUM_FLOWS-1:0][TS_BITS-1:0]           next_ts_q;
+  logic [NUM_FLOWS-1:0]                        ended_q;      // the run's last burst sent its end event
   logic [NUM_FLOWS-1:0][TS_BITS-1:0]           high_water_q;
   logic [NUM_FLOWS-1:0][7:0]                   run_length_q;
   logic [NUM_FLOWS-1:0][MASK_BITS-1:0]         mask_q;       // bit i: high water + 1 + i is written
@@ -92,7 +93,6 @@ module xc_flow_table
     logic                  event_header;
     logic [TS_BITS-1:0]    event_ts;
     logic                  new_run;
-    logic [TS_BITS-1:0]    reached;      // high water - event timestamp
     logic [MASK_BITS-1:0]  written;
     logic [1:0]            advance;
     logic [MASK_BITS-1:0]  mask_next;
@@ -113,11 +113,12 @@ module xc_flow_table
       for (int p = 0; p < NUM_PORTS; p++) begin
         event_ts = event_ts | (evt_ts[p] & {TS_BITS{event_select[p]}});
       end
-      // A header at next_ts can lie at or below high water only after a
-      // burst that a header cut short, and it starts a new run too, so a
-      // resend never rewrites samples that its run has already written.
-      reached = high_water_q[f] - event_ts;
-      new_run = event_any & event_header & (~started_q[f] | (event_ts != next_ts_q[f]) | ~reached[TS_BITS-1]);
+      // A header continues the run only at next_ts and only once the run's
+      // last burst has sent its end event. A header while a burst of the run
+      // is open, or after one that a header cut short, starts a new run,
+      // whichever port sends it, so every timestamp of a run is written by
+      // one burst and a run never takes samples from two bursts at once.
+      new_run = event_any & event_header & (~started_q[f] | (event_ts != next_ts_q[f]) | ~ended_q[f]);
     end
 
     assign new_run_now[f] = new_run & ~time_restart;
@@ -206,6 +207,9 @@ module xc_flow_table
       end else begin
         run_length_q[f] <= run_length_next;
         mask_q[f] <= mask_next;
+      end
+      if (event_any) begin
+        ended_q[f] <= ~event_header;
       end
     end
   end

@@ -36,6 +36,7 @@ module xc_ingress_aligner
   output logic [RING_BITS-1:0] wr_ts,
   output logic [31:0]        wr_data,
   output logic               wr_gen,
+  output logic               wr_own,         // write of its flow's current run
 
   // CONFIGURATION BEATS, PORT 0 ONLY
   output logic               cfg_valid,
@@ -140,7 +141,8 @@ module xc_ingress_aligner
   // in which the burst's header event takes effect, and stop belonging to it
   // when another port starts a new run of the flow. A burst whose header
   // event does not take effect belongs to no run. The writes of such a burst
-  // are never held, and its end does not move the flow's next timestamp.
+  // are never held and do not move the flow's high water, and its end does
+  // not move the flow's next timestamp.
   assign header_event = evt_valid_q & evt_header_q;
   assign run_own = header_event ? evt_taken : (run_own_q & ~new_run[flow_q]);
 
@@ -279,7 +281,7 @@ module xc_ingress_aligner
   // unless it is held too, so a flow held back does not hold up the others.
   // The low eight bits decide, which is exact for writes from 95 behind to
   // 160 past the high water. A write that belongs to no run is never held,
-  // since no high water would ever release it.
+  // since its flow's high water need never reach it.
   assign first_lead = flow_high_water_low[first_flow] + 8'(WRITE_LEAD) - first_ts;
   assign second_lead = flow_high_water_low[second_flow] + 8'(WRITE_LEAD) - second_ts;
   assign first_held = flow_started[first_flow] & first_own & (first_lead > 8'd127);
@@ -292,11 +294,13 @@ module xc_ingress_aligner
     wr_ts = '0;
     wr_data = '0;
     wr_gen = 1'b0;
+    wr_own = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       wr_flow = wr_flow | (entry_flow_q[i] & {4{sent[i]}});
       wr_ts = wr_ts | (entry_ts_q[i] & {RING_BITS{sent[i]}});
       wr_data = wr_data | (entry_data_q[i] & {32{sent[i]}});
       wr_gen = wr_gen | (entry_gen_q[i] & sent[i]);
+      wr_own = wr_own | (entry_own_q[i] & sent[i]);
     end
   end
 

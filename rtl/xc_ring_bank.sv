@@ -11,6 +11,7 @@ module xc_ring_bank
   input  logic [RING_BITS-1:0] wr_ts,
   input  logic [31:0]        wr_data,
   input  logic               wr_gen,
+  input  logic               wr_own,       // write of its flow's current run
 
   // GRANT FROM THE SCHEDULER
   input  logic               gnt_valid,
@@ -19,7 +20,7 @@ module xc_ring_bank
   // READ DATA TO THE CROSSBAR
   output logic [31:0]        capture_q,
 
-  // COMPLETION TO THE FLOW TABLE
+  // COMPLETION TO THE FLOW TABLE, WRITES OF A RUN ONLY
   output logic               comp_valid,
   output logic [3:0]         comp_flow,
   output logic [RING_BITS-1:0] comp_ts,
@@ -31,6 +32,7 @@ module xc_ring_bank
   logic [RING_BITS-1:0] write_ts_q;
   logic [31:0]        write_data_q;
   logic               write_gen_q;
+  logic               write_own_q;
   logic [8:0]         write_row;
   logic               read_valid_q;
   logic [8:0]         read_row_q;
@@ -49,7 +51,8 @@ module xc_ring_bank
     end else begin
       write_valid_q <= wr_valid;
       read_valid_q <= gnt_valid;
-      comp_valid_q <= write_valid_q;
+      // A write that belongs to no run reaches the SRAM but not the flow table
+      comp_valid_q <= write_valid_q & write_own_q;
     end
   end
 
@@ -58,6 +61,7 @@ module xc_ring_bank
     write_ts_q <= wr_ts;
     write_data_q <= wr_data;
     write_gen_q <= wr_gen;
+    write_own_q <= wr_own;
     read_row_q <= gnt_row;
     comp_flow_q <= write_flow_q;
     comp_ts_q <= write_ts_q;

@@ -12,13 +12,15 @@ module xc_write_rotation
   input  logic [NUM_PORTS-1:0][RING_BITS-1:0]  port_wr_ts,
   input  logic [NUM_PORTS-1:0][31:0]           port_wr_data,
   input  logic [NUM_PORTS-1:0]                 port_wr_gen,
+  input  logic [NUM_PORTS-1:0]                 port_wr_own,
 
   // TO THE RING BANKS' WRITE REGISTERS
   output logic [NUM_BANKS-1:0]                 bank_wr_valid,
   output logic [NUM_BANKS-1:0][3:0]            bank_wr_flow,
   output logic [NUM_BANKS-1:0][RING_BITS-1:0]  bank_wr_ts,
   output logic [NUM_BANKS-1:0][31:0]           bank_wr_data,
-  output logic [NUM_BANKS-1:0]                 bank_wr_gen
+  output logic [NUM_BANKS-1:0]                 bank_wr_gen,
+  output logic [NUM_BANKS-1:0]                 bank_wr_own
 );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -30,6 +32,7 @@ module xc_write_rotation
     assign bank_wr_ts[b] = port_wr_ts[port];
     assign bank_wr_data[b] = port_wr_data[port];
     assign bank_wr_gen[b] = port_wr_gen[port];
+    assign bank_wr_own[b] = port_wr_own[port];
   end
 
   // CHECKS
