@@ -138,7 +138,7 @@ Case                                                Outcome
 =================================================== =====================================================================
 a read and a write on one SRAM row                  never happens: a read is allowed at most 207 timestamps below high water and no write in flight lies more than 42 above it, so the two never share a row; a read that a new run of its flow overtakes is dropped and counted as late
 two writes to one bank in one cycle                 never happens: the write rotation gives each bank to one port a cycle
-two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a burst whose run another port has started again, or whose header event lost to a higher port's, belongs to no run: its writes reach the ring without waiting for the lead, its end leaves the flow's next timestamp alone, and its port goes on taking beats; a flow that moves to another port in a cycle after its last beat on the old port is read cleanly
+two ports carrying one flow at once                 not supported: every header that does not continue the flow starts a new run there, and a header from another port while a burst of the flow is open starts one too, but the other port's writes still reach the ring, so a read can return a sample that either port wrote, of any timestamp; of events from two ports in one cycle, only the higher port's takes effect; a burst whose run another port has started again, or whose header event lost to a higher port's, belongs to no run: its writes reach the ring without waiting for the lead and without moving the flow's high water, its end leaves the flow's next timestamp alone, and its port goes on taking beats; a flow that moves to another port in a cycle after its last beat on the old port is read cleanly
 two terms reading one sample                        each reads it separately, in separate bank slots
 a configuration write to an output while it plays   as described above; gains change at the next tick, other changes need the output stopped
 answers against sample bursts on egress port 0      an answer waits until output 0 is between bursts and never splits a burst; its two beats enter the FIFO in a cycle in which output 0 writes nothing and the FIFO is empty once that cycle's beat has left, and a dropped burst counts until its last sample has passed
@@ -148,8 +148,8 @@ a core reset alone                                  ``ig_ready`` and ``eg_valid`
 a reference reset alone                             the epoch level clears; time is not restarted and the core keeps running
 an epoch during a core reset                        lost; an epoch level that is still high when the core reset ends is ignored
 an epoch in mid-traffic                             time restarts; flows are not started until their next header; read-ahead buffers and fetch states restart; outputs start again from their first sample
-a malformed burst                                   its bad beats are dropped and counted; samples of a cut burst that were taken stay valid
-a timestamp gap, rewind or repeated header          the header that does not continue the flow starts a new run, and reads see only that run; the flow's older writes still waiting in any port are dropped, and its reads allowed before the header that have not reached their bank are dropped and counted as late
+a malformed burst                                   its bad beats are dropped and counted; samples of a cut burst that were taken stay valid until the flow's next header, which starts a new run, since a cut burst sends no end event
+a timestamp gap, rewind or repeated header          the header that does not continue the flow starts a new run, and reads see only that run; a header continues the flow only at the next timestamp after a burst that ended with ``last``; the flow's older writes still waiting in any port are dropped, and its reads allowed before the header that have not reached their bank are dropped and counted as late
 the timestamp and ring wrap                         all timestamp arithmetic is modulo 2^28, and the ring is addressed by the low 8 bits
 a sample not fetched three ticks before it is due   played as zero and counted as late or expired; the output plays on time
 =================================================== =====================================================================

@@ -73,24 +73,24 @@ A header of flow 15 on port 0 starts a configuration packet, and its beats go to
 
 Each port has a pending store of six writes. ``ig_ready`` is high when the core is out of reset and the store held fewer than six writes at the start of the cycle. In each cycle the write rotation offers port p the bank (p + slot) mod 8. The port then sends the oldest pending write for that bank, if any, to the bank's write register. If that write is held (below), the port sends the next oldest write for the bank in its place, unless that one is held too. A beat accepted in cycle a can be sent from cycle a + 1.
 
-A burst belongs to its flow's current run from the cycle in which its header event takes effect, and stops belonging to it in the cycle in which another port's header starts a new run of the flow. A burst whose header event does not take effect, because a higher port sends an event of the same flow in that cycle, belongs to no run. Each write records whether its burst belonged to the run in the cycle in which its sample was accepted. A write that belongs to no run is never held, and the last sample of a burst that belongs to no run sends no end event, so such a burst never moves the flow's ``next_ts``. Only two ports carrying one flow at once bring such bursts about.
+A burst belongs to its flow's current run from the cycle in which its header event takes effect, and stops belonging to it in the cycle in which another port's header starts a new run of the flow. A burst whose header event does not take effect, because a higher port sends an event of the same flow in that cycle, belongs to no run. Each write records whether its burst belonged to the run in the cycle in which its sample was accepted. A write that belongs to no run is never held and sends no completion to the flow table, and the last sample of a burst that belongs to no run sends no end event, so such a burst never moves the flow's ``next_ts`` or ``high_water``. Only two ports carrying one flow at once bring such bursts about.
 
-A write is held while it lies too far ahead of its run: the write belongs to its flow's current run, the flow is started and the write's timestamp t is more than 32 past the flow's ``high_water`` (WRITE_LEAD), judged on the low 8 bits as (``high_water`` + 32 - t) mod 256 >= 128. A held write stays in the store and waits for its bank to come round again. The low 8 bits judge exactly every write from 95 below to 160 above high water, and the pending writes of a run never lie below its high water.
+A write is held while it lies too far ahead of its run: the write belongs to its flow's current run, the flow is started and the write's timestamp t is more than 32 past the flow's ``high_water`` (WRITE_LEAD), judged on the low 8 bits as (``high_water`` + 32 - t) mod 256 >= 128. A held write stays in the store and waits for its bank to come round again. The low 8 bits judge exactly every write from 95 below to 160 above high water. Each timestamp of a run is written by one write (see Flow table), and high water passes a timestamp only once that write has completed, so the pending writes of a run always lie above its high water.
 
-No write waits in a store for good. A run continues only at ``next_ts``, which only the run's own bursts move, so every timestamp of the run below a held write was accepted before it, on some port. The timestamp just above high water is never held, and a write waits behind held writes only if they were accepted before it. Following the writes that each waits for therefore leads to earlier and earlier acceptances and ends at a write that is sent when its bank comes round. A write that belongs to no run waits only for the writes before it for its bank.
+No write waits in a store for good. A run continues only at ``next_ts`` once its last burst has sent its end event, and only the run's own bursts send end events, so the bursts of a run follow one another, each from the timestamp where the one before it ended, and every timestamp of the run below a held write was accepted before it, on some port. The timestamp just above high water is never held, and a write waits behind held writes only if they were accepted before it. Following the writes that each waits for therefore leads to earlier and earlier acceptances and ends at a write that is sent when its bank comes round. A write that belongs to no run waits only for the writes before it for its bank.
 
 A full-rate flow on a port of its own takes at most five samples in any eight cycles, since a header can move a sample to the second cycle of its tick, and each of its writes waits at most eight cycles for its bank, so its writes never fill the six entries and ``ig_ready`` stays high. Its writes not yet counted span at most six timestamps, so none of them is held.
 
-Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event. A write carries the low 8 bits of its timestamp from the aligner on, which fix its bank and row. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, low 8 bits of the timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
+Each aligner sends two kinds of events to the flow table: a header event (flow, timestamp) when it accepts a header, and an end event (flow, next timestamp) when it accepts the last sample of a burst. A burst that a new header cuts short sends no end event, so ``next_ts`` keeps the value of the flow's previous end event, and the flow's next header starts a new run (see Flow table). A write carries the low 8 bits of its timestamp from the aligner on, which fix its bank and row. A write sent to its bank in cycle c is reported to the flow table as a completion (flow, low 8 bits of the timestamp, write generation bit) and counts as written in the flow-table state from cycle c + 3.
 
 Flow table
 ----------
 
-Each flow has a started bit, an expected next timestamp ``next_ts``, the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 208) and a 32-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 32.
+Each flow has a started bit, an expected next timestamp ``next_ts``, an ended bit (the run's last burst has sent its end event), the high water ``high_water`` (every timestamp up to it has been written in the current run), the run length ``run_length`` (timestamps up to and including ``high_water`` that hold the current run, saturating at 208) and a 32-bit written mask for the timestamps ``high_water`` + 1 to ``high_water`` + 32.
 
-- A header event (f, t) starts a new run if the flow is not started, t differs from ``next_ts``, or t is at or below ``high_water`` ((``high_water`` - t) mod 2^28 < 2^27, which only a burst that a header cut short can bring about): started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Every pending write of flow f that was in a store at the start of the cycle is dropped, on every port. A write sent in that cycle still reaches its bank. A sample accepted in that cycle belongs to the new run on the port whose header started it, and to no run on any other port (see Ingress). Otherwise the burst continues the run and nothing changes.
-- An end event (f, n) sets ``next_ts`` = n.
-- A completion (f, t) sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 32, judged as (t - ``high_water``) mod 256 in 1 to 32. Every write of a run is sent at most 32 past high water and is not counted before it completes, so the low 8 bits place it. ``high_water`` advances over the contiguous set bits at its bottom, by at most 2 in a cycle, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
+- A header event (f, t) starts a new run if the flow is not started, t differs from ``next_ts``, or the ended bit is clear, that is while a burst of the run is open, on any port, or after a burst that a header cut short: started is set, ``high_water`` = t - 1, ``run_length`` = 0, the mask is cleared and ``next_ts`` = t. Every pending write of flow f that was in a store at the start of the cycle is dropped, on every port. A write sent in that cycle still reaches its bank. A sample accepted in that cycle belongs to the new run on the port whose header started it, and to no run on any other port (see Ingress). Otherwise the burst continues the run and nothing else changes. Either way the ended bit is cleared. So a run never takes samples from two bursts at once, and a resend never writes a timestamp of the run again.
+- An end event (f, n) sets ``next_ts`` = n and the ended bit.
+- A completion (f, t), which only a write of a run sends, sets the mask bit of t if the flow is started, its write generation bit is current, and t lies in ``high_water`` + 1 to ``high_water`` + 32, judged as (t - ``high_water``) mod 256 in 1 to 32. Every write of a run is sent at most 32 past high water and is not counted before it completes, so the low 8 bits place it. ``high_water`` advances over the contiguous set bits at its bottom, by at most 2 in a cycle, and ``run_length`` grows by the same amount up to 208. Completions of a flow are discarded in the cycle in which it starts a new run and in the two cycles after it, since they come from writes sent up to that cycle.
 - If several ports send events for one flow in the same cycle, only the event of the highest-numbered port takes effect.
 
 An event takes effect at the end of the cycle after the beat was accepted. A read of (f, t) is allowed when the flow is started and (``high_water`` - t) mod 2^28 < ``run_length``.

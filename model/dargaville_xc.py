@@ -410,14 +410,15 @@ class Model:
         self.counters = {}
         self.uncertain = set()
         self.outputs = [Output(o) for o in range(NUM_OUTPUTS)]
-        self.flows = [dict(started=False, next_ts=0, high_water=0, run_length=0, mask=0)
+        # ended: the run's last burst sent its end event
+        self.flows = [dict(started=False, next_ts=0, high_water=0, run_length=0, mask=0, ended=False)
                       for _ in range(NUM_FLOWS)]
         # own: the port's burst belongs to its flow's current run
         self.aligners = [dict(in_burst=False, flow=0, ts=0, config=False, own=False) for _ in range(NUM_PORTS)]
         self.taken = {}            # cycle -> list of (port, entry, end event) of samples taken then
         self.pending = [[] for _ in range(NUM_PORTS)]
         self.events = {}           # cycle -> list of (port, kind, flow, ts)
-        self.completions = {}      # cycle -> list of (flow, ts, gen)
+        self.completions = {}      # cycle -> list of (flow, ts, gen) of writes of a run
         self.new_runs = [set() for _ in range(NUM_FLOWS)]   # cycles in which each flow began a run
         self.config_beats = {}     # cycle -> beat
         self.malformed_pulses = {}
@@ -898,7 +899,9 @@ class Model:
             self.pending[port].pop(index)
             self.sram_writes.setdefault(c + 1, []).append(
                 (bank, entry["row"], entry["flow"], entry["ts"], entry["gen"], entry["data"]))
-            self.completions.setdefault(c + 2, []).append((entry["flow"], entry["ts"], entry["gen"]))
+            if entry["own"]:
+                # Only a write of its flow's run reaches the flow table
+                self.completions.setdefault(c + 2, []).append((entry["flow"], entry["ts"], entry["gen"]))
             break
 
         if not queue or queue[0].cycle > c or not ready:
@@ -976,13 +979,16 @@ class Model:
         for flow_index, (kind, ts) in winner.items():
             flow = self.flows[flow_index]
             if kind == "header":
-                at_or_below = ((flow["high_water"] - ts) & TS_MASK) < (1 << 27)
-                if not flow["started"] or ts != flow["next_ts"] or at_or_below:
+                # A header continues the run only at next_ts once the run's last burst has
+                # sent its end event, so every timestamp of a run is written by one burst
+                if not flow["started"] or ts != flow["next_ts"] or not flow["ended"]:
                     flow.update(started=True, high_water=(ts - 1) & TS_MASK, run_length=0, mask=0,
                                 next_ts=ts)
                     new_run.add(flow_index)
+                flow["ended"] = False
             else:
                 flow["next_ts"] = ts
+                flow["ended"] = True
         for flow_index in new_run:
             self.new_runs[flow_index] = {cycle for cycle in self.new_runs[flow_index] if cycle > c - 8} | {c}
         self._own_taken(c, header_ports, new_run)
