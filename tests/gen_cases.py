@@ -740,6 +740,9 @@ def case_runs():
     assert case.tick_at(cycle) < 190, case.tick_at(cycle)
     case.end(cycle + 40)
     append_phase(case, shared_flow, 18)
+    append_phase(case, second_port_run, 20)
+    append_phase(case, orphan_high_water, 21)
+    append_phase(case, cut_resend, 22)
     return case
 
 
@@ -1456,6 +1459,74 @@ def shared_flow(case, start):
     cycle = case.packets(case.cycle_of(delay + 36), reads)
     assert case.tick_at(cycle) < delay + 110, case.tick_at(cycle)
     return cycle + 40
+
+
+def second_port_phase(case, start, other, header, other_header, flow_ts):
+    """Port 4 sends a slow burst of flow 6 while port `other` sends one fast, then port 4 carries flow 3.
+
+    Cycles count from the core reset's release, where the write rotation's slot is 0.
+    Output 5 plays flow 3. No output plays flow 6, whose samples either port may have
+    written.
+    """
+    delay = 60
+    off = term_word(0, 0, enable=0)
+    items = case.configure_output(5, delay, [term_word(3, 128), off], 1, 8)
+    cycle = case.packets(start, items)
+    case.epoch_after(cycle + 4)
+
+    # Port 4's samples come one every 16 cycles, the other port's one a cycle
+    header += case.release
+    other_header += case.release
+    assert header > case.cycle_of(4)
+    case.burst(4, 6, flow_ts, [header + 16 + 16 * i for i in range(20)], first_cycle=header)
+    case.burst(other, 6, flow_ts, [other_header + 1 + i for i in range(200)])
+
+    # Port 4 then carries flow 3 at a sample a tick, each sample about 25 ticks before it
+    # falls due
+    flow3 = header + 336
+    first_ts = case.tick_at(flow3 + 1) + 25 - delay
+    case.burst(4, 3, first_ts, [flow3 + 1 + 2 * i for i in range(20)])
+
+    # The counters are read while flow 3 plays, since they count every tick before and after
+    reads = [(out_reg(5, register), None) for register in (LATE0, EXPIRED0)]
+    cycle = case.packets(case.cycle_of(first_ts + delay + 2), reads)
+    assert case.tick_at(cycle) < first_ts + delay + 16, case.tick_at(cycle)
+    return cycle + 40
+
+
+def second_port_run(case, start):
+    # Port 6 sends a header of flow 6 two cycles after port 4's, at the next timestamp with
+    # nothing yet written, so it continues the run. Port 4's burst leaves the run, and port
+    # 6's 200 samples carry high water far past port 4's.
+    return second_port_phase(case, start, 6, 156, 158, 0x7B791F9)
+
+
+def orphan_high_water(case, start):
+    # Ports 0 and 4 send headers of flow 6 in one cycle, so only port 4's takes effect and
+    # port 0's 200 samples belong to no run and do not move high water.
+    return second_port_phase(case, start, 0, 152, 152, 0xFD58E95)
+
+
+def cut_resend(case, start):
+    # Output 6 plays flow 14, written on port 2 at a sample a tick, 20 ticks before it falls due
+    delay = 40
+    off = term_word(0, 0, enable=0)
+    items = case.configure_output(6, delay, [term_word(14, 128), off], 1, 8)
+    cycle = case.packets(start, items)
+    case.epoch_after(cycle + 4)
+    lead = delay - 20
+    case.stream(2, 14, 0, 40, lead)
+
+    # A burst from timestamp 40 is cut after six samples by a header of flow 14 at 40, the
+    # flow's next timestamp, and the burst is sent again from 40. Since the cut burst sent
+    # no end event, the resent header starts a new run, and samples 0 to 39, whose reads
+    # come after it, are no longer read.
+    first = case.cycle_of(lead + 40)
+    case.beat(first - 1, 2, 1, 0, (14 << 28) | 40)
+    for i in range(6):
+        case.beat(first + 2 * i, 2, 0, 0, case.rng.getrandbits(32))
+    case.stream(2, 14, 40, 40, lead + 47)
+    return case.cycle_of(delay + 90)
 
 
 CASES = [case_workload, case_clustered, case_ratios, case_config, case_runs, case_wrap, case_stall,

@@ -33,6 +33,7 @@ module xc_write_path_tb;
   logic [NUM_PORTS-1:0][RING_BITS-1:0] port_wr_ts;
   logic [NUM_PORTS-1:0][31:0]        port_wr_data;
   logic [NUM_PORTS-1:0]              port_wr_gen;
+  logic [NUM_PORTS-1:0]              port_wr_own;
   logic [NUM_PORTS-1:0]              cfg_valid;
   logic [NUM_PORTS-1:0]              cfg_first;
   logic [NUM_PORTS-1:0]              cfg_last;
@@ -44,6 +45,7 @@ module xc_write_path_tb;
   logic [NUM_BANKS-1:0][RING_BITS-1:0] bank_wr_ts;
   logic [NUM_BANKS-1:0][31:0]        bank_wr_data;
   logic [NUM_BANKS-1:0]              bank_wr_gen;
+  logic [NUM_BANKS-1:0]              bank_wr_own;
   logic [NUM_BANKS-1:0]              gnt_valid;
   logic [NUM_BANKS-1:0][8:0]         gnt_row;
   logic [NUM_BANKS-1:0][31:0]        capture_q;
@@ -84,6 +86,7 @@ module xc_write_path_tb;
       .wr_ts           (port_wr_ts[p]),
       .wr_data         (port_wr_data[p]),
       .wr_gen          (port_wr_gen[p]),
+      .wr_own          (port_wr_own[p]),
       .cfg_valid       (cfg_valid[p]),
       .cfg_first       (cfg_first[p]),
       .cfg_last        (cfg_last[p]),
@@ -101,11 +104,13 @@ module xc_write_path_tb;
     .port_wr_ts    (port_wr_ts),
     .port_wr_data  (port_wr_data),
     .port_wr_gen   (port_wr_gen),
+    .port_wr_own   (port_wr_own),
     .bank_wr_valid (bank_wr_valid),
     .bank_wr_flow  (bank_wr_flow),
     .bank_wr_ts    (bank_wr_ts),
     .bank_wr_data  (bank_wr_data),
-    .bank_wr_gen   (bank_wr_gen)
+    .bank_wr_gen   (bank_wr_gen),
+    .bank_wr_own   (bank_wr_own)
   );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -117,6 +122,7 @@ module xc_write_path_tb;
       .wr_ts      (bank_wr_ts[b]),
       .wr_data    (bank_wr_data[b]),
       .wr_gen     (bank_wr_gen[b]),
+      .wr_own     (bank_wr_own[b]),
       .gnt_valid  (gnt_valid[b]),
       .gnt_row    (gnt_row[b]),
       .capture_q  (capture_q[b]),
@@ -174,6 +180,7 @@ module xc_write_path_tb;
     logic [3:0]         flow;
     logic [TS_BITS-1:0] ts;
     logic               gen;
+    logic               own;      // write of its flow's run
   } completion_t;
 
   entry_t      store [NUM_PORTS][$];
@@ -193,6 +200,7 @@ module xc_write_path_tb;
 
   logic               ft_started [NUM_FLOWS];
   logic [TS_BITS-1:0] ft_next_ts [NUM_FLOWS];
+  logic               ft_ended [NUM_FLOWS];    // the run's last burst sent its end event
   logic [TS_BITS-1:0] ft_high_water [NUM_FLOWS];
   int                 ft_run_length [NUM_FLOWS];
   logic [WRITE_LEAD_MAX-1:0] ft_mask [NUM_FLOWS];
@@ -220,6 +228,7 @@ module xc_write_path_tb;
   int full_masks = 0;
   int limited_advances = 0;
   int reached_headers = 0;
+  int unended_headers = 0;
   int second_writes = 0;
   int both_held = 0;
   int held_writes = 0;
@@ -233,6 +242,7 @@ module xc_write_path_tb;
   int orphan_writes = 0;
   int orphan_far_writes = 0;
   int orphan_ends = 0;
+  int orphan_completions = 0;
 
   task automatic fail(string what);
     errors++;
@@ -322,9 +332,14 @@ module xc_write_path_tb;
         logic [TS_BITS-1:0] reached;
         reached = ft_high_water[f] - chosen[f].ts;
 
-        // A header at next_ts that high water has already reached also starts a run
-        if (!ft_started[f] || chosen[f].ts != ft_next_ts[f] || !reached[TS_BITS-1]) begin
-          if (ft_started[f] && chosen[f].ts == ft_next_ts[f]) reached_headers++;
+        // A header at next_ts continues the run only once the run's last burst has sent its
+        // end event. One while a burst of the run is open, on any port, or after a burst that
+        // a header cut short starts a new run.
+        if (!ft_started[f] || chosen[f].ts != ft_next_ts[f] || !ft_ended[f]) begin
+          if (ft_started[f] && chosen[f].ts == ft_next_ts[f]) begin
+            if (reached[TS_BITS-1]) unended_headers++;
+            else reached_headers++;
+          end
           ft_started[f] = 1'b1;
           ft_high_water[f] = chosen[f].ts - 1;
           ft_run_length[f] = 0;
@@ -333,8 +348,10 @@ module xc_write_path_tb;
           fresh[f] = 1'b1;
           new_runs++;
         end
+        ft_ended[f] = 1'b0;
       end else begin
         ft_next_ts[f] = chosen[f].ts;
+        ft_ended[f] = 1'b1;
       end
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -342,6 +359,11 @@ module xc_write_path_tb;
       int f;
       if (!comps[b].valid) continue;
       f = comps[b].flow;
+      // A write that belongs to no run does not reach the flow table
+      if (!comps[b].own) begin
+        orphan_completions++;
+        continue;
+      end
       if (fresh[f] || !ft_started[f] || comps[b].gen != gen) continue;
       // A completion carries the low eight bits of its timestamp
       distance = comps[b].ts[RING_BITS-1:0] - ft_high_water[f][RING_BITS-1:0] - 1'b1;
@@ -540,10 +562,12 @@ module xc_write_path_tb;
           e = store[p][found];
           if (port_wr_valid[p] && (port_wr_flow[p] !== e.flow || port_wr_ts[p] !== e.ts[RING_BITS-1:0] || port_wr_data[p] !== e.data || port_wr_gen[p] !== e.gen))
             fail($sformatf("port %0d offer %h %h, expected %h %h", p, port_wr_flow[p], port_wr_ts[p], e.flow, e.ts));
+          if (port_wr_valid[p] && port_wr_own[p] !== e.own)
+            fail($sformatf("port %0d offer of flow %h %h marked %b as a write of its run, expected %b", p, e.flow, e.ts, port_wr_own[p], e.own));
           if (!e.own) orphan_writes++;
           if (!e.own && far(e)) orphan_far_writes++;
           store[p].delete(found);
-          now_comps[bank] = '{1'b1, e.flow, e.ts, e.gen};
+          now_comps[bank] = '{1'b1, e.flow, e.ts, e.gen, e.own};
           offer_data[bank] = e.data;
         end
       end
@@ -800,6 +824,44 @@ module xc_write_path_tb;
     auto_plan = '1;
   endtask
 
+  // Port 4 sends a burst of flow 6 at one sample every 16 cycles while port
+  // `other` sends 200 samples of flow 6 from the same timestamp, one a cycle,
+  // with its header `lag` cycles after port 4's. Port 4 then sends a burst of
+  // flow 3. With lag 2 the other header comes at next_ts while port 4's
+  // burst of the run is open, so it starts a new run and port 4's burst
+  // leaves the run; with lag 0 from a lower port the other burst belongs to
+  // no run. Either way the other port's writes must not carry high water past
+  // writes that port 4 holds, or port 4 would take no more beats.
+  task automatic second_port(int other, int lag, string phase);
+    logic [TS_BITS-1:0] ts;
+    int restarts;
+    restarts = restart_permille;
+    restart_permille = 0;
+    auto_plan = '0;
+    valid_percent = 100;
+    take_beats(phase);
+    run_cycles(20);
+
+    ts = 28'($urandom);
+    beats[4].push_back('{1'b1, 1'b0, {4'd6, ts}});
+    run_cycles(lag);
+    beats[other].push_back('{1'b1, 1'b0, {4'd6, ts}});
+    for (int i = 0; i < 200; i++) begin
+      beats[other].push_back('{1'b0, i == 199, $urandom});
+    end
+    for (int i = 0; i < 20; i++) begin
+      run_cycles(16);
+      beats[4].push_back('{1'b0, i == 19, $urandom});
+    end
+    beats[4].push_back('{1'b1, 1'b0, {4'd3, 28'($urandom)}});
+    for (int i = 0; i < 20; i++) begin
+      beats[4].push_back('{1'b0, i == 19, $urandom});
+    end
+    drain_check(phase);
+    restart_permille = restarts;
+    auto_plan = '1;
+  endtask
+
   // Port 4 runs a burst of flow 7 for 100 samples, a header cuts it, and the
   // burst is sent again from next_ts, which high water has passed. That
   // header must start a new run. As a continuation, its first write would
@@ -911,6 +973,8 @@ module xc_write_path_tb;
     full_mask();
     held_second();
     shared_bursts();
+    second_port(6, 2, "a second port continues the run");
+    second_port(0, 0, "a second port's burst outside every run");
     reached_header();
 
     // Steady runs, long enough to saturate the run length
@@ -958,8 +1022,8 @@ module xc_write_path_tb;
     restart_permille = 20;
     run_cycles(CYCLES_PER_PHASE);
 
-    $display("seen: lost_headers %0d taken_bursts %0d orphan_samples %0d orphan_writes %0d orphan_far_writes %0d orphan_ends %0d",
-             lost_headers, taken_bursts, orphan_samples, orphan_writes, orphan_far_writes, orphan_ends);
+    $display("seen: lost_headers %0d taken_bursts %0d unended_headers %0d orphan_samples %0d orphan_writes %0d orphan_far_writes %0d orphan_ends %0d orphan_completions %0d",
+             lost_headers, taken_bursts, unended_headers, orphan_samples, orphan_writes, orphan_far_writes, orphan_ends, orphan_completions);
     $display("seen: saturated %0d event_clashes %0d comp_clashes %0d multi_advances %0d limited_advances %0d full_masks %0d wraps %0d",
              saturated, event_clashes, comp_clashes, multi_advances, limited_advances, full_masks, wraps);
     $display("seen: samples %0d advances %0d new_runs %0d stale %0d reads %0d malformed %0d config %0d checks %0d",
@@ -984,6 +1048,8 @@ module xc_write_path_tb;
     if (lost_headers == 0) fail("no header event was beaten by a higher port's event of its flow");
     if (orphan_far_writes == 0) fail("no write outside every run was sent from past the write lead");
     if (orphan_ends == 0) fail("no burst outside every run ended");
+    if (orphan_completions == 0) fail("no write outside every run completed");
+    if (unended_headers == 0) fail("no header at next_ts above high water started a run before the run's last burst ended");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
