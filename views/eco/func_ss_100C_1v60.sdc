@@ -36,36 +36,36 @@ set_load 0.020 [get_ports {eg_valid* eg_first* eg_last* eg_data*}]
 # nearest that mean on the hand-off netlist and SPEF at ss_100C_1v60. The register differs
 # by corner, so each corner has its own file. Mean at each corner, and the arrival of the
 # register named here less that mean
-# clk_core g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK
-#   ss_100C_1v60 mean 3.084158 ns, register -0.001 ps
-#   tt_025C_1v80 mean 1.786049 ns, register -20.156 ps
-#   ff_n40C_1v95 mean 1.241588 ns, register -25.088 ps
+# clk_core u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK
+#   ss_100C_1v60 mean 2.930096 ns, register -0.003 ps
+#   tt_025C_1v80 mean 1.697821 ns, register +3.049 ps
+#   ff_n40C_1v95 mean 1.184542 ns, register +0.735 ps
 # clk_ref u_ref_reset_sync/sync_q$_DFF_PN0_/CLK
-#   ss_100C_1v60 mean 0.281754 ns, register +0.053 ps
-#   tt_025C_1v80 mean 0.156396 ns, register +0.041 ps
-#   ff_n40C_1v95 mean 0.104270 ns, register +0.030 ps
+#   ss_100C_1v60 mean 0.283270 ns, register +0.030 ps
+#   tt_025C_1v80 mean 0.156883 ns, register +0.023 ps
+#   ff_n40C_1v95 mean 0.104546 ns, register +0.017 ps
 
 # INGRESS (clk_core)
 set ingress_in [get_ports {ig_valid* ig_first* ig_last* ig_data*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -max 5.3 $ingress_in
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -min 0.0 $ingress_in
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -max 5.3 [get_ports ig_ready*]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports ig_ready*]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -max 5.3 $ingress_in
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -min 0.0 $ingress_in
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -max 5.3 [get_ports ig_ready*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -min 0.0 [get_ports ig_ready*]
 
 # EGRESS (clk_core)
 set egress_out [get_ports {eg_valid* eg_first* eg_last* eg_data*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -max 6.0 [get_ports eg_ready*]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports eg_ready*]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -max 6.0 $egress_out
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -min 0.0 $egress_out
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -max 6.0 [get_ports eg_ready*]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -min 0.0 [get_ports eg_ready*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -max 6.0 $egress_out
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -min 0.0 $egress_out
 
 # SCAN PORTS (chains 0 to 7 on clk_core, chain 8 on clk_ref)
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -max 5.3 $core_scan_in
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -min 0.0 $core_scan_in
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -max 5.3 $core_scan_out
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK}] -min 0.0 $core_scan_out
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -max 5.3 $core_scan_in
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -min 0.0 $core_scan_in
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -max 5.3 $core_scan_out
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK}] -min 0.0 $core_scan_out
 
 # REFERENCE (clk_ref)
 set ref_in [get_ports {ref_epoch scan_in[8]}]

@@ -37,22 +37,22 @@ set_load 0.020 [get_ports {eg_valid* eg_first* eg_last* eg_data*}]
 # nearest that mean on the hand-off netlist and SPEF at tt_025C_1v80. The register differs
 # by corner, so each corner has its own file. Mean at each corner, and the arrival of the
 # register named here less that mean
-# clk_core g_output[0].u_output_sequencer/mix_sample_q[52]$_DFF_P_/CLK
-#   ss_100C_1v60 mean 2.965567 ns, register -49.524 ps
-#   tt_025C_1v80 mean 1.718573 ns, register +0.011 ps
-#   ff_n40C_1v95 mean 1.196272 ns, register +10.329 ps
+# clk_core u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK
+#   ss_100C_1v60 mean 2.823251 ns, register -25.007 ps
+#   tt_025C_1v80 mean 1.636792 ns, register +0.000 ps
+#   ff_n40C_1v95 mean 1.143490 ns, register +3.603 ps
 # clk_ref u_ref_reset_sync/sync_q$_DFF_PN0_/CLK
-#   ss_100C_1v60 mean 0.277986 ns, register +0.050 ps
-#   tt_025C_1v80 mean 0.154200 ns, register +0.039 ps
-#   ff_n40C_1v95 mean 0.102916 ns, register +0.029 ps
+#   ss_100C_1v60 mean 0.279342 ns, register +0.029 ps
+#   tt_025C_1v80 mean 0.154635 ns, register +0.022 ps
+#   ff_n40C_1v95 mean 0.103165 ns, register +0.017 ps
 
 # DATA PORTS (clk_core)
 set core_in [get_ports {ig_valid* ig_first* ig_last* ig_data* eg_ready* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_out [get_ports {ig_ready* eg_valid* eg_first* eg_last* eg_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[0].u_output_sequencer/mix_sample_q[52]$_DFF_P_/CLK}] -max 10.0 $core_in
-set_input_delay -clock clk_core -reference_pin [get_pins {g_output[0].u_output_sequencer/mix_sample_q[52]$_DFF_P_/CLK}] -min 0.0 $core_in
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[0].u_output_sequencer/mix_sample_q[52]$_DFF_P_/CLK}] -max 10.0 $core_out
-set_output_delay -clock clk_core -reference_pin [get_pins {g_output[0].u_output_sequencer/mix_sample_q[52]$_DFF_P_/CLK}] -min 0.0 $core_out
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK}] -max 10.0 $core_in
+set_input_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK}] -min 0.0 $core_in
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK}] -max 10.0 $core_out
+set_output_delay -clock clk_core -reference_pin [get_pins {u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK}] -min 0.0 $core_out
 
 # REFERENCE (clk_ref)
 set ref_in [get_ports {ref_epoch scan_in[8]}]
