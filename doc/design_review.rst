@@ -316,5 +316,5 @@ fixes are in the design as released.
    * - R5
      - serious
      - Outside legal input: a burst of 150 samples cut by a header, then a resend from ``next_ts``, 149 below high water. The low-eight-bit lead check read the resend's writes as far ahead, held them behind each other for good, and port 2 took no beat for the rest of the run.
-     - A header at or below high water starts a new run (section Flow table), so a resend never rewrites samples that its run has already written and its writes are never behind high water.
-     - ``xc_write_path_tb``
+     - A header continues a run only once the run's last burst has sent its end event (section Flow table), and a cut burst sends none, so a resend from ``next_ts`` after a cut starts a new run, never rewrites samples that its run has already written, and its writes are never behind high water.
+     - ``xc_write_path_tb``; bench case runs (its cut_resend phase)

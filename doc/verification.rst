@@ -19,7 +19,7 @@ Reference model
    * - Ingress
      - Acceptance and ``ig_ready`` per port and cycle, burst parsing, malformed beats, whether each burst belongs to its flow's run, the six-entry pending store with its write lead for writes of the run and the drop of a flow's writes at a new run, and the write rotation.
    * - Flow table
-     - Header and end events a cycle after acceptance (no end event from a burst that belongs to no run), the highest port winning, new runs (a header at or below high water among them), completions counted from three cycles after the write is sent and discarded for two cycles after a new run, the 32-bit written mask, high water moving at most two a cycle, and run length.
+     - Header and end events a cycle after acceptance (no end event from a burst that belongs to no run), the highest port winning, new runs (among them a header at next_ts before the run's last burst sent its end event), completions of writes of a run counted from three cycles after the write is sent and discarded for two cycles after a new run, the 32-bit written mask, high water moving at most two a cycle, and run length.
    * - Ring
      - Every SRAM write and read with its flow, timestamp and generation, so that a read of another run or lap is seen as stale.
    * - Scheduler
@@ -100,7 +100,7 @@ We also mutated the model by hand (rounding constant, colouring, three grants pe
 Cases
 -----
 
-Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. The last eight cases are phases appended to another run after a core reset, and their cycles, from that reset to the end of the phase, are counted in that run. The 12 runs together are 32,224 cycles and take about 3 s in Verilator.
+Every case configures its outputs with packets and then starts time, with an epoch or, in the late and random cases, with a time load to a count whose timestamps carry bits 10 to 27. Timestamps follow the station time, except where a case tests lateness. The last eleven cases are phases appended to another run after a core reset, and their cycles, from that reset to the next reset or the end of the run, are counted in that run. The 12 runs together are 33,843 cycles and take about 3 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ Every case configures its outputs with packets and then starts time, with an epo
      - Every register before the epoch, CTRL, DELAY, TERM0 and TERM1 of every output written and read back with two complementary patterns (period codes 1 and 2, unused bits set in the first), unknown addresses, refused writes (read-only, period code 3, ratio codes 5 and 7, running output), unused bits, malformed packets of each length, four back-to-back packets while output 0 is inside a burst of 64 (three dropped and counted), answers between bursts of two, a gain change, a stop and restart, a time load.
      - R7, S5
    * - runs
-     - 2,159
+     - 3,778
      - A gap of 24 (flow 9), a rewind of 40 and its return (flow 11), flow 15 moving from port 3 to port 4, gaps of 1 to 15 samples, each malformed beat, the burst boundary of R10 on port 0, and an epoch after which one flow starts late.
      - R4, R10, S2
    * - wrap
@@ -179,8 +179,20 @@ Every case configures its outputs with packets and then starts time, with an epo
      - Flow 7's sample 24 waits on port 2 behind four one-sample bursts of other flows in the same bank, while port 3 continues the run with 30 samples in consecutive cycles and 30 a tick apart. Every completion falls inside the flow table's mask, and every sample plays.
      -
    * - shared_flow, in runs
-     - 466
+     - 495
      - Two ports carry one flow at once. Port 5 starts a new run of flow 6 three cycles into a burst of 14 on port 6, 128 above it, and ports 2 and 4 send headers of flow 10 in one cycle, port 2's burst 100 above port 4's. Port 6's and port 2's later samples belong to no run and reach the ring, port 2's end leaves flow 10's next timestamp alone, so port 4's next header, where port 2's burst ended, starts a new run. Ports 6, 2 and 4 then carry flows 3, 12 and 10, which outputs 5, 6 and 7 play 30 ticks after they are written, and their LATE0 and EXPIRED0 read back as 0. On release 1.3's RTL the run fails: port 2 waits for ``ig_ready`` and ports 2, 4 and 6 stop taking beats.
+     -
+   * - second_port_run, in runs
+     - 630
+     - Port 4 sends a header of flow 6 and 20 samples, one every 16 cycles; port 6 sends a header of flow 6 at the same timestamp two cycles later and 200 samples, one a cycle. Port 6's header comes at next_ts while port 4's burst of the run is open, so it starts a new run and the rest of port 4's burst belongs to no run. Port 4 then carries flow 3, which output 5 plays 25 ticks after it is sent, and LATE0 and EXPIRED0 of output 5 are read while it plays. On release 1.4's RTL the run fails: port 6's header continued the run, its writes carried high water far past port 4's pending writes, which were then held for good, and output 5 plays zeros (``egress port 5: sample due at tick 239 is 00000000``).
+     -
+   * - orphan_high_water, in runs
+     - 630
+     - The same, with port 0's header of flow 6 in the same cycle as port 4's, so only port 4's takes effect and port 0's 200 samples belong to no run; their completions no longer move flow 6's high water. On release 1.4's RTL the run fails in the same way.
+     -
+   * - cut_resend, in runs
+     - 330
+     - Flow 14 on port 2 at a sample a tick, output 6 playing it 20 ticks after it is written. A burst from timestamp 40 is cut after six samples by a header of flow 14 at 40, the flow's next timestamp, and sent again from 40. The cut burst sent no end event, so the resent header starts a new run, and samples 0 to 39, read after it, play as zero.
      -
    * - fast_move, in epoch
      - 378
@@ -217,7 +229,7 @@ Four testbenches in ``tests/unit/`` check parts of the design on their own, in c
      - Epoch edges (a level held through reset is no epoch), the restart cycle, time loads executed in either phase, an epoch that wins over a time load in the same cycle, every register rule with its refusals, unknown addresses and unused bits, counting, a clear that wins over a pulse in its cycle, saturation, malformed, cut and dropped packets, and the registers after a reset. About 70,000 cycles.
    * - ``xc_write_path_tb``
      - ingress aligners, write rotation, ring banks with the SRAM model, flow table
-     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port. A burst takes its flow's run when its header event takes effect, none when a higher port's event of the flow beats it, and loses the run when another port starts a new run of the flow; a burst without a run sends no end event. A write of the run more than 32 timestamps past its started flow's high water is held, and the port then sends the next oldest write for its bank unless that one is held too. Completions up to 32 past high water enter the written mask, and high water and the run length advance by at most two a cycle. A header at next_ts that high water has already reached starts a new run, like any header that does not continue its run. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these five limits (store depth, write lead, step, run limit and discard window) as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, and timestamp wraps. In two directed cases a run's first sample waits on port 1 behind five older writes for its bank while port 2 writes the next 35, so the written mask fills and the last four writes are held. In a third, the first sample waits behind six, port 2 writes the next 32, and a sample of flow 13 for the bank of the last, which is held, goes in its place. A fourth plays the two overlaps of the shared_flow phase: a new run of flow 6 on port 5 three cycles into a burst on port 6, and headers of flow 10 on ports 2 and 4 in one cycle followed by port 4's header where port 2's burst ended. A fifth cuts a burst of flow 7 after 100 samples and sends it again from next_ts. After the two overlaps and after three of the random phases, the bench stops its traffic and time restarts and fails if a port holds a queued beat for 1,000 cycles or if any pending store, in its model or in the design, is not empty after 1,000 idle cycles. A core reset in mid-traffic followed by time restarts ends the run. About 36,000 cycles.
+     - ``ig_ready``, events, malformed pulses, configuration beats, write offers, SRAM contents and the flow table's state with its new runs of the cycle and of the five before, in every cycle against a cycle model. The model keeps six pending writes per port. A burst takes its flow's run when its header event takes effect, none when a higher port's event of the flow beats it, and loses the run when another port starts a new run of the flow; a burst without a run sends no end event, and its writes send no completion, which the bench checks on the offer's own bit. A write of the run more than 32 timestamps past its started flow's high water is held, and the port then sends the next oldest write for its bank unless that one is held too. Completions up to 32 past high water enter the written mask, and high water and the run length advance by at most two a cycle. A header at next_ts continues the run only once the run's last burst has sent its end event, so one while a burst of the run is open, or after a burst that a header cut short, starts a new run, like any header that does not continue its run. A new run drops the flow's pending writes on every port and discards its completions in that cycle and the two after it, and the run length saturates at 208. The bench keeps these five limits (store depth, write lead, step, run limit and discard window) as its own constants rather than taking them from the package. The traffic has steady runs that saturate the run length, full-rate and sparse phases with shared flows, cut bursts and malformed beats, all ports on two flows, and timestamp wraps. In two directed cases a run's first sample waits on port 1 behind five older writes for its bank while port 2 writes the next 35, so the written mask fills and the last four writes are held. In a third, the first sample waits behind six, port 2 writes the next 32, and a sample of flow 13 for the bank of the last, which is held, goes in its place. A fourth plays the two overlaps of the shared_flow phase: a new run of flow 6 on port 5 three cycles into a burst on port 6, and headers of flow 10 on ports 2 and 4 in one cycle followed by port 4's header where port 2's burst ended. A fifth plays the two overlaps of the second_port_run and orphan_high_water phases: port 4 sends 20 samples of flow 6 one every 16 cycles while port 6, with its header two cycles after port 4's, or port 0, with its header in the same cycle, sends 200 of flow 6 one a cycle, and port 4 then sends a burst of flow 3. A sixth cuts a burst of flow 7 after 100 samples and sends it again from next_ts. After the four overlaps and after three of the random phases, the bench stops its traffic and time restarts and fails if a port holds a queued beat for 1,000 cycles or if any pending store, in its model or in the design, is not empty after 1,000 idle cycles. A core reset in mid-traffic followed by time restarts ends the run. About 36,000 cycles.
    * - ``xc_read_path_tb``
      - time base, read crossbar, read-ahead buffers (depth 8), output sequencers, mixers, egress framers
      - Start values, every egress beat and its latency, answers on output 0 and overrun counts under random stalls on outputs 4 to 7, against a behavioural scheduler that grants the reads and supplies their data. Every crossbar arrival and cancel pulse is also checked in every cycle. From the stops and starts onward, the bench drives the flow table's new-run history with a new run of a random flow in 3% of cycles. A read whose flow has a new run in history entries 0 to 3, or in entry 4 when the grant is in the second frame cycle, must not arrive, is played as zero and gives its term a cancel pulse in the second cycle of the next tick (three cycles after a grant in the first frame cycle, two after one in the second). It covers every ratio and period, samples never fetched (played as zeros), stops and starts, time restarts in mid-traffic and near the 32-bit wrap, two restarts one tick apart, and a restart that cuts output 0. About 9,200 cycles.
@@ -236,7 +248,7 @@ The write and read path benches count the cases of the run isolation rules that 
      - Count
    * - ``xc_write_path_tb``
      - port cycles that start with a full store
-     - 5,296
+     - 5,337
    * -
      - port cycles whose oldest write for the bank is held past the high water
      - 9
@@ -248,31 +260,37 @@ The write and read path benches count the cases of the run isolation rules that 
      - 0
    * -
      - header events beaten by a higher port's event of the same flow
-     - 721
+     - 744
    * -
      - samples of bursts that belong to no run
-     - 17,671
+     - 18,334
    * -
      - writes of no run sent from more than 32 past high water
-     - 581
+     - 850
    * -
      - bursts of no run ended without an end event
-     - 4,158
+     - 4,182
    * -
      - pending writes dropped by a new run
-     - 11,708
+     - 11,743
    * -
      - completions discarded after a new run (inside the mask window)
-     - 4,512 (547)
+     - 2,695 (503)
    * -
      - written masks with all 32 bits set
      - 3
    * -
      - steps of high water limited to two while more was written
-     - 2,792
+     - 2,544
    * -
      - headers at next_ts at or below high water that start a run (one of them directed)
-     - 131
+     - 141
+   * -
+     - headers at next_ts above high water that start a run before the run's last burst sent its end event
+     - 58
+   * -
+     - completions of writes of no run, which the flow table does not count
+     - 12,072
    * - ``xc_read_path_tb``
      - reads cancelled in the first and second frame cycles
      - 108 and 102
@@ -318,7 +336,10 @@ All four pass. The script was seen to fail on each of these inputs, in a copy of
 - the write path bench on an aligner that sends the next oldest write without its own check (``port 0 offer valid 1`` and ``BENCH FAIL 9 errors``)
 - the write path bench on a flow table with a 16-bit written mask (``flow 5 high water 35de6d9 run 16, expected 35de6db 18`` and ``BENCH FAIL 904 errors``)
 - the write path bench on a flow table whose high water moves by up to three a cycle (``flow 5 high water 35de6cc run 3, expected 35de6cb 2`` and ``BENCH FAIL 2694 errors``)
-- the write path bench on a flow table without the new run at or below high water (``new runs 0000, expected 0080`` and ``BENCH FAIL 14128 errors``)
+- the write path bench on a flow table without the new run at or below high water (``new runs 0000, expected 0080`` and ``BENCH FAIL 14128 errors``), before the ended bit replaced that test
+- the write path bench on a flow table without the ended bit in its new-run rule, as release 1.4 continued a run (``new runs 0000, expected 0040``), and the runs case on it (``egress port 5: sample due at tick 239 is 00000000, expected e8a90215``)
+- the write path bench on ring banks that send completions for writes of no run, as release 1.4 did (``flow 6 high water 65ba84a run 1, expected 65ba849 0``), and the runs case on them (``egress port 5: sample due at tick 237 is 00000000, expected e62e615a``)
+- the runs case on a flow table whose ended bit is set by every event of flow 14, the shape of a mutant that survived the sign-off command's control draw before the cut_resend phase (``egress port 6: sample due at tick 72 is b54705e4, expected 00000000``)
 - the write path bench and its model holding writes that belong to no run, as release 1.3 did (``a new run on another port: port 6 still holds 6 writes after 1000 idle cycles``, the same for the header beaten by a higher port, and ``a port took no beat for 1000 cycles``)
 - the write path bench and its model sending the end event of a burst that belongs to no run (``a header beaten by a higher port: port 4 still holds 6 writes after 1000 idle cycles``)
 - the read path bench with its cancel window one history entry short (``cancel pulses 0080, expected 0000`` and ``BENCH FAIL 1219 errors``)
@@ -329,7 +350,7 @@ The sign-off command's coverage and mutant figures below come from the top-level
 Mutants and coverage
 --------------------
 
-The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. On the present RTL and cases its draw catches 27 of 30 and 19 of 20; the survivors are 19, 22 and 26 of the first draw and 91 of the second, all listed below. The table compares the cases of commit 5735e84 with those of release 1.2, both on release 1.2's RTL, over three seeds.
+The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. On the present RTL and cases its draw catches 27 of 30 and 19 of 20; the survivors are 19, 22 and 26 of the first draw and 91 of the second, all listed below. Before the cut_resend phase, the ended bit of flow 14 set by every event (control mutant 97) survived as well: no case sent a header at next_ts after a burst of flow 14 without its end event. The table compares the cases of commit 5735e84 with those of release 1.2, both on release 1.2's RTL, over three seeds.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +398,7 @@ Two more are not reached by the cases:
 - The arbiter's comparison bit ``ahead[183]`` stuck at 0, in the logic of output 3's grant. It survives the present draw. It has not been traced to the frames that would show it, and no case has been written for it.
 - The colouring link that puts outputs 2 and 5 in the same order, stuck open for one of its two term pairings. It shows only in a frame where output 2 reads in swapped order through a link to output 0 or 1 on another bank, and output 5 has no other link to a lower output.
 
-Coverage is 99.7% of lines (768 of 770) and 99.3% of branches (265 of 267). The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
+Coverage is 99.7% of lines (772 of 774) and 99.3% of branches (267 of 269). The lines left are the framer's close of an abandoned burst and the reset synchroniser's ``test_mode`` bypass.
 
 Readings where the specification is open
 ----------------------------------------
@@ -386,7 +407,7 @@ The model takes these readings. Where a reading could differ in the RTL, the cas
 
 - When a time restart leaves output 0's burst open, answers are assumed to wait until the first burst after the restart has ended. Every case places its restarts at the end of every running output's burst.
 - The specification lets the terms of an enabled output request, while the sequencer only stops at the output's last sample. The model stops a stopped output's fetches after the tick of the write, also works out the other reading, and refuses a case in which another output's grants or drops differ. A counter whose value depends on the reading cannot be read until it is cleared.
-- A header inside a burst sends no end event for the cut burst. Cases give the cut flow a gap before its next header, so either reading starts a new run.
+- A header inside a burst sends no end event for the cut burst, as the specification states, so the flow's next header starts a new run; the cut_resend phase relies on it.
 - "At or below high water" is read as (high_water - t) mod 2^28 < 2^27.
 - Drops in the selection tick that ends with a time restart are counted.
 - A counter read returns the count at the start of its execution cycle, a clearing write wins over an increment in the same cycle, and READ_COUNT counts a read in the cycle its grant reaches the bank. Cases keep counter reads at least six cycles from any increment, except READ_COUNT inside the sustained window, where every cycle counts eight.
@@ -399,7 +420,7 @@ What is not covered
 - Egress cycle timing beyond the due tick. The testbench measures latency itself.
 - Stalls on period-1 and period-2 outputs and on port 0, and answers delayed by a stall.
 - Flow 14 on port 7 at high timestamps, since the random case's rotation moves flow 14 to port 0 in the round where flow 15 would land there.
-- Two ports carrying one flow at the same time, beyond the overlaps of the shared_flow phase and those of the random case's moves: reads of the flow that two ports write, whose values the interface specification leaves to either port.
+- Two ports carrying one flow at the same time, beyond the overlaps of the shared_flow, second_port_run and orphan_high_water phases and those of the random case's moves: reads of the flow that two ports write, whose values the interface specification leaves to either port.
 - The tick count passing 2^32, and epochs closer than four reference cycles.
 - A time load and an epoch taking effect at the same edge.
 - Scan, ``test_mode`` and clock-gate test enables, which the model does not describe.
