@@ -69,3 +69,7 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,s
 32,180ce6f,sign-off parts,not measured,not measured,not measured,not measured,not run,not measured,not measured,synthesis redone; record stopped: electrical failed (two crossbar pins 1.6 ns on a 2.7 mm wire)
 32,9921cd7,sign-off,0.557,0.000,0.102,not measured,0,1145283,46.60,release 1.4; long-wire buffers (3); record renewed; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 64.3 min 29.9 GiB; every own check and view check passed
 32,9921cd7 + kit update,sign-off,0.361,0.000,0.104,not measured,0,1146593,46.60,release 1.4; same make call; ECO SIGNOFF PASS; every own check and the ECO bounds passed; own changes 0.47%
+33,d13fab1,sign-off parts,0.803,0.000,0.097,not measured,0,1136296,46.73,ended-bit RTL; record renewed (12 checks passed)
+33,d13fab1 + kit update,sign-off parts,0.484,0.000,0.101,not measured,0,1136809,46.73,ended-bit RTL; record renewed (13 checks passed); changed cells 0.17%
+33,a304cec,sign-off,0.803,0.000,0.097,not measured,0,1136296,46.73,release 1.5; clean checkout; one make signoff with --release; frozen SIGNOFF PASS 69.1 min 29.7 GiB; every own check and view check passed
+33,a304cec + kit update,sign-off,0.484,0.000,0.101,not measured,0,1136809,46.73,release 1.5; same make call; ECO SIGNOFF PASS 67.8 min 32.8 GiB; every own check and the ECO bounds passed; own changes 0.13%
