@@ -377,7 +377,10 @@ On the six-entry RTL the frozen tree reaches 3.364 ns on the updated kit in the 
 timing, and neither step finds anything to do (run 27). Since run 29 the split step runs only
 where the frozen tree ends past 3.5 ns on the updated kit. On release 1.3 it does not run, no
 sink driver is padded, and the latest sink stays at 3.383 ns on the sign-off extraction
-(3.463 ns in the ECO's own timing; runs 29 and 30).
+(3.463 ns in the ECO's own timing; runs 29 and 30). On release 1.5 the split step does not
+run and no sink driver is padded either: in the ECO's own timing the frozen tree reaches
+3.330 ns with 0.412 ns of skew, and on the sign-off extraction 3.271 ns with 0.451 ns, 1 ps
+over the skew aim (run 33).
 
 Where the insertion delay goes
 ------------------------------

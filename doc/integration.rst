@@ -128,11 +128,11 @@ block's ``clk_core`` pin plus the block's mean insertion delay at each corner, t
 frozen rows with the installed kit and the ECO rows with the kit update. The earliest and
 latest sinks bound the block's registers.
 
-The table gives the arrival of the rising edge at the 15,029 sinks from the ``clk_core``
+The table gives the arrival of the rising edge at the 15,053 sinks from the ``clk_core``
 pin, without derates, as the chip's timer sees the block before its own OCV. The last column
 is the latest arrival with the constraints' 5% late derate, which the specification's 3.5 ns
 limit is judged on. The figures come from the extraction of each design at each corner that
-the hand-off SPEF holds, which equals the sign-off run's (``make clock-table``, run 32). The
+the hand-off SPEF holds, which equals the sign-off run's (``make clock-table``, run 33). The
 SRAM clock pins take the typical view's capacitance at every corner, so their arrivals at ss
 and ff are estimates.
 
@@ -140,17 +140,17 @@ and ff are estimates.
 Design  Corner  Earliest  Mean     Latest   Skew     Latest, derated
         (ns)    (ns)      (ns)     (ns)     (ns)     (ns)
 ======  ======  ========  =======  =======  =======  ================
-frozen  ss      2.727     2.966    3.139    0.412    3.296
-frozen  tt      1.556     1.719    1.854    0.298    1.947
-frozen  ff      1.064     1.196    1.307    0.243    1.372
-ECO     ss      2.838     3.084    3.250    0.412    3.413
-ECO     tt      1.619     1.786    1.917    0.298    2.013
-ECO     ff      1.106     1.242    1.350    0.244    1.417
+frozen  ss      2.588     2.823    3.013    0.425    3.164
+frozen  tt      1.478     1.637    1.749    0.271    1.836
+frozen  ff      1.014     1.143    1.230    0.216    1.291
+ECO     ss      2.685     2.930    3.115    0.430    3.271
+ECO     tt      1.536     1.698    1.813    0.277    1.904
+ECO     ff      1.052     1.185    1.273    0.220    1.336
 ======  ======  ========  =======  =======  =======  ================
 
-The mean arrival is 66 ps (ss), 41 ps (tt) and 27 ps (ff) later than release 1.3's on the
-frozen design and 72 ps, 44 ps and 30 ps later on the ECO design, so a chip that balanced its
-neighbours' trees against an earlier release must take these figures again.
+The mean arrival is 143 ps (ss), 82 ps (tt) and 53 ps (ff) earlier than release 1.4's on the
+frozen design and 154 ps, 88 ps and 57 ps earlier on the ECO design, so a chip that balanced
+its neighbours' trees against an earlier release must take these figures again.
 
 Note that the SRAM read data appears after the falling edge of ``clk_core`` and is captured
 at the next rising edge, so the constraints assume a 50% duty cycle. Distortion of the duty
@@ -159,9 +159,9 @@ cycle at the pin comes straight out of that half-cycle path.
 ``clk_ref`` is the 10 MHz station reference (100 ns in functional mode, 50 ns in shift). It
 clocks four registers, the two of the epoch stretcher and the two of the reference reset
 synchroniser, behind one clkbuf_4 beside the pin. The pin's load is about 12 fF at ss, and
-the four registers see the edge 0.278 ns (ss), 0.154 ns (tt) and 0.103 ns (ff) after the pin
-without derates on the frozen design, and 0.282, 0.156 and 0.104 ns on the ECO design,
-within 1 ps of each other (run 32). It is asynchronous to
+the four registers see the edge 0.279 ns (ss), 0.155 ns (tt) and 0.103 ns (ff) after the pin
+without derates on the frozen design, and 0.283, 0.157 and 0.105 ns on the ECO design,
+within 1 ps of each other (run 33). It is asynchronous to
 ``clk_core`` and needs no balance with it or with the neighbours. The only crossing is the epoch level, which enters ``clk_core`` through a two-flop
 synchroniser. ``ref_epoch`` is timed against ``clk_ref``, so the chip launches it from a
 register on the same reference clock.
@@ -204,8 +204,8 @@ The budgets assume these of the neighbours:
   the block, so that no output pin sees more than its 10 fF or 20 fF.
 - A difference between the neighbours' clock arrival and the block's mean comes out of the
   port paths' slack. That slack is at least the block's worst slack in functional mode
-  (setup 0.557 ns and hold 0.102 ns in the frozen design, and setup 0.361 ns and hold
-  0.104 ns in the ECO design, run 32). Hold is the tighter side, so a neighbour clock that
+  (setup 0.803 ns and hold 0.097 ns in the frozen design, and setup 0.484 ns and hold
+  0.101 ns in the ECO design, run 33). Hold is the tighter side, so a neighbour clock that
   is early at the inputs or late at the outputs costs most.
 
 The resets have no setup budget at the pins. Their wires inside the block are bounded at
@@ -253,19 +253,19 @@ The block has full scan with nine chains, stitched by location after placement (
 Dargaville-XC floorplan and clocking notes, section Scan chains). Chains 0 to 7 cut the
 ``clk_core`` registers into strips from west to east, and each starts and ends near the
 south edge. Chain 8 holds the four ``clk_ref`` registers. No chain mixes clocks or needs a
-lockup latch. The lengths are those of run 32.
+lockup latch. The lengths are those of run 33.
 
 =====  ========  =====  ==========================
 Chain  Clock     Flops  ``scan_in``, ``scan_out``
 =====  ========  =====  ==========================
-0      clk_core  1876   bit 0
-1      clk_core  1877   bit 1
-2      clk_core  1876   bit 2
-3      clk_core  1877   bit 3
-4      clk_core  1877   bit 4
-5      clk_core  1876   bit 5
-6      clk_core  1877   bit 6
-7      clk_core  1877   bit 7
+0      clk_core  1879   bit 0
+1      clk_core  1880   bit 1
+2      clk_core  1879   bit 2
+3      clk_core  1880   bit 3
+4      clk_core  1880   bit 4
+5      clk_core  1879   bit 5
+6      clk_core  1880   bit 6
+7      clk_core  1880   bit 7
 8      clk_ref   4      bit 8
 =====  ========  =====  ==========================
 
@@ -274,11 +274,11 @@ Chain  Clock     Flops  ``scan_in``, ``scan_out``
 - ``test_mode`` high bypasses both reset synchronisers, so the reset pins reach the
   registers directly. Both resets must be held high while the chains shift.
 - Shift runs at 20 MHz on both clocks (50 ns), with 10 ns at each port for the tester's
-  side. Setup slack in shift is 1.804 ns in the frozen design and 1.444 ns in the ECO
-  design, and the reset pins' recovery from ``rst_core_n`` 0.883 ns and 0.577 ns, within
-  the 10 ns that the constraints give the reset to its pins (run 32).
-- A shift simulation of the routed netlist passed through all nine chains (15,017 flops)
-  in both designs (run 32).
+  side. Setup slack in shift is 1.721 ns in the frozen design and 1.354 ns in the ECO
+  design, and the reset pins' recovery from ``rst_core_n`` 1.503 ns and 1.112 ns, within
+  the 10 ns that the constraints give the reset to its pins (run 33).
+- A shift simulation of the routed netlist passed through all nine chains (15,041 flops)
+  in both designs (run 33).
 
 Only functional mode and shift are constrained. Capture with ``test_mode`` high and
 ``scan_en`` low was not timed as a separate mode, and no test patterns were generated.
@@ -294,6 +294,8 @@ ECO design, runs 13 and 14). Both figures are estimates for that reason.
 ======  ==============  ==========  ===========  ===========================
 Design  Kit             Power (mW)  Clock (mW)   Run
 ======  ==============  ==========  ===========  ===========================
+frozen  installed       193.4       32.2         run 33, release 1.5
+ECO     kit update      197.4       33.3         run 33, release 1.5
 frozen  installed       194.6       33.6         run 32, release 1.4
 ECO     kit update      198.5       34.7         run 32, release 1.4
 frozen  installed       192.1       32.5         runs 30 and 31, release 1.3
@@ -308,12 +310,13 @@ ECO     kit update      210.5       35.4         run 13, releases 1.0, 1.0.1
 
 Release 1.1's clock tree ended in 1,143 clkinv_16, whose inputs added about 9 mW of clock
 power on the frozen design. Release 1.2 sized the trees below the taps to their loads and
-gated about 3,400 more registers in the RTL. In release 1.4 the clock (tree cells and wires)
-takes 33.6 mW and the registers' clock pins and internals 38.1 mW on the frozen design,
-against 32.5 and 37.9 mW in release 1.3, 33.7 and 39.1 mW in release 1.2 and 36.7 and
-51.0 mW in release 1.1 (``make power-table``, runs 22, 25, 30 and 32). The clock figure
-stays 5.9 mW above release 1.0's: the 927 cells of the trees below the taps take 27.1 mW,
-and the 1,556 gate copies, all sdlclkp_4, take 4.7 mW where release 1.1's 551 took 1.9 mW.
+gated about 3,400 more registers in the RTL. In release 1.5 the clock (tree cells and wires)
+takes 32.2 mW and the registers' clock pins and internals 38.2 mW on the frozen design,
+against 33.6 and 38.1 mW in release 1.4, 32.5 and 37.9 mW in release 1.3, 33.7 and 39.1 mW
+in release 1.2 and 36.7 and 51.0 mW in release 1.1 (``make power-table``, runs 22, 25, 30, 32
+and 33). The clock figure stays 4.5 mW above release 1.0's: the 873 cells of the trees below
+the taps take 25.8 mW, and the 1,548 gate copies, all sdlclkp_4, take 4.7 mW where release
+1.1's 551 took 1.9 mW.
 
 The specification's static drop of 3% per rail is shared between the block and the chip,
 because their drops add, so the chip's grid gets what the block leaves. Sign-off feeds
@@ -325,14 +328,14 @@ power above and are estimates.
 ======  ==================================  =======  =======  ==================  ======
 Design  Feed                                vccd1    vssd1    Left to the chip    Run
 ======  ==================================  =======  =======  ==================  ======
-frozen  full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      32
-ECO     full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      32
-frozen  west and east ends of each strap    0.396%   0.402%   2.604%, 2.598%      32
-ECO     west and east ends of each strap    0.399%   0.405%   2.601%, 2.595%      32
+frozen  full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      33
+ECO     full length of each met5 strap      0.054%   0.055%   2.946%, 2.945%      33
+frozen  west and east ends of each strap    0.396%   0.402%   2.604%, 2.598%      33
+ECO     west and east ends of each strap    0.398%   0.404%   2.602%, 2.596%      33
 ======  ==================================  =======  =======  ==================  ======
 
-At 1.80 V the 3% is 54 mV, of which the frozen design takes 7.14 mV (vccd1) and 7.24 mV
-(vssd1) when fed at the strap ends (release 1.3: 7.13 and 7.22 mV). The worst points are the SRAMs of the two middle columns, about 1.3 mm from the
+At 1.80 V the 3% is 54 mV, of which the frozen design takes 7.12 mV (vccd1) and 7.23 mV
+(vssd1) when fed at the strap ends (release 1.4: 7.14 and 7.24 mV). The worst points are the SRAMs of the two middle columns, about 1.3 mm from the
 nearer end. The chip must join every strap of both rails at both ends. A chip that joined
 the block only along its north and south edges would reach only the outermost strap of
 each rail, and a probe of that case dropped 2.5% inside the block (run 15).
@@ -352,20 +355,20 @@ Kit update
 
 The kit update bans five small cells and raises wire capacitance on all five metal layers. The
 ECO design was taken from the frozen routed database on the updated kit. It keeps the
-outline, pins, SRAM places and grid. On release 1.4's tree the ECO splits no clock net and
-pads 2 sink drivers; its repairs add 49 cells, 35 of them hold buffers, and resize 327
-(run 32). Its netlist was proved equal to the RTL (run 32).
+outline, pins, SRAM places and grid. On release 1.5's tree the ECO splits no clock net and
+pads no sink driver; its repairs add 137 cells, 136 of them hold buffers, and resize 8
+(run 33). Its netlist was proved equal to the RTL (run 33).
 
 ===========  ======================================  ====================  ===============
 Chip's kit   Database                                Views                 Signed off
 ===========  ======================================  ====================  ===============
-installed    frozen, ``build/flow/6_1_eco.odb``      ``make handoff``      runs 21, 26, 31, 32
-kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 21, 26, 31, 32
+installed    frozen, ``build/flow/6_1_eco.odb``      ``make handoff``      runs 21 to 33
+kit update   ECO, ``build/eco/7_1_kit_update.odb``   ``make handoff-eco``  runs 21 to 33
 ===========  ======================================  ====================  ===============
 
 - Take the frozen database only with the installed kit. On the kit update its latest
-  ``clk_core`` sink moves to 3.413 ns (release 1.3: 3.383 ns) with 0.434 ns of skew, within
-  the limits, but it was not signed off there (run 32).
+  ``clk_core`` sink moves to 3.271 ns (release 1.4: 3.413 ns) with 0.451 ns of skew, within
+  the limits, but it was not signed off there (run 33).
 - Take the ECO database with the kit update. It was not signed off on the installed kit.
 - The frozen flow's last stage, which buffers the ports, is named ``6_1_eco``. It belongs
   to the frozen design and is not the kit update.
@@ -415,8 +418,8 @@ SPEF         ``dargaville_xc_<corner>.spef``     extracted by OpenRCX with the k
   and its obstructions cover met1 to met4. At each corner, the Liberty view's setup and hold
   at every ``ig_*`` input and clock to output at every ``eg_*`` output, ``ig_ready`` and
   ``eg_ready`` included, lie within 15 ps of the flat routed design with the same SPEF.
-  The largest difference was 11.5 ps at ss (8.9 ps at tt, 9.0 ps at ff) on the frozen
-  design and 12.0 ps at ss (10.4 ps at tt, 10.7 ps at ff) on the ECO design (run 32). A trial route connects the abstract
+  The largest difference was 11.9 ps at ss (7.9 ps at tt, 9.4 ps at ff) on the frozen
+  design and 11.7 ps at ss (9.9 ps at tt, 9.8 ps at ff) on the ECO design (run 33). A trial route connects the abstract
   as the chip would, and each SDC is timed in a session that reads nothing of the block's
   but its views (both below).
 - The Liberty views cover functional mode only. Shift is timed at the chip's level from the
@@ -441,10 +444,12 @@ wired, in 1.0 as in 1.0.1 (runs 17 and 18), so the obstructions are not cut back
 the pins. The same trial refuses an abstract whose pin is set back 1.2 um from the edge
 (``make trial-route-bad``).
 
-The trial has no rows, so the router cannot add antenna diodes there. On release 1.4's
-abstracts its global route finds no antenna violation (run 32). The metal that a pin carries
-inside the block is given in the abstract (ANTENNAPARTIALMETALAREA), up to 95.4 um2 on
-``ig_data[19]`` of the frozen design. The chip must count that area in its own antenna check
+The trial has no rows, so the router cannot add antenna diodes there. On release 1.5's
+abstracts its global route finds 5 (frozen) and 7 (ECO) antenna violations on the trial's
+nets, and mends them by moving a stretch of each net to another layer, after which detailed
+routing is clean (run 33; release 1.4's found none). The metal that a pin carries inside the
+block is given in the abstract (ANTENNAPARTIALMETALAREA), up to 58.7 um2 on ``ig_data[58]``
+of both designs. The chip must count that area in its own antenna check
 of the net, and may need a diode near the pin.
 
 Constraints for the chip timer
@@ -468,32 +473,33 @@ constraints pick there.
 ==============  ======================================================================================  =========
 Design, corner  ``clk_core`` reference register                                                         Mean (ns)
 ==============  ======================================================================================  =========
-frozen, ss      ``g_output[5].u_output_sequencer/g_term[0].ts_high_reg_q[19]$_DFF_P_/CLK``              2.966
-frozen, tt      ``g_output[0].u_output_sequencer/mix_sample_q[52]$_DFF_P_/CLK``                         1.719
-frozen, ff      ``u_read_crossbar/g_output[5].arrive_gen_q$_DFF_P_/CLK``                                1.196
-ECO, ss         ``g_output[1].u_read_ahead_buffer/g_half[1].g_entry[0].data_q[21]$_DFF_P_/CLK``         3.084
-ECO, tt         ``g_output[1].u_egress_framer/g_entry[3].entry_reg_q[17]$_DFF_P_/CLK``                  1.786
-ECO, ff         ``g_output[3].u_output_sequencer/repeat_q[0]$_DFFE_PP0P_/CLK``                          1.242
+frozen, ss      ``u_config_decoder/time_load_q[27]$_DFF_PP0_/CLK``                                      2.823
+frozen, tt      ``u_read_scheduler/g_output[2].u_output/g_term[1].slack_q[2]$_DFFE_PP_/CLK``            1.637
+frozen, ff      ``g_output[4].u_output_sequencer/lead_q[27]$_DFF_P_/CLK``                               1.143
+ECO, ss         ``u_read_scheduler/g_output[6].u_output/g_term[1].ts_q[19]$_DFFE_PP_/CLK``              2.930
+ECO, tt         ``g_output[7].u_read_ahead_buffer/g_half[1].g_entry[1].data_q[5]$_DFF_P_/CLK``          1.698
+ECO, ff         ``u_read_scheduler/expired_pulse[9]$_DFF_PP0_/CLK``                                     1.185
 ==============  ======================================================================================  =========
 
 ``clk_ref`` counts from ``u_ref_reset_sync/sync_q$_DFF_PN0_/CLK`` in both designs at every
 corner (release 1.2: ``u_ref_reset_sync/meta_q$_DFF_PN0_/CLK``; the four registers lie
 within 1 ps of each other). The means are those of the hand-off SPEF, which equals the
-sign-off run's extraction on every net (run 32), and the registers those of the views built
-from the same layout (run 32). The registers at ss, a term timestamp of the frozen design and a read-ahead entry of the ECO design, sit behind clock gate copies, which the specification places in front of both.
+sign-off run's extraction on every net (run 33), and the registers those of the views built
+from the same layout (run 33).
 
 A chip timer needs only the hand-off netlist, the SPEF and the SDC of one corner, the kit's
 Liberty of that corner (the installed kit for the frozen design, the updated kit for the
 ECO design) and the SRAM's view. With these alone, each SDC gave the same worst setup and
 hold and the same slack at every ``ig_*`` and ``eg_*`` port as the block's own constraints in
 the same session, at every corner and in both modes (``make handoff-sdc-check``, runs 17 to
-32).
+33).
 
-Timed so, the worst setup slack in functional mode at ss is 0.553 ns for the frozen design
-and 0.360 ns for the ECO design, and the worst hold slack at ff is 0.102 ns and
-0.104 ns (run 32). The frozen setup lies 3.4 ps below the sign-off run's own 0.557 ns,
-and every other figure within 1.6 ps of it; release 1.2's were all within 2 ps (run 26).
-The hand-off SPEF equals sign-off's on every net, so the difference lies in how the two
-sessions time the same parasitics, not in the views' wiring; it was not traced further. Release 1.0.1's views gave setup
+Timed so, the worst setup slack in functional mode at ss is 0.802 ns for the frozen design
+and 0.482 ns for the ECO design, and the worst hold slack at ff is 0.097 ns and
+0.101 ns (run 33). The functional setup at ss lies 1.8 ps (frozen) and 2.0 ps (ECO) below
+the sign-off run's own figure, and every other figure within 1.4 ps of it (release 1.4: 3.4
+ps on the frozen design's functional setup, which was not traced). The hand-off SPEF equals
+sign-off's on every net, so the differences lie in how the two sessions time the same
+parasitics, not in the views' wiring. Release 1.0.1's views gave setup
 0.23 to 0.26 ns worse than sign-off because the layout tool's own extractor wrote their SPEF
 (run 20). The Liberty views come from the same SPEF.

@@ -1,6 +1,94 @@
 Dargaville-XC release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit a304cec. One ``make -j4 signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of it gave SIGNOFF PASS for ``dargaville_xc`` (30 passed, 69.1 min,
+29.7 GiB) and ``dargaville_xc_eco`` (31 passed, 67.8 min, 32.8 GiB), and every
+own check passed, in 2 h 17 min (run 33). The testbench and its SRAM model are those of
+release 1.4, unchanged.
+
+Release 1.5 repairs one fault of release 1.4's RTL: a port stopped taking beats for good
+when another port's writes of the same flow carried high water past its pending writes.
+Another port's header at the flow's next timestamp, before high water reached it, continued
+the run, so two ports' bursts wrote it at once; and a burst outside every run moved high
+water through its completions. The pending writes that high water passed by 96 or more read
+as far ahead on their low eight bits, were held with nothing to release them, and filled the
+store. The outline, the pins, the SRAM places, the power grid, the clock trunk's plan and the
+flow's stages are those of release 1.4. The RTL, the netlists, SPEF, Liberty views, SDCs and
+GDS of both designs change, and so do the abstracts' antenna figures.
+
+What changed
+~~~~~~~~~~~~
+
+- Each flow keeps an ended bit, set by an end event and cleared by a header event. A header
+  continues the run only at the flow's next timestamp with the bit set, so a header while a
+  burst of the run is open, on any port, or after a burst that a header cut short starts a
+  new run. Every timestamp of a run is written by one write, and the pending writes of a run
+  always lie above high water. The earlier test of a header at or below high water goes,
+  since the ended bit covers it. A header repeated after a cut burst, on the same port, now
+  always starts a new run; release 1.4 continued the run when nothing of the cut burst had
+  been counted yet.
+- Each write carries whether it belongs to its flow's run, and the ring banks send a
+  completion only for such a write, so a burst outside every run never moves high water.
+- The specification (sections Ingress and Flow table), the interface specification (section
+  Where requests meet) and the reference model state these rules.
+- Bench cases: three phases after the runs case. second_port_run and orphan_high_water play
+  the two overlaps (a second port's header of the flow two cycles after the first port's, and
+  one in the same cycle from a lower port), and fail on release 1.4's RTL; cut_resend cuts a
+  burst of flow 14 and sends it again from its header's timestamp, for a mutant of the ended
+  bit that no case caught. The random case keeps its stimulus and seed; its expected file
+  follows the new rules. The write path bench models the ended bit and the completions of
+  writes of a run, checks each offer's own bit and plays both overlaps.
+
+Figures beside releases 1.3 and 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ============  ============  ============
+Figure                                            1.3           1.4           1.5
+================================================  ============  ============  ============
+Power, frozen and ECO (mW)                        192.1, 196.1  194.6, 198.5  193.4, 197.4
+Clock power, frozen and ECO (mW)                  32.5, 33.6    33.6, 34.7    32.2, 33.3
+Latest clock sink, frozen, ss (ns)                3.259         3.296         3.164
+Skew, frozen (ns)                                 0.386         0.432         0.447
+Latest clock sink, frozen tree, updated kit (ns)  3.383         3.413         3.271
+Clock pin slew, same, tt (ps)                     128.0         126.0         129.3
+Latest clock sink, ECO design (ns)                3.383         3.413         3.271
+Skew, ECO design (ns)                             0.397         0.433         0.451
+Worst setup, func, ss, frozen and ECO (ns)        0.859, 0.468  0.557, 0.361  0.803, 0.484
+Setup proper, shift, ss, frozen and ECO (ns)      1.357, 0.951  1.804, 1.444  1.721, 1.354
+Worst recovery, shift, ss, frozen and ECO (ns)    0.697, 0.471  0.883, 0.577  1.503, 1.112
+Worst hold, ff, frozen and ECO (ns)               0.065, 0.099  0.102, 0.104  0.097, 0.101
+ECO's changed cells besides banned ones           0.30%         0.47%         0.13%
+Hold buffers, share of cell area                  0.11%         0.37%         0.14%
+Cells synthesized                                 88,096        87,312        86,906
+Starting utilization                              45.00%        44.93%        44.92%
+================================================  ============  ============  ============
+
+The 1.5 figures come from run 33. Worse than release 1.4, and listed as misses: both skews
+(the ECO design's misses the 0.45 ns aim by 1 ps), the clock pin slew on the updated kit,
+the worst hold of both designs (by 5 and 3 ps), shift setup proper (by 83 and 90 ps), and the
+frozen Liberty view at ss (within 11.9 ps of the flat design, against 11.5 ps).
+
+Open items
+~~~~~~~~~~
+
+- The 3.2 ns insertion aim is met on the frozen design (3.164 ns) and missed on the ECO
+  design (3.271 ns); the ECO design's skew (0.451 ns) misses the 0.45 ns aim by 1 ps.
+- The power aims of 185 mW (frozen) and 195 mW (ECO) are missed by 8.4 and 2.4 mW.
+- Worst setup is 0.803 ns (frozen) and 0.484 ns (ECO), on the path from the time base's slot
+  counter to a ring bank's write register.
+- Two ports carrying one flow at once remain unsupported; a read that a new run of its flow
+  overtakes is dropped even when no write of the new run reaches its row; two held writes of
+  other flows can hold back a third on the same port until one is released; a flow sent
+  faster than a sample a tick can still lower ``ig_ready``; mutant 91 (an arbiter comparison
+  bit) survives and is not traced, and survivor 22 cannot show at its port.
+- Release 1.0's other open items stand: SRAM timing, power and IR from a typical-only view,
+  DRC with the SRAMs as black boxes and no density rules, the equivalence check's clock
+  gate and pulse assumptions, and Liberty views for functional mode only.
+
 Release 1.4
 -----------
 
