@@ -249,7 +249,9 @@ figures at every corner and mode (0.000 ps), and lie within 1.8 ps of the sign-o
 timing (functional setup at ss; release 1.4: 3.4 ps) and within 1.4 ps elsewhere. Its
 Liberty views lie within 11.9 ps (ss), 7.9 ps (tt) and 9.4 ps (ff) of the flat design. Fed at
 the strap ends alone it drops 0.396% (vccd1, 7.12 mV) and 0.402% (vssd1, 7.23 mV); along the
-straps 0.054% and 0.055%. Power is 193.4 mW, of which the clock takes 32.2 mW.
+straps 0.054% and 0.055%. Power is 193.4 mW, of which the clock takes 32.2 mW. The trial
+route's global route found 5 antenna violations on the trial's nets (7 on the ECO design's
+abstract) and moved a stretch of each net to another layer; release 1.4's found none.
 
 ECO design, every own check passed::
 
@@ -287,8 +289,9 @@ Figures that got worse
 Against release 1.4, these figures of run 33 are worse, and are listed as misses:
 
 - skew: 0.447 ns on the frozen design (0.432 ns) and 0.451 ns on the ECO design (0.433 ns),
-  which misses the 0.45 ns aim by 1 ps; the earliest sink, an aligner entry of port 6, comes
-  0.10 ns earlier than release 1.4's, and no sink driver was padded (the ECO pads those more
+  which misses the 0.45 ns aim by 1 ps; the earliest sinks arrive at 2.717 and 2.820 ns, 0.15
+  and 0.16 ns earlier than release 1.4's, the latest 0.13 and 0.14 ns earlier, and no sink
+  driver was padded (the ECO pads those more
   than 0.42 ns earlier than the latest sink in its own timing, which read 0.412 ns);
 - clock pin slew of the frozen tree on the updated kit: 129.3 ps (126.0 ps), aim 145 ps met;
 - worst hold-side figure: 0.097 ns frozen (0.102 ns) and 0.101 ns ECO (0.104 ns);
